@@ -1,0 +1,63 @@
+include = "signoff/zle_slice.limits.toml"
+design = "designs/zle_slice.json"
+
+[files]
+synth = "build/zle_slice/synth/zle_slice.v"
+def = "build/zle_slice/final.def"
+gds = "build/zle_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zle_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zle_slice.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "rd_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "wr_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "rsp_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "mreq_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "mrsp_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 60.0]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["views/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["views/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
