@@ -1,0 +1,89 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_ROOT ?= $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = zle_top
+export DESIGN_NICKNAME = zle_top
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/zle_top.v
+export TOP_SDC ?= $(PROJECT_ROOT)/constraints/zle_top.sdc
+export SDC_FILE = $(TOP_SDC)
+
+# macros
+# The slice's views come from its own run. SLICE_VIEWS may point at another
+# folder that holds zle_slice.lef and the three Liberty views.
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/zle_slice/views
+export SLICE_LEF = $(SLICE_VIEWS)/zle_slice.lef
+PLL_LEF = $(PROJECT_ROOT)/views/clk_pll.lef
+export ADDITIONAL_LEFS += $(PLL_LEF) $(SLICE_LEF)
+
+# libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PROJECT_ROOT)/views/clk_pll_ss.lib $(SLICE_VIEWS)/zle_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PROJECT_ROOT)/views/clk_pll_ff.lib $(SLICE_VIEWS)/zle_slice_fast.lib
+export ADDITIONAL_LIBS += $(PROJECT_ROOT)/views/clk_pll_ss.lib $(SLICE_VIEWS)/zle_slice_slow.lib
+
+# die
+# Three slots of a slice's side and two channels across, between the west and
+# east strips, and likewise between the south and north strips. The strip
+# widths are derived in the plan (Floorplan, Strips). The west strip is 0.1 um
+# over the plan's 52 um, because the PLL's x is rounded up to the M5 pitch
+# and its ring must end short of the south-west slot.
+export WEST_STRIP = 52.1
+export EAST_STRIP = 32
+export SOUTH_STRIP = 34
+export NORTH_STRIP = 50
+export CHANNEL = 12
+export CORE_MARGIN = 1.08
+SLICE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(SLICE_LEF) 2>/dev/null)
+ifeq ($(SLICE_WIDTH),)
+$(error no SIZE in $(SLICE_LEF))
+endif
+DIE_SIDE := $(shell awk 'BEGIN {printf "%.3f", $(WEST_STRIP) + 3 * $(SLICE_WIDTH) + 2 * $(CHANNEL) + $(EAST_STRIP)}')
+CORE_TOP := $(shell awk 'BEGIN {printf "%.3f", $(DIE_SIDE) - $(CORE_MARGIN)}')
+export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(CORE_TOP) $(CORE_TOP)
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/zle_top/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/zle_top/strips.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PLL_RING = 8
+export TAPCELL_TCL = $(FLOW_DIR)/zle_top/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/zle_top/clock_cells.tcl
+export PDN_TCL = $(FLOW_DIR)/zle_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/zle_top/pll_supply.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# scan
+# Reset synchronizer stages and the registers that take the core reset
+# asynchronously have no scan twin.
+export SCAN_EXCLUDE = u_clkgen.u_* u_regs.u_*_sync.* *rst_n* core_rst_n_out*
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/zle_top/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/zle_top/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -buf_list {$(CTS_BUF_LIST)}
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,125 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+# grid, hub and pll ring, by query
+set grid_x0 {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {$master eq "zle_slice"} {
+    if {$grid_x0 eq ""} {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] grid_x0 grid_y0 grid_x1 grid_y1
+    }
+    set grid_x0 [expr {min($grid_x0, [$box xMin])}]
+    set grid_y0 [expr {min($grid_y0, [$box yMin])}]
+    set grid_x1 [expr {max($grid_x1, [$box xMax])}]
+    set grid_y1 [expr {max($grid_y1, [$box yMax])}]
+  } elseif {$master eq "clk_pll"} {
+    set ring_x1 [expr {[$box xMax] / double($dbu) + $::env(PLL_RING)}]
+    set ring_y1 [expr {[$box yMax] / double($dbu) + $::env(PLL_RING)}]
+  }
+}
+foreach name {grid_x0 grid_y0 grid_x1 grid_y1} {
+  set $name [expr {[set $name] / double($dbu)}]
+}
+set slot_width [expr {($grid_x1 - $grid_x0 - 2 * $::env(CHANNEL)) / 3.0}]
+set slot_height [expr {($grid_y1 - $grid_y0 - 2 * $::env(CHANNEL)) / 3.0}]
+set hub_x0 [expr {$grid_x0 + $slot_width + $::env(CHANNEL)}]
+set hub_y0 [expr {$grid_y0 + $slot_height + $::env(CHANNEL)}]
+set hub_x1 [expr {$hub_x0 + $slot_width}]
+set hub_y1 [expr {$hub_y0 + $slot_height}]
+
+# strips
+# The west and east strips run the full height of the core, and the north and
+# south strips lie between them. The pll ring takes the south end of the west
+# strip.
+set strips [dict create \
+  west [list $core_x0 $ring_y1 $grid_x0 $grid_y1] \
+  east [list $grid_x1 $core_y0 $core_x1 $core_y1] \
+  north [list $core_x0 $grid_y1 $grid_x1 $core_y1] \
+  south [list $ring_x1 $core_y0 $grid_x1 $grid_y0] \
+  hub [list $hub_x0 $hub_y0 $hub_x1 $hub_y1]]
+dict for {name box} $strips {
+  puts [format "strips: %s (%.2f, %.2f) to (%.2f, %.2f)" $name {*}$box]
+}
+
+# Keeps the cells whose names match the patterns inside the box, and with
+# them every cell of the same units whose outputs reach only cells already
+# kept there. The placer keeps all other cells out of the box.
+proc fence {name box patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members [dict create]
+  set units [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        dict set members [$inst getName] 1
+        dict set units [lindex [split [$inst getName] .] 0] 1
+        break
+      }
+    }
+  }
+  set fenced [dict size $members]
+
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {[dict exists $members $inst_name] || [$inst getGroup] ne "NULL" || [$inst isFixed]
+          || ![dict exists $units [lindex [split $inst_name .] 0]]} {
+        continue
+      }
+      set sinks 0
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+          set inside 0
+        }
+        foreach sink [$net getITerms] {
+          if {[$sink isInputSignal]} {
+            incr sinks
+            if {![dict exists $members [[$sink getInst] getName]]} {
+              set inside 0
+            }
+          }
+        }
+      }
+      if {$sinks && $inside} {
+        $group addInst $inst
+        dict set members $inst_name 1
+        set added 1
+      }
+    }
+  }
+  puts "strips: $fenced registers and [expr {[dict size $members] - $fenced}] cells of their logic fenced in $name"
+}
+
+# fences
+# The write buffer and the media port registers fill the east strip, beside
+# the media data pins. The second stage of the host write data and the media
+# read data toward the host sit in the corridor above the hub, halfway along
+# their way. Every other cell is placed freely and follows its nets to the
+# pins, the slices' port corners and these fences.
+set east_registers {u_wbuf.* u_merge.g_buffer* u_merge.g_port* u_merge.issue_* u_merge.pick_* u_merge.media_req_* u_merge.wbuf_read_*}
+fence east_units [dict get $strips east] $east_registers
+fence corridor_units [list $hub_x0 $grid_y1 $hub_x1 $core_y1] {u_ingress.u_w2.* u_merge.u_md_data.*}
