@@ -61,3 +61,48 @@ Each row is a stage that a run of the partition ``zle_slice`` reached in the flo
      - not run
      - 6,469
      - `slice-04 <slice-04-clock-tree.rst>`_
+   * - top-01
+     - floorplan
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not run
+     - not placed
+     - `top-01 <top-01-unit-names.rst>`_
+   * - top-02
+     - placed
+     - -6,778.6
+     - -16,069.9
+     - -8.0
+     - not routed
+     - not run
+     - 22,451
+     - `top-02 <top-02-free-placement.rst>`_
+   * - top-03
+     - placed
+     - -18,137.3
+     - -32,031.8
+     - -8.0
+     - not routed
+     - not run
+     - 24,679
+     - `top-03 <top-03-unit-fences.rst>`_
+   * - top-04
+     - placed
+     - -3,118.3
+     - -11,641.1
+     - -8.0
+     - 967,478 tracks, unfinished
+     - not run
+     - 22,099
+     - `top-04 <top-04-register-fences.rst>`_
+   * - top-05
+     - placed
+     - -3,260.4
+     - -12,957.9
+     - -8.0
+     - not routed
+     - not run
+     - 22,100
+     - `top-05 <top-05-free-repeaters.rst>`_

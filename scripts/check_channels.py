@@ -186,6 +186,8 @@ def check(def_path, lef_paths, master):
             if strip in regions:
                 arm_nets[tuple(sorted(arm))].add(net)
 
+    if not edge_pins:
+        raise SystemExit("check_channels: no net reaches a slice pin")
     for (inst, edge), count in sorted(edge_pins.items()):
         figures["pins %s %s" % (inst, edge)] = count
         if count > EDGE_PINS_MAX:

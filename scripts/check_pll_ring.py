@@ -167,6 +167,8 @@ def check(def_path, lef_paths, master):
         misses.append("%d cells within %.0f um of the PLL, such as %s" % (len(crowded), RING_UM, crowded[0]))
 
     # nets of the pll
+    if not statements(text, "NETS"):
+        raise SystemExit("check_pll_ring: the DEF has no nets")
     own_nets = set(SUPPLY_NETS)
     for statement in statements(text, "NETS"):
         name = statement.split()[1]

@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Puts a cell on the free row site nearest to the east of (x, y) and fixes it
-# there, so that placement builds around it.
+# there, out of any fence, so that placement builds around it.
 proc fix_cell_near {inst x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -39,6 +39,9 @@ proc fix_cell_near {inst x y} {
       }
     }
     if {!$taken} {
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] removeInst $inst
+      }
       $inst setOrient [$row getOrient]
       $inst setLocation $site_x [$box yMin]
       $inst setPlacementStatus FIRM

@@ -28,14 +28,14 @@ export ADDITIONAL_LIBS += $(PROJECT_ROOT)/views/clk_pll_ss.lib $(SLICE_VIEWS)/zl
 
 # die
 # Three slots of a slice's side and two channels across, between the west and
-# east strips, and likewise between the south and north strips. The strip
-# widths are derived in the plan (Floorplan, Strips). The west strip is 0.1 um
-# over the plan's 52 um, because the PLL's x is rounded up to the M5 pitch
-# and its ring must end short of the south-west slot.
+# east strips. The die is square, and the north strip takes what is left
+# above the grid (50 um). The strip widths are derived in the plan
+# (Floorplan, Strips). The west strip is 0.1 um over the plan's 52 um,
+# because the PLL's x is rounded up to the M5 pitch and its ring must end
+# short of the south-west slot.
 export WEST_STRIP = 52.1
 export EAST_STRIP = 32
 export SOUTH_STRIP = 34
-export NORTH_STRIP = 50
 export CHANNEL = 12
 export CORE_MARGIN = 1.08
 SLICE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(SLICE_LEF) 2>/dev/null)
@@ -56,7 +56,7 @@ export PLL_RING = 8
 export TAPCELL_TCL = $(FLOW_DIR)/zle_top/tapcell.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/zle_top/clock_cells.tcl
 export PDN_TCL = $(FLOW_DIR)/zle_top/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/zle_top/pll_supply.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/zle_top/supply.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
@@ -80,6 +80,7 @@ export TNS_END_PERCENT = 100
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/zle_top/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/zle_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -buf_list {$(CTS_BUF_LIST)}

@@ -23,16 +23,39 @@ proc size_of {inst} {
 }
 
 # slots
+# The slots are laid out with channels a little under the 12 um at most that
+# the floorplan allows, since each slot's corner then moves to the track grid
+# by up to half a pitch.
 set slices [instances_of zle_slice]
 if {[llength $slices] != 8} {
   error "expected 8 slices, found [llength $slices]"
 }
 lassign [size_of [lindex $slices 0]] slice_width slice_height
+set spacing [expr {$::env(CHANNEL) - 0.05}]
 set column_x {}
 set row_y {}
 for {set slot 0} {$slot < 3} {incr slot} {
-  lappend column_x [expr {$::env(WEST_STRIP) + $slot * ($slice_width + $::env(CHANNEL))}]
-  lappend row_y [expr {$::env(SOUTH_STRIP) + $slot * ($slice_height + $::env(CHANNEL))}]
+  lappend column_x [expr {$::env(WEST_STRIP) + $slot * ($slice_width + $spacing)}]
+  lappend row_y [expr {$::env(SOUTH_STRIP) + $slot * ($slice_height + $spacing)}]
+}
+
+# A slice's pins lie on its M5 tracks (south edge) and M4 tracks (west edge).
+# They stay on the top's tracks when the copy's corner is a whole number of
+# pitches from the die's origin, or, for a copy flipped along that axis, twice
+# the track offset less the slice's size.
+proc on_tracks {position size flipped layer axis} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set pitch [expr {$step / double($dbu)}]
+  set offset [expr {$origin / double($dbu)}]
+  set residue [expr {$flipped ? fmod(2 * $offset - $size, $pitch) : 0.0}]
+  return [expr {$residue + round(($position - $residue) / $pitch) * $pitch}]
 }
 
 # slices clockwise from the south-west slot
@@ -51,8 +74,9 @@ set slots {
 }
 foreach inst $slices slot $slots {
   lassign $slot column row orientation
-  place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] [lindex $row_y $row]] \
-    -orientation $orientation
+  set x [on_tracks [lindex $column_x $column] $slice_width [expr {$orientation in {MY R180}}] M5 x]
+  set y [on_tracks [lindex $row_y $row] $slice_height [expr {$orientation in {MX R180}}] M4 y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
 # pll
@@ -127,16 +151,34 @@ puts [format "floorplan: PLL at (%.3f, %.3f), ring (%.3f, %.3f) to (%.3f, %.3f)"
   $pll_x0 $pll_y0 $ring_x0 $ring_y0 $ring_x1 $ring_y1]
 
 # channels
-# The channels carry only slice nets to the hub and take no cells.
-set grid_x0 [lindex $column_x 0]
-set grid_y0 [lindex $row_y 0]
-set grid_x1 [expr {[lindex $column_x 2] + $slice_width}]
-set grid_y1 [expr {[lindex $row_y 2] + $slice_height}]
+# The channels carry only slice nets to the hub and take no cells. Each
+# spans from the nearest slice edge on one side to the farthest on the other.
+set east_edges [dict create]
+set west_edges [dict create]
+set north_edges [dict create]
+set south_edges [dict create]
+foreach inst $slices slot $slots {
+  lassign $slot column row
+  set box [$inst getBBox]
+  dict lappend west_edges $column [expr {[$box xMin] / double($dbu)}]
+  dict lappend east_edges $column [expr {[$box xMax] / double($dbu)}]
+  dict lappend south_edges $row [expr {[$box yMin] / double($dbu)}]
+  dict lappend north_edges $row [expr {[$box yMax] / double($dbu)}]
+}
+set grid_x0 [tcl::mathfunc::min {*}[dict get $west_edges 0]]
+set grid_x1 [tcl::mathfunc::max {*}[dict get $east_edges 2]]
+set grid_y0 [tcl::mathfunc::min {*}[dict get $south_edges 0]]
+set grid_y1 [tcl::mathfunc::max {*}[dict get $north_edges 2]]
 foreach slot {0 1} {
-  set channel_x [expr {[lindex $column_x $slot] + $slice_width}]
-  set channel_y [expr {[lindex $row_y $slot] + $slice_height}]
-  create_blockage -region [list $channel_x $grid_y0 [expr {$channel_x + $::env(CHANNEL)}] $grid_y1]
-  create_blockage -region [list $grid_x0 $channel_y $grid_x1 [expr {$channel_y + $::env(CHANNEL)}]]
+  set next [expr {$slot + 1}]
+  set channel_x0 [tcl::mathfunc::min {*}[dict get $east_edges $slot]]
+  set channel_x1 [tcl::mathfunc::max {*}[dict get $west_edges $next]]
+  set channel_y0 [tcl::mathfunc::min {*}[dict get $north_edges $slot]]
+  set channel_y1 [tcl::mathfunc::max {*}[dict get $south_edges $next]]
+  create_blockage -region [list $channel_x0 $grid_y0 $channel_x1 $grid_y1]
+  create_blockage -region [list $grid_x0 $channel_y0 $grid_x1 $channel_y1]
+  puts [format "floorplan: channels up to %.3f um between columns %d and %d, %.3f um between rows %d and %d" \
+    [expr {$channel_x1 - $channel_x0}] $slot $next [expr {$channel_y1 - $channel_y0}] $slot $next]
 }
 puts [format "floorplan: die %.3f um, slices %.3f x %.3f um, grid (%.3f, %.3f) to (%.3f, %.3f)" \
   $die_x1 $slice_width $slice_height $grid_x0 $grid_y0 $grid_x1 $grid_y1]

@@ -1,6 +1,4 @@
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set dbu [$block getDbUnitsPerMicron]
 
 # supplies
 # The PLL has a supply pair of its own, which joins nothing else.

@@ -35,9 +35,8 @@ set hub_x1 [expr {$hub_x0 + $slot_width}]
 set hub_y1 [expr {$hub_y0 + $slot_height}]
 
 # strips
-# The west and east strips run the full height of the core, and the north and
-# south strips lie between them. The pll ring takes the south end of the west
-# strip.
+# The east strip runs the full height of the core, the north strip takes the
+# north-west corner, and the pll ring takes the south end of the west strip.
 set strips [dict create \
   west [list $core_x0 $ring_y1 $grid_x0 $grid_y1] \
   east [list $grid_x1 $core_y0 $core_x1 $core_y1] \
@@ -49,20 +48,25 @@ dict for {name box} $strips {
 }
 
 # Keeps the cells whose names match the patterns inside the box, and with
-# them every cell of the same units whose outputs reach only cells already
-# kept there. The placer keeps all other cells out of the box.
-proc fence {name box patterns} {
+# them every other cell of the same units, or of no unit, whose outputs reach
+# only cells kept there, the given ports or, with blocks set, the slices'
+# pins. Repair buffers join the group of their driver. The placer keeps all
+# other cells out of the box.
+proc fence {name boxes patterns {ports {}} {blocks 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
   set group [odb::dbGroup_create $region $name]
   set members [dict create]
-  set units [dict create]
+  set units [dict create {} 1]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
       continue
     }
     foreach pattern $patterns {
@@ -74,17 +78,20 @@ proc fence {name box patterns} {
       }
     }
   }
-  set fenced [dict size $members]
+  set named [dict size $members]
 
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set unit [expr {[string first . [$inst getName]] < 0 ? {} : [lindex [split [$inst getName] .] 0]}]
+    if {[dict exists $units $unit] && [$inst getGroup] eq "NULL" && ![$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      lappend candidates $inst
+    }
+  }
   set added 1
   while {$added} {
     set added 0
-    foreach inst [$block getInsts] {
-      set inst_name [$inst getName]
-      if {[dict exists $members $inst_name] || [$inst getGroup] ne "NULL" || [$inst isFixed]
-          || ![dict exists $units [lindex [split $inst_name .] 0]]} {
-        continue
-      }
+    set left {}
+    foreach inst $candidates {
       set sinks 0
       set inside 1
       foreach iterm [$inst getITerms] {
@@ -92,34 +99,58 @@ proc fence {name box patterns} {
           continue
         }
         set net [$iterm getNet]
-        if {[llength [$net getBTerms]]} {
-          set inside 0
+        foreach bterm [$net getBTerms] {
+          incr sinks
+          set known 0
+          foreach port $ports {
+            if {[string match $port [$bterm getName]]} {
+              set known 1
+            }
+          }
+          if {!$known} {
+            set inside 0
+          }
         }
         foreach sink [$net getITerms] {
-          if {[$sink isInputSignal]} {
-            incr sinks
-            if {![dict exists $members [[$sink getInst] getName]]} {
-              set inside 0
-            }
+          if {![$sink isInputSignal]} {
+            continue
+          }
+          incr sinks
+          set sink_inst [$sink getInst]
+          if {!([dict exists $members [$sink_inst getName]] || ($blocks && [[$sink_inst getMaster] isBlock]))} {
+            set inside 0
           }
         }
       }
       if {$sinks && $inside} {
         $group addInst $inst
-        dict set members $inst_name 1
+        dict set members [$inst getName] 1
         set added 1
+      } else {
+        lappend left $inst
       }
     }
+    set candidates $left
   }
-  puts "strips: $fenced registers and [expr {[dict size $members] - $fenced}] cells of their logic fenced in $name"
+  puts "strips: $named named cells and [expr {[dict size $members] - $named}] cells of their logic fenced in $name"
 }
 
 # fences
-# The write buffer and the media port registers fill the east strip, beside
-# the media data pins. The second stage of the host write data and the media
-# read data toward the host sit in the corridor above the hub, halfway along
-# their way. Every other cell is placed freely and follows its nets to the
-# pins, the slices' port corners and these fences.
-set east_registers {u_wbuf.* u_merge.g_buffer* u_merge.g_port* u_merge.issue_* u_merge.pick_* u_merge.media_req_* u_merge.wbuf_read_*}
-fence east_units [dict get $strips east] $east_registers
-fence corridor_units [list $hub_x0 $grid_y1 $hub_x1 $core_y1] {u_ingress.u_w2.* u_merge.u_md_data.*}
+# Fences hold the registers whose place the data flow fixes, with the logic
+# that feeds only them. The write buffer and the media port registers fill
+# the east strip beside the media data pins. The second stage of the host
+# write data and the media read data toward the host sit in the corridor
+# above the hub, halfway along their way. The host port registers stand in a
+# band along the west edge, beside the host pins, and the register block and
+# the clock generation take the west half of the south strip. The rest of the
+# logic (distribution, merge control, allocator, detection and expansion) is
+# placed freely and follows its nets into the hub, the north-west corner and
+# the rest of the strips.
+set host_band [list $core_x0 [expr {$hub_y0 - 50.0}] [expr {$core_x0 + 25.0}] $core_y1]
+fence east_units [list [dict get $strips east]] \
+  {u_wbuf.* u_merge.g_buffer* u_merge.g_port* u_merge.issue_* u_merge.media_req_* u_merge.wbuf_read_*} {media*}
+fence corridor_units [list [list $hub_x0 $grid_y1 $hub_x1 $core_y1]] {u_ingress.u_w2.* u_merge.u_md_data.*}
+fence host_port_units [list $host_band] \
+  {u_ingress.u_w1.* u_ingress.rd_addr* u_ingress.rd_tag* u_ingress.rd_valid* u_ingress.rd_ready_q* u_ingress.wr_ready_q*
+   u_expand.u_out.* u_expand.out_valid* u_dist.cmp_queue* u_dist.host_cmp_tag* u_dist.cmp_valid*} {host_*}
+fence south_units [list [list $ring_x1 $core_y0 $hub_x1 $grid_y0]] {u_regs.* u_clkgen.*} {ahb_* core_*}
