@@ -130,3 +130,4 @@ signoff:
 	$(MAKE) gds-top
 	signoff run signoff/zle_slice.toml
 	signoff run signoff/zle_top.toml
+include tools/checks.mk
