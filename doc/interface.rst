@@ -171,6 +171,8 @@ Ordering and collisions
      - The first request to miss installs the tag with fill pending. Later requests to the page wait for the fill.
    * - one page, fill and writeback
      - A fill of a page whose writeback has not been acknowledged waits for that acknowledge.
+   * - one page, two writebacks
+     - A writeback of a page, from an eviction or from ``CMD.FLUSH``, waits until that page's earlier writeback is acknowledged.
    * - one set, four ways in use
      - A way with a live pending-update entry or a fill pending is not evicted. When every way of the set is held, the miss waits in the request queue and is replayed.
    * - write buffer entry

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan of the unit was reviewed against its targets before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries, clocks, resets, power and the design's own hazards. A finding was kept only when its failing case could be shown. Later changes to the architecture were reviewed the same way, and their findings follow as DR-12 to DR-17. The fixes are part of the specification. A finding stays open until the test or run that covers it exists and passes, and none does yet.
+
+Severity is high where data, a transfer or a whole test mode is lost, and medium where a target or a margin is missed.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two real writes to lines 0 and 1 of a zero page without a chunk arrive one cycle apart. Both find no chunk and both request one, so a chunk leaks from the pool or a line is read from the wrong chunk. Two back-to-back reads of an uncached page likewise both miss and fill the page into two ways.
+     - high
+     - The meta word carries chunk requested and fill pending. Later requests to the page wait for the grant or the fill.
+     - Not yet covered. The message model under ``make model``, and directed testbench cases of both sequences.
+   * - DR-2
+     - A pattern write to line 3 of a clean page is followed one cycle later by a write of another pattern to line 5. The second reads a stale meta word, finds no dictionary index and installs its own, so line 3 then reads the second pattern. A stale meta word can also drop a chunk pointer or a dirty bit.
+     - high
+     - Every change to a vector passes through one update stage that writes the plane and meta words together. A younger lookup of the same set takes the whole 192-bit vector from it, and stalls where the bypass cannot serve.
+     - Not yet covered. The slice pipeline model under ``make model``, and testbench cases of back-to-back updates to one set (pattern, chunk grant, dirty bit against a miss).
+   * - DR-3
+     - After reset the meta SRAMs hold random valid and dirty bits. The first miss writes back a garbage victim over another page's vector, and a four-state simulation shows unknown response valids. Unloaded dictionary entries compare as unknown.
+     - high
+     - After every core reset each slice sweeps its 256 sets, writing invalid meta words and a zero dictionary, and returns no credit until the sweep ends.
+     - Not yet covered. The four-state reset simulation (no control output unknown after reset), and a testbench access in the first cycle the host ports accept after reset.
+   * - DR-4
+     - In shift the second stage of the ``hresetn`` synchronizer sits on a chain, and a shifted 0 resets the fabric domain. The core reset also depends on the PLL lock, which is unknown with the PLL bypassed.
+     - high
+     - With ``scan_mode`` set each reset comes straight from its pin and the lock term is ignored. Synchronizer stages are kept off the chains.
+     - Not yet covered. The scan shift simulation through every chain, with patterns of zeros and of ones.
+   * - DR-5
+     - While the core is in reset, an AHB write to a core register waits for an acknowledge that never comes, and the bus hangs. After ``hresetn`` alone, a toggle handshake replays a phantom write or loses the first one.
+     - high
+     - Both halves of every crossing are reset by either domain's reset. A core-register access during a core reset ends at once with ERROR and no effect.
+     - Not yet covered. Testbench runs with each reset alone in mid-traffic, each with an access in the first cycle after the reset ends.
+   * - DR-6
+     - With ``PLL_CFG`` reset by ``hresetn``, a fabric reset alone changes the PLL under a running core, which then runs off frequency until lock loss resets it. With ``PLL_CFG`` in the core domain, the core reset during relock undoes every write.
+     - high
+     - ``PLL_CFG`` is in the fabric domain and reset by ``rst_n`` alone. It is written only while ``CORE_HOLD`` holds the core in reset, and the core clock is gated, glitch-free, until the lock has been stable for 64 reference cycles.
+     - Not yet covered. A testbench case that changes the configuration, checks that the core stays in reset and gated until lock and then runs traffic, and the fabric-reset-alone run showing the PLL untouched.
+   * - DR-7
+     - Two slices' port corners meet at each hub corner. With the first slice interface one channel arm took about 760 nets against 770 tracks, 578 after the router's adjustment, and a detour through the strips would add 400 to 600 um to latency stages.
+     - high
+     - The slice interface is cut to 384 signal pins, 192 on each port edge, by narrow separate lanes, 64-bit vector beats, grants and completions on the response lanes, and bases added in the top. No arm carries more than 384 slice nets, within the cap of 450.
+     - Not yet covered. A pin count per slice edge and a net count per arm from the floorplan script, and the top's global-route congestion map with no overflow.
+   * - DR-8
+     - With one request lane per slice, a read and a write to the same slice in one cycle (1 in 8 under spread traffic) lose a slot that is never made up, so each acceptance rate settles near 0.94.
+     - medium
+     - Separate read and write lanes, which can both enqueue in one cycle.
+     - Not yet covered. The testbench workload run's ``read_accept_rate`` and ``write_accept_rate`` against 0.98.
+   * - DR-9
+     - Every write took a write buffer entry at ingress, zero and pattern writes too. Misses hold entries for about 40 cycles, so at 30% write misses write acceptance falls to about 0.91.
+     - medium
+     - Only a write whose eight words differ takes an entry, and a pattern write that turns real is rebuilt from its value. The specification states the miss rate that 16 entries carry (under a fifth of real writes).
+     - Not yet covered. A workload variant with real writes missing at that rate, reporting write acceptance.
+   * - DR-10
+     - A core reset with ten media requests outstanding leaves them at the controller. A stale response with a reused tag is installed as a fill, and stale credit returns let the unit send more requests than the controller can hold.
+     - medium
+     - The core reset is shared with the transaction layer's and media controllers' ports, which drop their transfers in flight. The testbench resets its host and media models with it.
+     - Not yet covered. The core-reset-in-mid-traffic run, with the models reset and the first access after the reset checked.
+   * - DR-11
+     - Counted bottom-up, the top holds about 12,500 flops and 40,000 cells against the target of 32,000, and the write buffer does not fit an 18 um east strip with its nets.
+     - medium
+     - The specification carries the bottom-up count. The buffer is bit-sliced along the east edge beside the media data pins, the east strip is 32 um, and the die is derived again at about 565 um.
+     - Not yet covered. The first synthesis count of the top against the estimate, and the placed utilization and congestion of the east strip.
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-12
+     - A dirty vector is evicted and its writeback issued. A miss on the same page then issues a fill, the media controller answers the fill first, and the stale vector is restored, losing the page's newer lines, chunk pointer or pattern.
+     - high
+     - A fill of a page waits until that page's writeback is acknowledged.
+     - Not yet covered. The message model under ``make model``, and a testbench case in which the media model delays the writeback acknowledge.
+   * - DR-13
+     - An overwrite of a line that was already real had no pending-update entry. A later read or write of the line could pass it at the media controller and return or leave stale data.
+     - high
+     - Every media access to a line holds a pending-update entry until its response.
+     - Not yet covered. The message model, and a testbench case of two real writes and a read to one real line back to back, with the media model reordering its responses.
+   * - DR-14
+     - Nothing initialized the vector table in media, so the first access to a page used a meaningless vector, with random planes and chunk pointer.
+     - high
+     - In the media encoding an all-zero table line is a page of zero lines without a chunk, which the media controller's own initialization gives. ``CMD.CLEAR`` writes such lines for pages 0 to ``VT_PAGES - 1`` where firmware must.
+     - Not yet covered. A testbench run that reads pages never written from a zeroed media model, and a ``CMD.CLEAR`` run over a media model that starts with nonzero data.
+   * - DR-15
+     - The partners on the core clock had neither the core clock nor the core reset, so their port registers could not be timed against the unit's and the reset shared for DR-10 had no source.
+     - high
+     - The outputs ``core_clk_out`` and ``core_rst_n_out``. Balancing ``core_clk_out`` to the port registers' mean arrival is a clock tree step that is not done yet.
+     - Not yet covered. The testbench's host and media models clocked and reset from these outputs, and port timing after clock tree synthesis.
+   * - DR-16
+     - After a core reset the host ports reopened when the sweep ended, before firmware had reloaded the dictionary. A read of a pattern line then met a zero entry and returned the wrong data.
+     - high
+     - The host ports stay closed until firmware sets ``CTRL.HOST_ENABLE``.
+     - Not yet covered. A testbench case that resets the core, holds requests at the closed ports, and reads a pattern line in the first cycle after the enable.
+   * - DR-17
+     - The PLL lock clock gate took ``scan_en`` as its test enable. In capture, with ``scan_en`` low, the gate followed the lock qualifier and could block the core domain's capture pulse.
+     - high
+     - The lock gate's test enable is ``scan_mode``, and capture mode is part of the specification. Its constraints and a capture cycle in the scan shift simulation are not built yet.
+     - Not yet covered. A capture cycle in the scan shift simulation, and capture-mode constraints in the timing run.
+   * - DR-18
+     - A flush writeback of a page and a later eviction writeback of the same page were both in flight. The media controller performed them in reverse order and kept the older vector. Found by the message model.
+     - high
+     - A writeback of a page waits until that page's earlier writeback is acknowledged.
+     - The message model's run ``messages_without_writeback_serial`` shows the failure and ``messages_flush`` passes with the rule. No testbench case yet.
+   * - DR-19
+     - Every value whose eight bytes XOR to zero, such as a repeated byte, a repeated 16-bit word or a repeated 32-bit word, hashes to dictionary slot 0. Only one such value can ever be a pattern, so common fill values (all ones, 0xDEADBEEF twice) compete for one slot.
+     - low
+     - None. The hash is fixed by the specification, and firmware chooses which value holds slot 0. Such writes are stored as real.
+     - Not covered by a test. The limitation is stated in the plan.
