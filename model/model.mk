@@ -43,7 +43,10 @@ MODEL_MESSAGES := $(MODEL_DIR)/messages.m
 MODEL_PIPELINE := $(MODEL_DIR)/pipeline.m
 MODEL_RUN_OPTIONS := --threads $(MODEL_THREADS)
 MODEL_TRACE_OPTIONS := --threads 1
-MODEL_PIPELINE_OPTIONS := $(MODEL_RUN_OPTIONS)
+# The clock rule is always enabled, so the checker's own deadlock search would stop
+# on the idle end state. The model's stall-limit invariant checks progress instead.
+MODEL_PIPELINE_OPTIONS := $(MODEL_RUN_OPTIONS) --deadlock-detection off
+MODEL_PIPELINE_TRACE := $(MODEL_TRACE_OPTIONS) --deadlock-detection off
 
 .PHONY: model model-messages model-pipeline
 
@@ -69,3 +72,14 @@ model-messages:
 
 model-pipeline:
 	$(call model_run,pipeline,$(MODEL_PIPELINE),,$(MODEL_PIPELINE_OPTIONS),)
+	$(call model_run,pipeline_without_whole_vector_bypass,$(MODEL_PIPELINE),WHOLE_VECTOR_BYPASS=false,$(MODEL_PIPELINE_TRACE),pattern read returns a stale value)
+	$(call model_run,pipeline_without_whole_vector_bypass_writes,$(MODEL_PIPELINE),WHOLE_VECTOR_BYPASS=false HOST_READS=false,$(MODEL_PIPELINE_TRACE),every line reads as the reference memory)
+	$(call model_run,pipeline_without_bypass,$(MODEL_PIPELINE),BYPASS=false,$(MODEL_PIPELINE_TRACE),every line reads as the reference memory)
+	$(call model_run,pipeline_without_stall,$(MODEL_PIPELINE),STALL=false,$(MODEL_PIPELINE_TRACE),ops between read and write of the set are of one page)
+	$(call model_run,pipeline_without_squash,$(MODEL_PIPELINE),SQUASH=false,$(MODEL_PIPELINE_TRACE),writes to a page performed out of order)
+	$(call model_run,pipeline_without_writeback_hold,$(MODEL_PIPELINE),WRITEBACK_HOLD=false,$(MODEL_PIPELINE_TRACE),no fill of a page while its writeback is at media)
+	$(call model_run,pipeline_without_fill_pending_wait,$(MODEL_PIPELINE),FILL_PENDING_WAIT=false,$(MODEL_PIPELINE_TRACE),read of undefined value)
+	$(call model_run,pipeline_without_chunk_requested,$(MODEL_PIPELINE),CHUNK_REQUESTED=false,$(MODEL_PIPELINE_TRACE),second chunk granted to one page)
+	$(call model_run,pipeline_without_allocation_match,$(MODEL_PIPELINE),ALLOCATION_MATCH=false,$(MODEL_PIPELINE_TRACE),at most one media access per line)
+	$(call model_run,pipeline_without_pin_held_ways,$(MODEL_PIPELINE),PIN_HELD_WAYS=false,$(MODEL_PIPELINE_TRACE),every line reads as the reference memory)
+	$(call model_run,pipeline_without_dictionary_check,$(MODEL_PIPELINE),DICTIONARY_CHECK=false,$(MODEL_PIPELINE_TRACE),pattern read returns a stale value)
