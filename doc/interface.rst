@@ -458,7 +458,7 @@ Each ``zle_slice`` has 384 signal pins. Requests reach a slice by page (line add
      - host tag
    * - ``rd_credit``
      - out
-     - pulse returns one read credit, 16 in all
+     - pulse returns one read credit, ``SLICE_ENTRIES / 2`` (20) in all
    * - ``wr_valid``
      - in
      - write lane beat
@@ -470,7 +470,7 @@ Each ``zle_slice`` has 384 signal pins. Requests reach a slice by page (line add
      - first beat: address in [30:0], host tag in [42:31], write buffer entry in [46:43], or dictionary index in [7:0]. Second beat of ``WR_REPEAT`` and ``WR_DICT``, in the next cycle: the value.
    * - ``wr_credit``
      - out
-     - pulse returns one write credit, 16 in all, one per transfer
+     - pulse returns one write credit, ``SLICE_ENTRIES / 2`` (20) in all, one per transfer
    * - ``rsp_valid``, ``rsp_kind[1:0]``, ``rsp_tag[11:0]``, ``rsp_value[63:0]``
      - out
      - ``RSP_WRITE_DONE``, ``RSP_READ_ZERO``, ``RSP_READ_PATTERN`` with its value, ``RSP_FLUSH_DONE``

@@ -254,7 +254,7 @@ Every flop is a scan flop except the stages of reset and data synchronizers. Wit
 Sizing
 ------
 
-``zle_pkg::SLICE_ENTRIES`` sets the depth of the request queue and of the pending-update table in every slice. It is planned at 32, and any even value from 12 to 40 is accepted. The read and write credits of a slice are half of it each (16 at 32). The first synthesis sets it so that a slice comes nearest 36,000 cells.
+``zle_pkg::SLICE_ENTRIES`` sets the depth of the request queue and of the pending-update table in every slice. It is planned at 32, and any even value from 12 to 40 is accepted. The read and write credits of a slice are half of it each (16 at 32). The first synthesis sets it so that a slice comes nearest 36,000 cells. At 32 the slice synthesized to 27,242 cells and 9,379 flops (slice RTL of the first full pass, estimate by the synthesis timing model), well under the target, so it is set to 40, the top of the accepted range, with 20 credits a lane. The counts at 40 are recorded in runs/.
 
 The write buffer has 16 entries. At one real write per cycle it stays clear of back-pressure while the mean life of an entry, from acceptance to its media write, stays under 16 cycles. With about 10 cycles for a write whose vector is cached and about 40 for one that misses (both estimates), the mean life is 10 + 30m cycles for a miss rate m, which is under 16 while fewer than a fifth of real writes miss.
 

@@ -1,7 +1,7 @@
 package zle_pkg;
 
   // sizing
-  localparam int SLICE_ENTRIES = 32;
+  localparam int SLICE_ENTRIES = 40;
   localparam int SLICES = 8;
   localparam int RD_CREDITS = SLICE_ENTRIES / 2;
   localparam int WR_CREDITS = SLICE_ENTRIES / 2;

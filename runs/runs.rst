@@ -61,6 +61,15 @@ Each row is a stage that a run of the partition ``zle_slice`` reached in the flo
      - not run
      - 6,469
      - `slice-04 <slice-04-clock-tree.rst>`_
+   * - slice-05
+     - synthesized
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not run
+     - 5,793 (synthesis)
+     - `slice-05 <slice-05-sizing.rst>`_
    * - top-01
      - floorplan
      - not placed
