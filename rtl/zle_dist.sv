@@ -1,0 +1,522 @@
+module zle_dist
+  import zle_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic                               in_rd_valid,
+  input  logic [LINE_ADDR_W-1:0]             in_rd_addr,
+  input  logic [HOST_TAG_W-1:0]              in_rd_tag,
+  output logic                               in_rd_credit,
+
+  input  logic                               in_wr_valid,
+  input  logic [2:0]                         in_wr_op,
+  input  logic [LINE_ADDR_W-1:0]             in_wr_addr,
+  input  logic [HOST_TAG_W-1:0]              in_wr_tag,
+  input  logic [WBUF_IDX_W-1:0]              in_wr_entry,
+  input  logic [VALUE_W-1:0]                 in_wr_value,
+  output logic [1:0]                         in_wr_credit,
+
+  output logic [SLICES-1:0]                  slice_rd_valid,
+  output logic [SLICE_ADDR_W-1:0]            slice_rd_addr,
+  output logic [HOST_TAG_W-1:0]              slice_rd_tag,
+  input  logic [SLICES-1:0]                  slice_rd_credit,
+
+  output logic [SLICES-1:0]                  slice_wr_valid,
+  output logic [SLICES-1:0][2:0]             slice_wr_op,
+  output logic [SLICES-1:0][VALUE_W-1:0]     slice_wr_payload,
+  input  logic [SLICES-1:0]                  slice_wr_credit,
+
+  input  logic [SLICES-1:0]                  slice_rsp_valid,
+  input  logic [SLICES-1:0][1:0]             slice_rsp_kind,
+  input  logic [SLICES-1:0][HOST_TAG_W-1:0]  slice_rsp_tag,
+  input  logic [SLICES-1:0][VALUE_W-1:0]     slice_rsp_value,
+  output logic [SLICES-1:0]                  slice_rsp_credit,
+
+  input  logic                               dict_load_valid,
+  output logic                               dict_load_ready,
+  input  logic [DICT_IDX_W-1:0]              dict_load_index,
+  input  logic [VALUE_W-1:0]                 dict_load_value,
+  input  logic                               flush_start,
+  output logic                               flush_busy,
+  output logic                               sweep_busy,
+
+  output logic                               el_valid,
+  output logic                               el_pattern,
+  output logic [HOST_TAG_W-1:0]              el_tag,
+  output logic [VALUE_W-1:0]                 el_value,
+  input  logic                               el_credit,
+
+  output logic                               host_cmp_valid,
+  input  logic                               host_cmp_ready,
+  output logic [HOST_TAG_W-1:0]              host_cmp_tag,
+  output logic                               cmp_done
+);
+
+  localparam int RD_DEPTH = 4;
+  localparam int WR_DEPTH = 8;
+  localparam int WR_COUNT_W = $clog2(WR_DEPTH + 1);
+  localparam int CMP_DEPTH = 4;
+  localparam int EL_CREDIT_W = 3;
+  localparam int SLICE_CREDIT_W = 5;
+  localparam int RSP_PTR_W = $clog2(RSP_CREDITS);
+  localparam int SLICE_W = SLICE_SEL_W;
+
+  typedef struct packed {
+    logic [LINE_ADDR_W-1:0] addr;
+    logic [HOST_TAG_W-1:0]  tag;
+  } rd_entry_t;
+
+  typedef struct packed {
+    logic [2:0]             op;
+    logic [LINE_ADDR_W-1:0] addr;
+    logic [HOST_TAG_W-1:0]  tag;
+    logic [WBUF_IDX_W-1:0]  entry;
+    logic [VALUE_W-1:0]     value;
+  } wr_entry_t;
+
+  typedef struct packed {
+    logic [1:0]            kind;
+    logic [HOST_TAG_W-1:0] tag;
+    logic [VALUE_W-1:0]    value;
+  } rsp_entry_t;
+
+  // read lane
+  rd_entry_t                             rd_queue [RD_DEPTH];
+  logic [1:0]                            rd_head;
+  logic [1:0]                            rd_tail;
+  logic [2:0]                            rd_count;
+  rd_entry_t                             rd_incoming;
+  rd_entry_t                             rd_next;
+  logic                                  rd_next_valid;
+  logic [SLICE_W-1:0]                    rd_slice;
+  logic [SLICE_ADDR_W-1:0]               rd_slice_addr;
+  logic                                  rd_send;
+  logic [2:0]                            rd_owed;
+  logic [3:0]                            rd_owed_total;
+  logic [SLICES-1:0][SLICE_CREDIT_W-1:0] rd_credits;
+  logic [SLICES-1:0]                     rd_has_credit;
+  logic [SLICES-1:0]                     rd_full_seen;
+
+  // write lane
+  wr_entry_t [WR_DEPTH-1:0]              wr_queue;
+  logic [WR_COUNT_W-1:0]                 wr_count;
+  logic [1:0][SLICE_W-1:0]               wr_slice;
+  logic [1:0][SLICE_ADDR_W-1:0]          wr_slice_addr;
+  logic [1:0][VALUE_W-1:0]               host_payload;
+  logic [1:0]                            host_go;
+  logic [1:0]                            host_repeat;
+  logic [1:0]                            removed;
+  logic [3:0]                            wr_owed;
+  logic [4:0]                            wr_owed_total;
+  logic [SLICES-1:0]                     wr_open;
+  logic [SLICES-1:0][SLICE_CREDIT_W-1:0] wr_credits;
+  logic [SLICES-1:0]                     wr_has_credit;
+  logic [SLICES-1:0]                     wr_full_seen;
+  logic [SLICES-1:0]                     second_q;
+  logic [SLICES-1:0][1:0]                second_source_q;
+  logic [1:0][VALUE_W-1:0]               repeat_value_q;
+  logic [1:0][SLICES-1:0]                host_first;
+  logic [SLICES-1:0]                     first_beat;
+
+  // dictionary loads and flush
+  logic                                  dict_accept;
+  logic [SLICES-1:0]                     dict_pending;
+  logic [SLICES-1:0]                     dict_go;
+  logic [DICT_IDX_W-1:0]                 dict_index_q;
+  logic [VALUE_W-1:0]                    dict_value_q;
+  logic                                  flush_accept;
+  logic [SLICES-1:0]                     flush_pending;
+  logic [SLICES-1:0]                     flush_waiting;
+  logic [SLICES-1:0]                     flush_go;
+  logic [SLICES-1:0]                     flush_done;
+
+  // responses
+  rsp_entry_t                            rsp_queue [SLICES][RSP_CREDITS];
+  logic [SLICES-1:0][RSP_PTR_W-1:0]      rsp_head;
+  logic [SLICES-1:0][RSP_PTR_W-1:0]      rsp_tail;
+  logic [SLICES-1:0][RSP_PTR_W:0]        rsp_count;
+  rsp_entry_t [SLICES-1:0]               rsp_next;
+  logic [SLICES-1:0]                     rsp_next_valid;
+  logic [SLICES-1:0]                     read_request;
+  logic [SLICES-1:0]                     write_request;
+  logic [SLICES-1:0]                     read_grant;
+  logic [SLICES-1:0]                     write_grant;
+  logic [SLICES-1:0]                     rsp_take;
+  logic [SLICES-1:0][2:0]                rsp_owed;
+  rsp_entry_t                            read_pick;
+  rsp_entry_t                            write_pick;
+  logic [EL_CREDIT_W-1:0]                el_credits;
+
+  // completions
+  logic                                  cmp_merge_valid;
+  logic [HOST_TAG_W-1:0]                 cmp_merge_tag;
+  logic [HOST_TAG_W-1:0]                 cmp_queue [CMP_DEPTH];
+  logic [1:0]                            cmp_head;
+  logic [1:0]                            cmp_tail;
+  logic [2:0]                            cmp_count;
+  logic [2:0]                            cmp_credits;
+  logic                                  cmp_load;
+  logic                                  cmp_pop;
+  logic                                  cmp_return;
+  logic                                  cmp_valid;
+
+  // read lane queue
+  // Every request is written at the tail. One that finds the queue empty may also go to its
+  // slice at once, and then leaves the queue in the same cycle.
+  assign rd_incoming = '{addr: in_rd_addr, tag: in_rd_tag};
+  assign rd_next = (rd_count != '0) ? rd_queue[rd_head] : rd_incoming;
+  assign rd_next_valid = (rd_count != '0) | in_rd_valid;
+  assign rd_slice = rd_next.addr[SLICE_SEL_LO +: SLICE_SEL_W];
+  assign rd_slice_addr = {rd_next.addr[VTAG_LO +: VTAG_W], rd_next.addr[SET_LO +: SET_W], rd_next.addr[0 +: LINE_W]};
+  assign rd_send = rd_next_valid & rd_has_credit[rd_slice];
+  assign rd_owed_total = {1'b0, rd_owed} + 4'(rd_send);
+
+  always_ff @(posedge clk) begin
+    if (in_rd_valid) begin
+      rd_queue[rd_tail] <= rd_incoming;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_head <= '0;
+      rd_tail <= '0;
+      rd_count <= '0;
+      rd_owed <= 3'(RD_DEPTH);
+      in_rd_credit <= 1'b0;
+      slice_rd_valid <= '0;
+    end else begin
+      rd_head <= rd_head + 2'(rd_send);
+      rd_tail <= rd_tail + 2'(in_rd_valid);
+      rd_count <= rd_count + 3'(in_rd_valid) - 3'(rd_send);
+      rd_owed <= 3'(rd_owed_total - 4'(rd_owed_total != '0));
+      in_rd_credit <= rd_owed_total != '0;
+      slice_rd_valid <= rd_send ? SLICES'(1) << rd_slice : '0;
+    end
+  end
+
+  // distribution register for reads, shared by the eight slices
+  always_ff @(posedge clk) begin
+    if (rd_send) begin
+      slice_rd_addr <= rd_slice_addr;
+      slice_rd_tag <= rd_next.tag;
+    end
+  end
+
+  // write lane queue
+  // The two oldest writes can leave in one cycle, to different slices. A write never passes
+  // an older one to its own slice, so writes to one line stay in order, and the lane catches
+  // up after a cycle in which a slice was busy with a second beat.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_wr_lane
+    assign wr_slice[lane] = wr_queue[lane].addr[SLICE_SEL_LO +: SLICE_SEL_W];
+    assign wr_slice_addr[lane] = {wr_queue[lane].addr[VTAG_LO +: VTAG_W], wr_queue[lane].addr[SET_LO +: SET_W], wr_queue[lane].addr[0 +: LINE_W]};
+    assign host_payload[lane] = VALUE_W'({wr_queue[lane].entry, wr_queue[lane].tag, wr_slice_addr[lane]});
+    assign host_repeat[lane] = wr_queue[lane].op == WR_REPEAT;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_first
+      assign host_first[lane][slice] = host_go[lane] & (wr_slice[lane] == SLICE_W'(slice));
+    end
+  end
+
+  assign host_go[0] = (wr_count != '0) & wr_open[wr_slice[0]];
+  assign host_go[1] = (wr_count > WR_COUNT_W'(1)) & wr_open[wr_slice[1]] & (wr_slice[1] != wr_slice[0]);
+  assign removed = 2'(host_go[0]) + 2'(host_go[1]);
+  assign wr_owed_total = {1'b0, wr_owed} + 5'(removed);
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < WR_DEPTH; entry++) begin
+      if (in_wr_valid & (WR_COUNT_W'(entry) == wr_count - WR_COUNT_W'(removed))) begin
+        wr_queue[entry] <= '{op: in_wr_op, addr: in_wr_addr, tag: in_wr_tag, entry: in_wr_entry, value: in_wr_value};
+      end else if (host_go[0] & host_go[1]) begin
+        if (entry < WR_DEPTH - 2) begin
+          wr_queue[entry] <= wr_queue[entry+2];
+        end
+      end else if (host_go[0] | (host_go[1] & (entry > 0))) begin
+        if (entry < WR_DEPTH - 1) begin
+          wr_queue[entry] <= wr_queue[entry+1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_count <= '0;
+      wr_owed <= 4'(WR_DEPTH);
+      in_wr_credit <= '0;
+    end else begin
+      wr_count <= wr_count + WR_COUNT_W'(in_wr_valid) - WR_COUNT_W'(removed);
+      wr_owed <= 4'(wr_owed_total - ((wr_owed_total > 5'd1) ? 5'd2 : wr_owed_total));
+      in_wr_credit <= (wr_owed_total > 5'd1) ? 2'd2 : 2'(wr_owed_total);
+    end
+  end
+
+  // write lane scheduling
+  // A second beat goes out in the cycle after its first. Dictionary loads and flush commands
+  // go ahead of host writes to the same slice.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_wr_slot
+    assign dict_go[slice] = dict_pending[slice] & ~second_q[slice] & wr_has_credit[slice];
+    assign flush_go[slice] = flush_pending[slice] & ~dict_pending[slice] & ~second_q[slice] & wr_has_credit[slice];
+    assign wr_open[slice] = ~second_q[slice] & ~dict_pending[slice] & ~flush_pending[slice] & wr_has_credit[slice];
+    assign first_beat[slice] = dict_go[slice] | flush_go[slice] | host_first[0][slice] | host_first[1][slice];
+  end
+
+  // second beats take the dictionary value or the value of a repeat write from lane 0 or 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_wr_valid <= '0;
+      second_q <= '0;
+    end else begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        slice_wr_valid[slice] <= second_q[slice] | first_beat[slice];
+        second_q[slice] <= dict_go[slice] | (host_first[0][slice] & host_repeat[0]) | (host_first[1][slice] & host_repeat[1]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (second_q[slice]) begin
+        case (second_source_q[slice])
+          2'd0: slice_wr_payload[slice] <= dict_value_q;
+          2'd1: slice_wr_payload[slice] <= repeat_value_q[0];
+          default: slice_wr_payload[slice] <= repeat_value_q[1];
+        endcase
+      end else if (dict_go[slice]) begin
+        slice_wr_op[slice] <= WR_DICT;
+        slice_wr_payload[slice] <= VALUE_W'(dict_index_q);
+        second_source_q[slice] <= 2'd0;
+      end else if (flush_go[slice]) begin
+        slice_wr_op[slice] <= WR_FLUSH;
+        slice_wr_payload[slice] <= '0;
+      end else if (host_first[0][slice]) begin
+        slice_wr_op[slice] <= wr_queue[0].op;
+        slice_wr_payload[slice] <= host_payload[0];
+        second_source_q[slice] <= 2'd1;
+      end else if (host_first[1][slice]) begin
+        slice_wr_op[slice] <= wr_queue[1].op;
+        slice_wr_payload[slice] <= host_payload[1];
+        second_source_q[slice] <= 2'd2;
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (host_go[lane]) begin
+        repeat_value_q[lane] <= wr_queue[lane].value;
+      end
+    end
+  end
+
+  // slice credits, and the end of each slice's reset sweep
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
+    assign rd_has_credit[slice] = rd_credits[slice] != '0;
+    assign wr_has_credit[slice] = wr_credits[slice] != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rd_credits[slice] <= '0;
+        wr_credits[slice] <= '0;
+        rd_full_seen[slice] <= 1'b0;
+        wr_full_seen[slice] <= 1'b0;
+      end else begin
+        rd_credits[slice] <= rd_credits[slice] + SLICE_CREDIT_W'(slice_rd_credit[slice]) - SLICE_CREDIT_W'(rd_send & (rd_slice == SLICE_W'(slice)));
+        wr_credits[slice] <= wr_credits[slice] + SLICE_CREDIT_W'(slice_wr_credit[slice]) - SLICE_CREDIT_W'(first_beat[slice]);
+        rd_full_seen[slice] <= rd_full_seen[slice] | (rd_credits[slice] == SLICE_CREDIT_W'(RD_CREDITS));
+        wr_full_seen[slice] <= wr_full_seen[slice] | (wr_credits[slice] == SLICE_CREDIT_W'(WR_CREDITS));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_busy <= 1'b1;
+    end else begin
+      sweep_busy <= ~&(rd_full_seen & wr_full_seen);
+    end
+  end
+
+  // dictionary load, broadcast to every slice
+  assign dict_accept = dict_load_valid & dict_load_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dict_pending <= '0;
+      dict_load_ready <= 1'b0;
+    end else begin
+      dict_pending <= dict_accept ? '1 : dict_pending & ~dict_go;
+      dict_load_ready <= ~dict_accept & ((dict_pending & ~dict_go) == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dict_accept) begin
+      dict_index_q <= dict_load_index;
+      dict_value_q <= dict_load_value;
+    end
+  end
+
+  // flush command, broadcast to every slice
+  assign flush_accept = flush_start & ~flush_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_pending <= '0;
+      flush_waiting <= '0;
+      flush_busy <= 1'b0;
+    end else begin
+      flush_pending <= flush_accept ? '1 : flush_pending & ~flush_go;
+      flush_waiting <= flush_accept ? '1 : flush_waiting & ~flush_done;
+      flush_busy <= flush_accept | ((flush_waiting & ~flush_done) != '0);
+    end
+  end
+
+  // slice responses
+  // Every response is written at the tail. One that finds its slice's queue empty can also
+  // win the merge in the cycle it arrives, which the elided read latency needs, and then
+  // leaves the queue in the same cycle. Whether the queue holds a response, and the kind at
+  // its head, are registered, so that the merge starts from flops and the slice's pins.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_rsp
+    rsp_entry_t         rsp_incoming;
+    logic               rsp_push;
+    logic [3:0]         rsp_owed_total;
+    logic [RSP_PTR_W:0] rsp_count_in;
+    logic               held_q;
+    logic [1:0]         held_kind_q;
+    logic [1:0]         next_kind;
+    logic [1:0]         kind;
+
+    assign rsp_incoming = '{kind: slice_rsp_kind[slice], tag: slice_rsp_tag[slice], value: slice_rsp_value[slice]};
+    assign rsp_next[slice] = held_q ? rsp_queue[slice][rsp_head[slice]] : rsp_incoming;
+    assign rsp_next_valid[slice] = held_q | slice_rsp_valid[slice];
+    assign kind = held_q ? held_kind_q : slice_rsp_kind[slice];
+    assign read_request[slice] = rsp_next_valid[slice] & ((kind == RSP_READ_ZERO) | (kind == RSP_READ_PATTERN)) & (el_credits != '0);
+    assign write_request[slice] = rsp_next_valid[slice] & (kind == RSP_WRITE_DONE) & (cmp_credits != '0);
+    assign flush_done[slice] = rsp_next_valid[slice] & (kind == RSP_FLUSH_DONE);
+    assign rsp_take[slice] = read_grant[slice] | write_grant[slice] | flush_done[slice];
+    assign rsp_push = slice_rsp_valid[slice];
+    assign rsp_owed_total = {1'b0, rsp_owed[slice]} + 4'(rsp_take[slice]);
+    assign rsp_count_in = rsp_count[slice] + (RSP_PTR_W+1)'(rsp_push);
+
+    // kind at the head after this cycle, formed for both outcomes of the merge
+    always_comb begin
+      if (rsp_take[slice]) begin
+        next_kind = (rsp_count[slice] > (RSP_PTR_W+1)'(1)) ? rsp_queue[slice][rsp_head[slice] + RSP_PTR_W'(1)].kind : slice_rsp_kind[slice];
+      end else begin
+        next_kind = held_q ? held_kind_q : slice_rsp_kind[slice];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rsp_push) begin
+        rsp_queue[slice][rsp_tail[slice]] <= rsp_incoming;
+      end
+      held_kind_q <= next_kind;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_head[slice] <= '0;
+        rsp_tail[slice] <= '0;
+        rsp_count[slice] <= '0;
+        held_q <= 1'b0;
+        rsp_owed[slice] <= 3'(RSP_CREDITS);
+        slice_rsp_credit[slice] <= 1'b0;
+      end else begin
+        rsp_head[slice] <= rsp_head[slice] + RSP_PTR_W'(rsp_take[slice]);
+        rsp_tail[slice] <= rsp_tail[slice] + RSP_PTR_W'(rsp_push);
+        rsp_count[slice] <= rsp_take[slice] ? rsp_count_in - (RSP_PTR_W+1)'(1) : rsp_count_in;
+        held_q <= rsp_take[slice] ? rsp_count_in > (RSP_PTR_W+1)'(1) : rsp_count_in != '0;
+        rsp_owed[slice] <= 3'(rsp_owed_total - 4'(rsp_owed_total != '0));
+        slice_rsp_credit[slice] <= rsp_owed_total != '0;
+      end
+    end
+  end
+
+  zle_arbiter #(
+    .WIDTH(SLICES)
+  ) u_read_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(read_request),
+    .grant(read_grant)
+  );
+
+  zle_arbiter #(
+    .WIDTH(SLICES)
+  ) u_write_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(write_request),
+    .grant(write_grant)
+  );
+
+  always_comb begin
+    read_pick = '0;
+    write_pick = '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_pick = read_pick | (read_grant[slice] ? rsp_next[slice] : '0);
+      write_pick = write_pick | (write_grant[slice] ? rsp_next[slice] : '0);
+    end
+  end
+
+  // response merge registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      el_valid <= 1'b0;
+      el_credits <= '0;
+      cmp_merge_valid <= 1'b0;
+    end else begin
+      el_valid <= read_grant != '0;
+      el_credits <= el_credits + EL_CREDIT_W'(el_credit) - EL_CREDIT_W'(read_grant != '0);
+      cmp_merge_valid <= write_grant != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_grant != '0) begin
+      el_pattern <= read_pick.kind == RSP_READ_PATTERN;
+      el_tag <= read_pick.tag;
+      el_value <= read_pick.value;
+    end
+    if (write_grant != '0) begin
+      cmp_merge_tag <= write_pick.tag;
+    end
+  end
+
+  // completion queue and output register at the west pins
+  assign host_cmp_valid = cmp_valid;
+  assign cmp_load = ~cmp_valid | host_cmp_ready;
+  assign cmp_pop = cmp_load & (cmp_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (cmp_merge_valid) begin
+      cmp_queue[cmp_tail] <= cmp_merge_tag;
+    end
+    if (cmp_pop) begin
+      host_cmp_tag <= cmp_queue[cmp_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmp_head <= '0;
+      cmp_tail <= '0;
+      cmp_count <= '0;
+      cmp_credits <= 3'(CMP_DEPTH);
+      cmp_return <= 1'b0;
+      cmp_valid <= 1'b0;
+      cmp_done <= 1'b0;
+    end else begin
+      cmp_head <= cmp_head + 2'(cmp_pop);
+      cmp_tail <= cmp_tail + 2'(cmp_merge_valid);
+      cmp_count <= cmp_count + 3'(cmp_merge_valid) - 3'(cmp_pop);
+      cmp_credits <= cmp_credits + 3'(cmp_return) - 3'(write_grant != '0);
+      cmp_return <= cmp_pop;
+      if (cmp_load) begin
+        cmp_valid <= cmp_count != '0;
+      end
+      cmp_done <= cmp_valid & host_cmp_ready;
+    end
+  end
+
+endmodule

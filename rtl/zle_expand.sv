@@ -1,0 +1,181 @@
+module zle_expand
+  import zle_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic                  el_valid,
+  input  logic                  el_pattern,
+  input  logic [HOST_TAG_W-1:0] el_tag,
+  input  logic [VALUE_W-1:0]    el_value,
+  output logic                  el_credit,
+
+  input  logic                  md_valid,
+  input  logic [HOST_TAG_W-1:0] md_tag,
+  input  logic [DATA_W-1:0]     md_data,
+  output logic                  md_credit,
+
+  output logic                  host_rsp_valid,
+  input  logic                  host_rsp_ready,
+  output logic [HOST_TAG_W-1:0] host_rsp_tag,
+  output logic [DATA_W-1:0]     host_rsp_data,
+  output logic                  rsp_done
+);
+
+  localparam int EL_DEPTH = 4;
+  localparam int MD_DEPTH = 4;
+  localparam int WORDS = DATA_W / VALUE_W;
+
+  typedef struct packed {
+    logic                  pattern;
+    logic [HOST_TAG_W-1:0] tag;
+    logic [VALUE_W-1:0]    value;
+  } el_entry_t;
+
+  // elided responses
+  el_entry_t             el_queue [EL_DEPTH];
+  logic [1:0]            el_head;
+  logic [1:0]            el_tail;
+  logic [2:0]            el_count;
+  logic [2:0]            el_owed;
+  logic [3:0]            el_owed_total;
+  logic                  el_available;
+  el_entry_t             el_next;
+  logic                  el_pop;
+
+  // media read data
+  logic [HOST_TAG_W-1:0]                md_tags [MD_DEPTH];
+  logic [MD_DEPTH-1:0][DATA_W-1:0]      md_lines;
+  logic [1:0]                           md_head;
+  logic [1:0]                           md_tail;
+  logic [2:0]                           md_count;
+  logic [2:0]                           md_owed;
+  logic [3:0]                           md_owed_total;
+  logic                                 md_available;
+  logic [HOST_TAG_W-1:0]                md_next_tag;
+  logic [DATA_W-1:0]                    md_next_data;
+  logic                                 md_pop;
+
+  // output
+  logic                  last_elided;
+  logic                  pick_elided;
+  logic                  out_load;
+  logic                  out_valid;
+  logic                  out_any;
+  logic [HOST_TAG_W-1:0] out_tag;
+  logic [DATA_W-1:0]     out_data;
+
+  // elided queue, the expansion input register of the elided read path
+  assign el_available = el_count != '0;
+  assign el_next = el_queue[el_head];
+  assign el_owed_total = {1'b0, el_owed} + 4'(el_pop);
+
+  always_ff @(posedge clk) begin
+    if (el_valid) begin
+      el_queue[el_tail] <= '{pattern: el_pattern, tag: el_tag, value: el_value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      el_head <= '0;
+      el_tail <= '0;
+      el_count <= '0;
+      el_owed <= 3'(EL_DEPTH);
+      el_credit <= 1'b0;
+    end else begin
+      el_head <= el_head + 2'(el_pop);
+      el_tail <= el_tail + 2'(el_valid);
+      el_count <= el_count + 3'(el_valid) - 3'(el_pop);
+      el_owed <= 3'(el_owed_total - 4'(el_owed_total != '0));
+      el_credit <= el_owed_total != '0;
+    end
+  end
+
+  // media queue
+  // Every arriving line is written at the tail. One that finds the queue empty may also go
+  // straight to the output register, and then leaves the queue in the same cycle.
+  assign md_available = (md_count != '0) | md_valid;
+  assign md_next_tag = (md_count != '0) ? md_tags[md_head] : md_tag;
+  assign md_next_data = (md_count != '0) ? md_lines[md_head] : md_data;
+  assign md_owed_total = {1'b0, md_owed} + 4'(md_pop);
+
+  for (genvar entry = 0; entry < MD_DEPTH; entry++) begin : g_md_entry
+    zle_gated_reg #(
+      .WIDTH(DATA_W)
+    ) u_line (
+      .clk(clk),
+      .enable(md_valid & (md_tail == 2'(entry))),
+      .test_enable(scan_en),
+      .d(md_data),
+      .q(md_lines[entry])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (md_valid) begin
+      md_tags[md_tail] <= md_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      md_head <= '0;
+      md_tail <= '0;
+      md_count <= '0;
+      md_owed <= 3'(MD_DEPTH);
+      md_credit <= 1'b0;
+    end else begin
+      md_head <= md_head + 2'(md_pop);
+      md_tail <= md_tail + 2'(md_valid);
+      md_count <= md_count + 3'(md_valid) - 3'(md_pop);
+      md_owed <= 3'(md_owed_total - 4'(md_owed_total != '0));
+      md_credit <= md_owed_total != '0;
+    end
+  end
+
+  // round robin between elided and media responses
+  assign pick_elided = el_available & (~md_available | ~last_elided);
+  assign out_any = el_available | md_available;
+
+  // host_rsp_ready reaches only the output register's clock gate and the queue pointers,
+  // to keep the pin path short
+  assign out_load = ~out_valid | host_rsp_ready;
+  assign el_pop = out_load & pick_elided;
+  assign md_pop = out_load & md_available & ~pick_elided;
+
+  // expansion
+  assign out_tag = pick_elided ? el_next.tag : md_next_tag;
+  assign out_data = pick_elided ? (el_next.pattern ? {WORDS{el_next.value}} : '0) : md_next_data;
+
+  // host output register
+  zle_gated_reg #(
+    .WIDTH(HOST_TAG_W + DATA_W)
+  ) u_out (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(scan_en),
+    .d({out_tag, out_data}),
+    .q({host_rsp_tag, host_rsp_data})
+  );
+
+  assign host_rsp_valid = out_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      last_elided <= 1'b0;
+      rsp_done <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid <= out_any;
+      end
+      if (out_load & out_any) begin
+        last_elided <= pick_elided;
+      end
+      rsp_done <= out_valid & host_rsp_ready;
+    end
+  end
+
+endmodule

@@ -1,0 +1,732 @@
+module zle_merge
+  import zle_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  input  logic [PAGE_W-1:0]                     vt_base,
+  input  logic [PAGE_W-1:0]                     chunk_base,
+  input  logic [PAGE_W-1:0]                     vt_pages,
+  input  logic                                  clear_start,
+  output logic                                  clear_busy,
+
+  input  logic [SLICES-1:0]                     mreq_valid,
+  input  logic [SLICES-1:0][2:0]                mreq_kind,
+  input  logic [SLICES-1:0][CHUNK_W+LINE_W-1:0] mreq_addr,
+  input  logic [SLICES-1:0][ID_W-1:0]           mreq_id,
+  input  logic [SLICES-1:0][VALUE_W-1:0]        mreq_data,
+  output logic [SLICES-1:0]                     mreq_credit,
+
+  output logic [SLICES-1:0]                     mrsp_valid,
+  output logic [SLICES-1:0][2:0]                mrsp_kind,
+  output logic [SLICES-1:0][ID_W-1:0]           mrsp_id,
+  output logic [SLICES-1:0][VALUE_W-1:0]        mrsp_data,
+
+  output logic [SLICES-1:0]                     chunk_req_valid,
+  output logic [SLICES*ID_W-1:0]                chunk_req_id,
+  input  logic                                  chunk_grant_valid,
+  input  logic [SLICE_SEL_W-1:0]                chunk_grant_slice,
+  input  logic [ID_W-1:0]                       chunk_grant_id,
+  input  logic [CHUNK_W-1:0]                    chunk_grant_chunk,
+  output logic                                  chunk_grant_ready,
+
+  output logic [WBUF_IDX_W-1:0]                 wbuf_read_entry,
+  input  logic [DATA_W-1:0]                     wbuf_read_data,
+  output logic                                  wbuf_free_valid,
+  output logic [WBUF_IDX_W-1:0]                 wbuf_free_entry,
+
+  output logic                                  md_valid,
+  output logic [HOST_TAG_W-1:0]                 md_tag,
+  output logic [DATA_W-1:0]                     md_data,
+  input  logic                                  md_credit,
+
+  output logic [1:0]                      media_req_valid,
+  output logic [1:0]                      media_req_write,
+  output logic [1:0][LINE_ADDR_W-1:0]     media_req_addr,
+  output logic [1:0][MEDIA_TAG_W-1:0]     media_req_tag,
+  output logic [1:0][DATA_W-1:0]          media_req_data,
+  input  logic [1:0]                      media_req_credit,
+  input  logic [1:0]                      media_rsp_valid,
+  output logic [1:0]                      media_rsp_ready,
+  input  logic [1:0][MEDIA_TAG_W-1:0]     media_rsp_tag,
+  input  logic [1:0][DATA_W-1:0]          media_rsp_data
+);
+
+  localparam int PORTS = 2;
+  localparam int MREQ_ADDR_W = CHUNK_W + LINE_W;
+  localparam int SLICE_W = SLICE_SEL_W;
+  localparam int VECTOR_W = VEC_BEATS * VALUE_W;
+  localparam int WORDS = DATA_W / VALUE_W;
+  localparam int PORT_CREDIT_W = $clog2(MEDIA_CREDITS) + 1;
+  localparam int BUFFER_DEPTH = 3;
+  localparam int ROUTE_DEPTH = 3;
+  localparam int SOURCES = 3;
+  localparam int GRANT_SOURCE = 2;
+  localparam int CLEAR_W = PAGE_W + 1;
+
+  // media tag fields
+  localparam int TAG_SLICE_LO = 21;
+  localparam int TAG_KIND_LO = 18;
+  localparam int TAG_ID_LO = 12;
+  localparam logic [2:0] TAG_CLEAR = 3'd7;
+
+  // write data sources
+  localparam logic [1:0] SOURCE_ZERO = 2'd0;
+  localparam logic [1:0] SOURCE_BUFFER = 2'd1;
+  localparam logic [1:0] SOURCE_REPEAT = 2'd2;
+  localparam logic [1:0] SOURCE_VECTOR = 2'd3;
+
+  typedef struct packed {
+    logic [2:0]             kind;
+    logic [MREQ_ADDR_W-1:0] addr;
+    logic [ID_W-1:0]        id;
+    logic [VALUE_W-1:0]     data;
+  } request_t;
+
+  typedef struct packed {
+    logic [SLICE_W-1:0] slice;
+    logic [2:0]         kind;
+    logic [ID_W-1:0]    id;
+    logic [VECTOR_W-1:0] data;
+  } route_t;
+
+  // slice request queues
+  request_t               request_queue [SLICES][MREQ_CREDITS];
+  logic [4:0]             request_flags [SLICES][MREQ_CREDITS];
+  logic [SLICES-1:0][1:0] request_head;
+  logic [SLICES-1:0][1:0] request_tail;
+  logic [SLICES-1:0][2:0] request_count;
+  logic [SLICES-1:0][2:0] request_owed;
+  request_t [SLICES-1:0]  first;
+  logic [SLICES-1:0]      chunk_move;
+  logic [SLICES-1:0]      media_ready;
+  logic [SLICES-1:0]      line_write;
+  logic [SLICES-1:0]      port_select;
+  logic [SLICES-1:0]      vector_write;
+  logic [SLICES-1:0]      request_nonempty;
+  logic [SLICES-1:0]      head_vector;
+  logic [SLICES-1:0]      granted;
+
+  // port arbitration and issue
+  logic                          owner;
+  logic [1:0][SLICES-1:0]        port_request;
+  logic [1:0][SLICES-1:0]        port_grant;
+  logic [1:0][PORT_CREDIT_W-1:0] port_credits;
+  logic [1:0]                    port_open;
+  logic [1:0]                    credit_in_q;
+  logic [1:0]                    issue;
+  request_t [1:0]                pick_first;
+  logic [1:0][SLICES-1:0]        port_take;
+  logic [1:0][1:0]               gather_beat;
+  logic [1:0][SLICE_W-1:0]       gather_slice;
+  logic [1:0]                    gathering;
+  logic [1:0]                    gather_take;
+  logic [1:0]                    picked;
+  logic [1:0]                    start_vector;
+  logic [1:0][SLICE_W-1:0]       pick_slice;
+  logic [1:0]                    pick_valid_q;
+  logic [1:0]                    pick_clear_q;
+  logic [1:0]                    pick_table_q;
+  logic [1:0]                    pick_vector;
+  logic [1:0][2:0]               pick_kind_q;
+  logic [1:0][MREQ_ADDR_W-1:0]   pick_addr_q;
+  logic [1:0][ID_W-1:0]          pick_id_q;
+  logic [1:0][SLICE_W-1:0]       pick_slice_q;
+  logic [1:0][VECTOR_W-1:0]      pick_payload_q;
+  logic [1:0]                    issue_valid;
+  logic [1:0]                    issue_write;
+  logic [1:0][LINE_ADDR_W-1:0]   issue_addr;
+  logic [1:0][MEDIA_TAG_W-1:0]   issue_tag;
+  logic [1:0][1:0]               issue_source;
+  logic [1:0][VECTOR_W-1:0]      issue_payload;
+  logic [1:0][DATA_W-1:0]        port_data;
+  logic [1:0]                    pick_from_buffer;
+  logic [1:0]                    request_valid;
+  logic [1:0]                    response_ready;
+
+  // clear engine
+  logic [1:0][PAGE_W-1:0] clear_page;
+  logic [1:0][PAGE_W-1:0] clear_left;
+  logic [1:0]             clear_pending;
+  logic [1:0]             clear_go;
+  logic [1:0]             clear_ack;
+  logic [5:0]             clear_outstanding;
+
+  // response buffers at the east pins
+  logic [1:0][BUFFER_DEPTH-1:0][MEDIA_TAG_W+DATA_W-1:0] buffer_entry;
+  logic [1:0][1:0]                                      buffer_write;
+  logic [1:0][1:0]                                      buffer_read;
+  logic [1:0][1:0]                                      buffer_count;
+  logic [1:0]                                           buffer_push;
+  logic [1:0]                                           buffer_pop;
+  logic [1:0][MEDIA_TAG_W-1:0]                          head_tag;
+  logic [1:0][DATA_W-1:0]                               head_data;
+  logic [1:0]                                           head_valid;
+  logic [1:0][2:0]                                      head_kind;
+  logic [1:0]                                           head_clear;
+  logic [1:0]                                           head_line_read;
+  logic [1:0]                                           bus_request;
+  logic [1:0]                                           bus_grant;
+  logic                                                 bus_last;
+  logic                                                 md_credit_q;
+  logic [2:0]                                           read_credits;
+
+  // route queues toward the slices
+  route_t          route_queue [PORTS][ROUTE_DEPTH];
+  logic [1:0][1:0] route_head;
+  logic [1:0][1:0] route_tail;
+  logic [1:0][1:0] route_count;
+  logic [1:0][1:0] route_credits;
+  logic [1:0]      route_open;
+  logic [1:0]      route_push;
+  logic [1:0]      route_pop;
+  logic [1:0]      route_return;
+  logic [1:0][1:0] route_beat;
+  route_t [1:0]    route_next;
+
+  // slice response lanes
+  logic                            route_turn;
+  logic [SLICES-1:0]               fill_lock;
+  logic [SLICES-1:0]               fill_start;
+  logic [SLICES-1:0]               fill_end;
+  logic [SOURCES-1:0]              source_valid;
+  logic [SOURCES-1:0][SLICE_W-1:0] source_slice;
+  logic [1:0]                      source_busy;
+  logic [SOURCES-1:0][2:0]         source_kind;
+  logic [SOURCES-1:0][ID_W-1:0]    source_id;
+  logic [SOURCES-1:0][VALUE_W-1:0] source_data;
+  logic [SOURCES-1:0]              source_win;
+  logic [SLICES-1:0]               lane_valid;
+  logic [SLICES-1:0][2:0]          lane_kind;
+  logic [SLICES-1:0][ID_W-1:0]     lane_id;
+  logic [SLICES-1:0][VALUE_W-1:0]  lane_data;
+
+  // slice request queues
+  // Each entry keeps its kind decoded beside it, and the decode of the entry at the head is
+  // registered, so that arbitration starts from flops.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_request
+    logic [4:0] incoming_flags;
+    logic [4:0] head_flags_q;
+    logic       incoming_vector;
+    logic [1:0] next_head;
+    logic [2:0] count_in;
+    logic [2:0] count_next;
+    logic [4:0] flags_after_pop;
+    logic [4:0] flags_kept;
+    logic       has_head;
+    logic       pop;
+    logic [3:0] owed_total;
+
+    assign first[slice] = request_queue[slice][request_head[slice]];
+    assign has_head = request_count[slice] != '0;
+    assign chunk_move[slice] = has_head & head_flags_q[3];
+    assign line_write[slice] = head_flags_q[2];
+    assign vector_write[slice] = head_flags_q[1];
+    assign port_select[slice] = head_flags_q[0];
+    assign media_ready[slice] = has_head & ~head_flags_q[3];
+    assign request_nonempty[slice] = has_head;
+    assign incoming_vector = (mreq_kind[slice] == MREQ_VEC_READ) | (mreq_kind[slice] == MREQ_VEC_WRITE);
+    assign incoming_flags[4] = incoming_vector;
+    assign incoming_flags[3] = mreq_kind[slice] == MREQ_CHUNK;
+    assign incoming_flags[2] = mreq_kind[slice] == MREQ_LINE_WRITE;
+    assign incoming_flags[1] = mreq_kind[slice] == MREQ_VEC_WRITE;
+    assign incoming_flags[0] = incoming_vector ? 1'(slice % 2) : mreq_addr[slice][0];
+    assign head_vector[slice] = head_flags_q[4];
+    assign granted[slice] = port_take[0][slice] | port_take[1][slice];
+    assign pop = chunk_move[slice] | granted[slice];
+    assign owed_total = {1'b0, request_owed[slice]} + 4'(pop);
+
+    // the pointer and count are formed for both outcomes, so the grant only selects
+    assign count_in = request_count[slice] + 3'(mreq_valid[slice]);
+    assign next_head = pop ? request_head[slice] + 2'd1 : request_head[slice];
+    assign count_next = pop ? count_in - 3'd1 : count_in;
+    assign flags_after_pop = (request_count[slice] == 3'd1) ? incoming_flags : request_flags[slice][request_head[slice] + 2'd1];
+    assign flags_kept = (request_count[slice] == '0) ? incoming_flags : head_flags_q;
+
+    // chunk requests go to the allocator as soon as they reach the head
+    assign chunk_req_valid[slice] = chunk_move[slice];
+    assign chunk_req_id[ID_W*slice +: ID_W] = first[slice].id;
+
+    // A vector's address is kept as its page, {vector tag, set, slice}, so that every media
+    // address is a base times 64 plus the address field. Bit 0 of that sum picks the port.
+    always_ff @(posedge clk) begin
+      if (mreq_valid[slice]) begin
+        request_queue[slice][request_tail[slice]] <= '{kind: mreq_kind[slice], addr: incoming_vector ? MREQ_ADDR_W'({mreq_addr[slice][SLICE_PAGE_W-1:0], SLICE_W'(slice)}) : mreq_addr[slice], id: mreq_id[slice], data: mreq_data[slice]};
+        request_flags[slice][request_tail[slice]] <= incoming_flags;
+      end
+      head_flags_q <= pop ? flags_after_pop : flags_kept;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request_head[slice] <= '0;
+        request_tail[slice] <= '0;
+        request_count[slice] <= '0;
+        request_owed[slice] <= 3'(MREQ_CREDITS);
+        mreq_credit[slice] <= 1'b0;
+      end else begin
+        request_head[slice] <= next_head;
+        request_tail[slice] <= request_tail[slice] + 2'(mreq_valid[slice]);
+        request_count[slice] <= count_next;
+        request_owed[slice] <= 3'(owed_total - 4'(owed_total != '0));
+        mreq_credit[slice] <= owed_total != '0;
+      end
+    end
+  end
+
+  // port arbitration
+  // The write buffer has one read port, which the two media ports take in turn for line
+  // writes, a cycle each.
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic                    vector;
+    logic                    line_read;
+    logic                    write;
+    logic [PAGE_W-1:0]       base;
+    logic [1:0]              source;
+
+    assign port_open[port] = port_credits[port] != '0;
+    assign gathering[port] = gather_beat[port] != '0;
+    assign clear_go[port] = clear_busy & clear_pending[port] & port_open[port] & ~gathering[port];
+    assign port_request[port] = media_ready & (port ? port_select : ~port_select) & ~(line_write & {SLICES{owner != 1'(port)}}) & {SLICES{port_open[port] & ~clear_go[port] & ~gathering[port]}};
+    assign issue[port] = clear_go[port] | (port_grant[port] != '0);
+    assign gather_take[port] = gathering[port] & request_nonempty[gather_slice[port]];
+    assign port_take[port] = gathering[port] ? (SLICES'(gather_take[port]) << gather_slice[port]) : port_grant[port];
+    assign start_vector[port] = (port_grant[port] & vector_write) != '0;
+    assign picked[port] = (issue[port] & ~start_vector[port]) | (gather_take[port] & (gather_beat[port] == 2'(VEC_BEATS - 1)));
+
+    zle_arbiter #(
+      .WIDTH(SLICES)
+    ) u_arbiter (
+      .clk(clk),
+      .rst_n(rst_n),
+      .request(port_request[port]),
+      .grant(port_grant[port])
+    );
+
+    always_comb begin
+      pick_first[port] = '0;
+      pick_slice[port] = '0;
+      pick_vector[port] = 1'b0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (port_take[port][slice]) begin
+          pick_first[port] = pick_first[port] | first[slice];
+          pick_slice[port] = pick_slice[port] | SLICE_W'(slice);
+          pick_vector[port] = pick_vector[port] | head_vector[slice];
+        end
+      end
+    end
+
+    // pick register in the hub
+    // A vector write takes its second and third beats from the same slice as they arrive,
+    // while the port's arbitration waits.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pick_valid_q[port] <= 1'b0;
+        gather_beat[port] <= '0;
+        port_credits[port] <= PORT_CREDIT_W'(MEDIA_CREDITS);
+        credit_in_q[port] <= 1'b0;
+      end else begin
+        pick_valid_q[port] <= picked[port];
+        if (start_vector[port]) begin
+          gather_beat[port] <= 2'd1;
+        end else if (gather_take[port]) begin
+          gather_beat[port] <= (gather_beat[port] == 2'(VEC_BEATS - 1)) ? '0 : gather_beat[port] + 2'd1;
+        end
+        port_credits[port] <= port_credits[port] + PORT_CREDIT_W'(credit_in_q[port]) - PORT_CREDIT_W'(issue[port]);
+        credit_in_q[port] <= media_req_credit[port];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue[port]) begin
+        pick_clear_q[port] <= clear_go[port];
+        pick_table_q[port] <= clear_go[port] | pick_vector[port];
+        pick_kind_q[port] <= pick_first[port].kind;
+        pick_addr_q[port] <= clear_go[port] ? MREQ_ADDR_W'(clear_page[port]) : pick_first[port].addr;
+        pick_id_q[port] <= pick_first[port].id;
+        pick_slice_q[port] <= pick_slice[port];
+        gather_slice[port] <= pick_slice[port];
+      end
+      for (int beat = 0; beat < VEC_BEATS; beat++) begin
+        if ((issue[port] & (beat == 0)) | (gather_take[port] & (gather_beat[port] == 2'(beat)))) begin
+          pick_payload_q[port][VALUE_W*beat +: VALUE_W] <= pick_first[port].data;
+        end
+      end
+    end
+
+    // media address, from the vector table base or the chunk area base
+    assign vector = (pick_kind_q[port] == MREQ_VEC_READ) | (pick_kind_q[port] == MREQ_VEC_WRITE);
+    assign line_read = pick_kind_q[port] == MREQ_LINE_READ;
+    assign write = (pick_kind_q[port] == MREQ_LINE_WRITE) | (pick_kind_q[port] == MREQ_LINE_REPEAT) | (pick_kind_q[port] == MREQ_VEC_WRITE);
+    assign base = pick_table_q[port] ? vt_base : chunk_base;
+    assign pick_from_buffer[port] = pick_valid_q[port] & ~pick_clear_q[port] & (pick_kind_q[port] == MREQ_LINE_WRITE);
+
+    always_comb begin
+      case (pick_kind_q[port])
+        MREQ_LINE_WRITE: source = SOURCE_BUFFER;
+        MREQ_LINE_REPEAT: source = SOURCE_REPEAT;
+        MREQ_VEC_WRITE: source = SOURCE_VECTOR;
+        default: source = SOURCE_ZERO;
+      endcase
+    end
+
+    // issue register in the hub
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issue_valid[port] <= 1'b0;
+      end else begin
+        issue_valid[port] <= pick_valid_q[port];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pick_valid_q[port]) begin
+        issue_write[port] <= pick_clear_q[port] | write;
+        issue_addr[port] <= {base + PAGE_W'(pick_addr_q[port][MREQ_ADDR_W-1:LINE_W]), pick_addr_q[port][LINE_W-1:0]};
+        issue_source[port] <= pick_clear_q[port] ? SOURCE_ZERO : source;
+        issue_payload[port] <= vector ? pick_payload_q[port] : VECTOR_W'(pick_payload_q[port][VALUE_W-1:0]);
+        if (pick_clear_q[port]) begin
+          issue_tag[port] <= {SLICE_W'(0), TAG_CLEAR, pick_addr_q[port][TAG_KIND_LO-1:0]};
+        end else begin
+          issue_tag[port] <= {pick_slice_q[port], pick_kind_q[port], pick_id_q[port], line_read ? pick_payload_q[port][HOST_TAG_W-1:0] : HOST_TAG_W'(0)};
+        end
+      end
+    end
+
+    // request register at the east pins
+    always_comb begin
+      case (issue_source[port])
+        SOURCE_BUFFER: port_data[port] = wbuf_read_data;
+        SOURCE_REPEAT: port_data[port] = {WORDS{issue_payload[port][VALUE_W-1:0]}};
+        SOURCE_VECTOR: port_data[port] = DATA_W'(issue_payload[port]);
+        default: port_data[port] = '0;
+      endcase
+    end
+
+    assign media_req_valid[port] = request_valid[port];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        request_valid[port] <= 1'b0;
+      end else begin
+        request_valid[port] <= issue_valid[port];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue_valid[port]) begin
+        media_req_write[port] <= issue_write[port];
+        media_req_addr[port] <= issue_addr[port];
+        media_req_tag[port] <= issue_tag[port];
+      end
+    end
+
+    zle_gated_reg #(
+      .WIDTH(DATA_W)
+    ) u_req_data (
+      .clk(clk),
+      .enable(issue_valid[port] & issue_write[port]),
+      .test_enable(scan_en),
+      .d(port_data[port]),
+      .q(media_req_data[port])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner <= 1'b0;
+    end else begin
+      owner <= ~owner;
+    end
+  end
+
+  // write buffer read and release
+  // At most one port reads the buffer in a cycle. The entry is given back from the pick
+  // registers, a cycle ahead of its read, since ingress registers the release and writes
+  // the entry again no earlier than the edge after the read.
+  assign wbuf_free_valid = pick_from_buffer != '0;
+  assign wbuf_free_entry = pick_from_buffer[0] ? pick_payload_q[0][WBUF_IDX_W-1:0] : pick_payload_q[1][WBUF_IDX_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (wbuf_free_valid) begin
+      wbuf_read_entry <= wbuf_free_entry;
+    end
+  end
+
+  // clear engine
+  // Even pages go to port 0 and odd pages to port 1, since the table base is a multiple of
+  // 64 lines. Each port counts down the pages it has left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b0;
+      clear_pending <= '0;
+      clear_left[0] <= '0;
+      clear_left[1] <= '0;
+      clear_page[0] <= '0;
+      clear_page[1] <= '0;
+      clear_outstanding <= '0;
+    end else if (clear_start & ~clear_busy) begin
+      clear_busy <= 1'b1;
+      clear_pending[0] <= vt_pages != '0;
+      clear_pending[1] <= vt_pages > PAGE_W'(1);
+      clear_left[0] <= PAGE_W'((CLEAR_W'(vt_pages) + CLEAR_W'(1)) >> 1);
+      clear_left[1] <= vt_pages >> 1;
+      clear_page[0] <= PAGE_W'(0);
+      clear_page[1] <= PAGE_W'(1);
+      clear_outstanding <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        clear_pending[port] <= clear_go[port] ? (clear_left[port] != PAGE_W'(1)) : (clear_left[port] != '0);
+        clear_left[port] <= clear_left[port] - PAGE_W'(clear_go[port]);
+        clear_page[port] <= clear_page[port] + PAGE_W'(2 * clear_go[port]);
+      end
+      clear_outstanding <= clear_outstanding + 6'(clear_go[0]) + 6'(clear_go[1]) - 6'(clear_ack[0]) - 6'(clear_ack[1]);
+      if (clear_pending == '0 && clear_outstanding == '0) begin
+        clear_busy <= 1'b0;
+      end
+    end
+  end
+
+  // response buffers at the east pins
+  // Ready is taken from the count before this edge's transfer, so the buffer keeps room
+  // for the response that the partner may send while ready is falling.
+  for (genvar port = 0; port < PORTS; port++) begin : g_buffer
+    logic [1:0]              write_next;
+    logic                    ready_next;
+    logic [BUFFER_DEPTH-1:0] armed;
+
+    // The entry that the next response will take is armed a cycle ahead, so the valid pin
+    // reaches its clock gates through one gate.
+    for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
+      zle_gated_reg #(
+        .WIDTH(MEDIA_TAG_W + DATA_W)
+      ) u_entry (
+        .clk(clk),
+        .enable(media_rsp_valid[port] & armed[entry]),
+        .test_enable(scan_en),
+        .d({media_rsp_tag[port], media_rsp_data[port]}),
+        .q(buffer_entry[port][entry])
+      );
+    end
+
+    assign media_rsp_ready[port] = response_ready[port];
+    assign buffer_push[port] = media_rsp_valid[port] & response_ready[port];
+    assign head_valid[port] = buffer_count[port] != '0;
+
+    always_comb begin
+      {head_tag[port], head_data[port]} = '0;
+      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+        if (buffer_read[port] == 2'(entry)) begin
+          {head_tag[port], head_data[port]} = buffer_entry[port][entry];
+        end
+      end
+    end
+
+    assign head_kind[port] = head_tag[port][TAG_KIND_LO +: 3];
+    assign head_clear[port] = head_kind[port] == TAG_CLEAR;
+    assign head_line_read[port] = head_kind[port] == MREQ_LINE_READ;
+    assign route_open[port] = route_credits[port] != '0;
+    assign bus_request[port] = head_valid[port] & head_line_read[port] & route_open[port] & (read_credits != '0);
+    assign buffer_pop[port] = head_valid[port] & (head_clear[port] | (head_line_read[port] ? bus_grant[port] : route_open[port]));
+    assign route_push[port] = buffer_pop[port] & ~head_clear[port];
+    assign clear_ack[port] = buffer_pop[port] & head_clear[port];
+
+    assign write_next = buffer_push[port] ? ((buffer_write[port] == 2'(BUFFER_DEPTH - 1)) ? '0 : buffer_write[port] + 2'd1) : buffer_write[port];
+    assign ready_next = buffer_count[port] <= 2'(BUFFER_DEPTH - 2);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_write[port] <= '0;
+        buffer_read[port] <= '0;
+        buffer_count[port] <= '0;
+        response_ready[port] <= 1'b0;
+        armed <= '0;
+      end else begin
+        buffer_write[port] <= write_next;
+        for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+          armed[entry] <= ready_next & (write_next == 2'(entry));
+        end
+        if (buffer_pop[port]) begin
+          buffer_read[port] <= (buffer_read[port] == 2'(BUFFER_DEPTH - 1)) ? '0 : buffer_read[port] + 2'd1;
+        end
+        buffer_count[port] <= buffer_count[port] + 2'(buffer_push[port]) - 2'(buffer_pop[port]);
+        response_ready[port] <= ready_next;
+      end
+    end
+  end
+
+  // read data toward the host, one line a cycle from either port
+  assign bus_grant[0] = bus_request[0] & (~bus_request[1] | bus_last);
+  assign bus_grant[1] = bus_request[1] & (~bus_request[0] | ~bus_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bus_last <= 1'b0;
+      md_valid <= 1'b0;
+      md_credit_q <= 1'b0;
+      read_credits <= '0;
+    end else begin
+      if (bus_grant != '0) begin
+        bus_last <= bus_grant[1];
+      end
+      md_valid <= bus_grant != '0;
+      md_credit_q <= md_credit;
+      read_credits <= read_credits + 3'(md_credit_q) - 3'(bus_grant != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_grant != '0) begin
+      md_tag <= bus_grant[0] ? head_tag[0][HOST_TAG_W-1:0] : head_tag[1][HOST_TAG_W-1:0];
+    end
+  end
+
+  zle_gated_reg #(
+    .WIDTH(DATA_W)
+  ) u_md_data (
+    .clk(clk),
+    .enable(bus_grant != '0),
+    .test_enable(scan_en),
+    .d(bus_grant[0] ? head_data[0] : head_data[1]),
+    .q(md_data)
+  );
+
+  // route queues in the hub
+  for (genvar port = 0; port < PORTS; port++) begin : g_route
+    always_comb begin
+      route_next[port] = '0;
+      for (int entry = 0; entry < ROUTE_DEPTH; entry++) begin
+        if (route_head[port] == 2'(entry)) begin
+          route_next[port] = route_queue[port][entry];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (route_push[port]) begin
+        route_queue[port][route_tail[port]] <= '{slice: head_tag[port][TAG_SLICE_LO +: SLICE_W], kind: head_kind[port], id: head_tag[port][TAG_ID_LO +: ID_W], data: head_data[port][VECTOR_W-1:0]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        route_head[port] <= '0;
+        route_tail[port] <= '0;
+        route_count[port] <= '0;
+        route_credits[port] <= 2'(ROUTE_DEPTH);
+        route_return[port] <= 1'b0;
+        route_beat[port] <= '0;
+      end else begin
+        if (route_pop[port]) begin
+          route_head[port] <= (route_head[port] == 2'(ROUTE_DEPTH - 1)) ? '0 : route_head[port] + 2'd1;
+        end
+        if (route_push[port]) begin
+          route_tail[port] <= (route_tail[port] == 2'(ROUTE_DEPTH - 1)) ? '0 : route_tail[port] + 2'd1;
+        end
+        route_count[port] <= route_count[port] + 2'(route_push[port]) - 2'(route_pop[port]);
+        route_credits[port] <= route_credits[port] + 2'(route_return[port]) - 2'(route_push[port]);
+        route_return[port] <= route_pop[port];
+        if (source_win[port] & (route_next[port].kind == MREQ_VEC_READ)) begin
+          route_beat[port] <= (route_beat[port] == 2'(VEC_BEATS - 1)) ? '0 : route_beat[port] + 2'd1;
+        end
+      end
+    end
+
+    // a vector fill leaves as three beats in consecutive cycles
+    assign route_pop[port] = source_win[port] & ((route_next[port].kind != MREQ_VEC_READ) | (route_beat[port] == 2'(VEC_BEATS - 1)));
+    assign source_valid[port] = route_count[port] != '0;
+    assign source_slice[port] = route_next[port].slice;
+    assign source_busy[port] = route_beat[port] != '0;
+    assign source_id[port] = route_next[port].id;
+
+    always_comb begin
+      source_data[port] = '0;
+      for (int beat = 0; beat < VEC_BEATS; beat++) begin
+        if ((route_next[port].kind == MREQ_VEC_READ) && (route_beat[port] == 2'(beat))) begin
+          source_data[port] = route_next[port].data[VALUE_W*beat +: VALUE_W];
+        end
+      end
+    end
+
+    always_comb begin
+      case (route_next[port].kind)
+        MREQ_LINE_READ: source_kind[port] = MRSP_LINE_READ_DONE;
+        MREQ_VEC_READ: source_kind[port] = MRSP_VEC_BEAT;
+        MREQ_VEC_WRITE: source_kind[port] = MRSP_VEC_WRITE_ACK;
+        default: source_kind[port] = MRSP_LINE_WRITE_ACK;
+      endcase
+    end
+  end
+
+  // chunk grants from the allocator
+  // A grant goes out unless its slice is taking a vector fill. The lock is registered so
+  // that the allocator's ready comes from flops.
+  assign source_valid[GRANT_SOURCE] = chunk_grant_valid;
+  assign source_slice[GRANT_SOURCE] = chunk_grant_slice;
+  assign source_kind[GRANT_SOURCE] = MRSP_CHUNK_GRANT;
+  assign source_id[GRANT_SOURCE] = chunk_grant_id;
+  assign source_data[GRANT_SOURCE] = VALUE_W'(chunk_grant_chunk);
+  assign chunk_grant_ready = ~fill_lock[chunk_grant_slice];
+  assign source_win[GRANT_SOURCE] = source_valid[GRANT_SOURCE] & chunk_grant_ready;
+
+  // slice response lanes
+  // The two route queues take turns where they meet on one slice, after a grant, and a fill
+  // in progress keeps its slice until the last beat.
+  for (genvar source = 0; source < PORTS; source++) begin : g_source
+    logic clash;
+    logic granted_lane;
+
+    assign clash = source_valid[1-source] & (source_slice[1-source] == source_slice[source]) & (source_busy[1-source] | (~source_busy[source] & (route_turn == 1'(1-source))));
+    assign granted_lane = source_win[GRANT_SOURCE] & (chunk_grant_slice == source_slice[source]);
+    assign source_win[source] = source_valid[source] & ~clash & ~granted_lane;
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_lane
+    logic [SOURCES-1:0] hit;
+
+    for (genvar source = 0; source < SOURCES; source++) begin : g_hit
+      assign hit[source] = source_win[source] & (source_slice[source] == SLICE_W'(slice));
+    end
+
+    always_comb begin
+      lane_kind[slice] = '0;
+      lane_id[slice] = '0;
+      lane_data[slice] = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        if (hit[source]) begin
+          lane_kind[slice] = lane_kind[slice] | source_kind[source];
+          lane_id[slice] = lane_id[slice] | source_id[source];
+          lane_data[slice] = lane_data[slice] | source_data[source];
+        end
+      end
+    end
+
+    assign lane_valid[slice] = hit != '0;
+    assign fill_start[slice] = (hit[0] & (route_next[0].kind == MREQ_VEC_READ) & (route_beat[0] == '0)) | (hit[1] & (route_next[1].kind == MREQ_VEC_READ) & (route_beat[1] == '0));
+    assign fill_end[slice] = (hit[0] & route_pop[0]) | (hit[1] & route_pop[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_turn <= 1'b0;
+      fill_lock <= '0;
+      mrsp_valid <= '0;
+    end else begin
+      route_turn <= ~route_turn;
+      fill_lock <= (fill_lock & ~fill_end) | fill_start;
+      mrsp_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (lane_valid[slice]) begin
+        mrsp_kind[slice] <= lane_kind[slice];
+        mrsp_id[slice] <= lane_id[slice];
+        mrsp_data[slice] <= lane_data[slice];
+      end
+    end
+  end
+
+endmodule
