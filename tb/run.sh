@@ -1,0 +1,74 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench
+threads=${THREADS:-4}
+watchdog_s=${WATCHDOG_S:-120}
+kit=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
+
+design=${DESIGN:-design.json}
+field() {
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(eval(sys.argv[2]))' "$design" "$1"
+}
+mapfile -t bench_files < <(field '"\n".join(d["bench"]["files"])')
+mapfile -t runs < <(field '"\n".join(d["bench"]["plusargs"])')
+period=$(field 'd["clocks"][0]["period_ns"]')
+
+# the whole design, package first, with the macro models and the kit cells it instantiates
+rtl=(rtl/zle_pkg.sv $(ls rtl/*.sv | grep -v '/zle_pkg.sv$'))
+models=(views/clk_pll.sv views/fakeram_256x128.sv views/fakeram_256x64.sv)
+cells=()
+for file in "$kit"/asap7sc7p5t_{SEQ,AO,INVBUF,SIMPLE}_RVT_*.v; do
+  cells+=(-v "$file")
+done
+
+mkdir -p "$build/log"
+if [ -z "${OBJCACHE:-}" ] && command -v ccache > /dev/null; then
+  export OBJCACHE=ccache
+fi
+if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-INITIALDLY --top-module zle_tb -Mdir "$build/obj" \
+     "${rtl[@]}" "${models[@]}" "${cells[@]}" "${bench_files[@]}" > "$build/log/build.log" 2>&1; then
+  tail -30 "$build/log/build.log"
+  echo "build failed"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  # arguments pick runs by a piece of their plusargs
+  if [ $# -gt 0 ]; then
+    wanted=0
+    for pattern in "$@"; do
+      case "$plusargs" in *"$pattern"*) wanted=1 ;; esac
+    done
+    [ $wanted -eq 1 ] || continue
+  fi
+  log="$build/log/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout "$watchdog_s" "$build/obj/Vzle_tb" $plusargs +period_ns="$period" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  cycles=$(grep -o '^FIGURE cycles [0-9]*' "$log" | awk '{print $3}')
+  last=$(grep -v '^- ' "$log" | tail -1)
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+    passed=$((passed + 1))
+    verdict=PASS
+  else
+    failed=$((failed + 1))
+    verdict=FAIL
+  fi
+  figures=$(grep '^FIGURE' "$log" | grep -v 'FIGURE cycles' | sed 's/^FIGURE //' | tr '\n' ' ')
+  printf '%-4s %-24s %8s cycles %6.2f s  %s\n' "$verdict" "$name" "${cycles:-?}" "$seconds" "$figures"
+  if [ $verdict = FAIL ]; then
+    grep -m1 'BENCH FAIL' "$log" | cut -c1-300 | sed 's/^/     /'
+    [ $status -eq 124 ] && echo "     killed after ${watchdog_s} s"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

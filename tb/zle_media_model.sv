@@ -1,0 +1,225 @@
+module zle_media_model #(
+  parameter int PORT = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         req_valid,
+  input  logic         req_write,
+  input  logic [33:0]  req_addr,
+  input  logic [23:0]  req_tag,
+  input  logic [511:0] req_data,
+  output logic         req_credit,
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [23:0]  rsp_tag,
+  output logic [511:0] rsp_data
+);
+
+  import zle_tb_pkg::*;
+  import zle_ref_model::*;
+
+  localparam int SLOTS = 16;
+
+  typedef struct {
+    logic write;
+    addr_t addr;
+    logic [23:0] tag;
+    line_t data;
+    longint unsigned due;
+    longint unsigned held_until;
+  } entry_t;
+
+  entry_t waiting[$];
+  entry_t served[$];
+  entry_t presented;
+  int inflight[addr_t];
+  bit tags[logic [23:0]];
+  longint unsigned next_service = 0;
+  bit corrupted = 1'b0;
+
+  function automatic void arrive();
+    entry_t entry;
+    logic [27:0] page;
+    logic [23:0] chunk;
+    logic [5:0] line;
+    entry.write = req_write;
+    entry.addr = req_addr;
+    entry.tag = req_tag;
+    entry.data = req_data;
+    entry.due = 0;
+    entry.held_until = 0;
+    media_requests[PORT]++;
+    media_arrivals[req_addr].push_back(cycle);
+    if (hold_armed && req_write && req_addr == hold_address) begin
+      entry.held_until = cycle + hold_cycles;
+      hold_armed = 1'b0;
+    end
+    if ($isunknown({req_write, req_addr, req_tag})) begin
+      fail($sformatf("media%0d request with unknown fields", PORT));
+      return;
+    end
+    if (waiting.size() >= SLOTS) begin
+      fail($sformatf("media%0d request sent without a credit", PORT));
+    end
+    if (req_addr[0] != 1'(PORT)) begin
+      fail($sformatf("media line %h sent to port %0d", req_addr, PORT));
+    end
+    if (tags.exists(req_tag)) begin
+      fail($sformatf("media%0d tag %h reused while outstanding", PORT, req_tag));
+    end
+    if (inflight.exists(req_addr) && inflight[req_addr] > 0) begin
+      fail($sformatf("second media access to line %h while one is in flight", req_addr));
+    end
+    if (in_vector_table(req_addr, page)) begin
+      if (req_write) begin
+        media_vector_writes++;
+        media_vector_write(page, req_data);
+      end else begin
+        media_vector_reads++;
+        trace(page, "media vector read");
+      end
+    end else if (in_chunk_area(req_addr, chunk, line)) begin
+      if (req_write) begin
+        media_line_writes++;
+        if ($isunknown(req_data)) begin
+          fail($sformatf("media write to line %h with unknown data", req_addr));
+        end
+        media_line_write(chunk, line, req_data);
+      end else begin
+        media_line_reads++;
+        media_line_read(req_addr, req_tag);
+      end
+    end else begin
+      fail($sformatf("media access to line %h, outside the vector table and the chunk area", req_addr));
+    end
+    tags[req_tag] = 1'b1;
+    if (inflight.exists(req_addr)) begin
+      inflight[req_addr]++;
+    end else begin
+      inflight[req_addr] = 1;
+    end
+    waiting.push_back(entry);
+  endfunction
+
+  function automatic int pick_waiting();
+    int first = -1;
+    foreach (waiting[i]) begin
+      if (waiting[i].held_until <= cycle) begin
+        if (media_reads_first && !waiting[i].write) begin
+          return i;
+        end
+        if (first < 0) begin
+          first = i;
+        end
+      end
+    end
+    return first;
+  endfunction
+
+  // writes land and reads take their data when served; the response follows later
+  function automatic void serve();
+    int index = pick_waiting();
+    entry_t entry;
+    logic [23:0] chunk;
+    logic [5:0] line;
+    if (index < 0) begin
+      return;
+    end
+    entry = waiting[index];
+    waiting.delete(index);
+    if (entry.write) begin
+      media_memory[entry.addr] = entry.data;
+    end else begin
+      entry.data = media_memory.exists(entry.addr) ? media_memory[entry.addr] : '0;
+      if (fault == 1 && !corrupted && in_chunk_area(entry.addr, chunk, line)) begin
+        entry.data[0] = ~entry.data[0];
+        corrupted = 1'b1;
+      end
+    end
+    entry.due = cycle + media_delay_min + random_below(media_delay_max - media_delay_min + 1);
+    if (entry.write && media_reads_first) begin
+      entry.due += media_delay_max;
+    end
+    served.push_back(entry);
+  endfunction
+
+  function automatic int pick_served();
+    int best = -1;
+    foreach (served[i]) begin
+      if (served[i].due <= cycle && (best < 0 || served[i].due < served[best].due)) begin
+        best = i;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void retire(entry_t entry);
+    logic [23:0] chunk;
+    logic [5:0] line;
+    tags.delete(entry.tag);
+    inflight[entry.addr]--;
+    if (entry.write) begin
+      media_write_acks[entry.addr].push_back(cycle);
+    end
+    if (entry.write && in_chunk_area(entry.addr, chunk, line)) begin
+      media_line_acknowledged(chunk, line);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && (req_valid === 1'b1 || rsp_ready === 1'b1)) begin
+      fail($sformatf("media%0d request valid or response ready high in core reset", PORT));
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting.delete();
+      served.delete();
+      inflight.delete();
+      tags.delete();
+      next_service = 0;
+      req_credit <= 1'b0;
+      rsp_valid <= 1'b0;
+      rsp_tag <= '0;
+      rsp_data <= '0;
+    end else begin
+      int index;
+
+      // response transfer
+      if (rsp_valid && rsp_ready === 1'b1) begin
+        retire(presented);
+      end
+
+      // request
+      if (req_valid === 1'b1) begin
+        arrive();
+      end else if (req_valid !== 1'b0) begin
+        fail($sformatf("media%0d request valid unknown", PORT));
+      end
+
+      // service at the port's bandwidth
+      req_credit <= 1'b0;
+      if (cycle >= next_service && pick_waiting() >= 0) begin
+        serve();
+        req_credit <= 1'b1;
+        next_service = cycle + media_interval;
+      end
+
+      // next response
+      if (!rsp_valid || rsp_ready === 1'b1) begin
+        index = pick_served();
+        if (index >= 0 && chance(media_rsp_ready_percent)) begin
+          presented = served[index];
+          served.delete(index);
+          rsp_valid <= 1'b1;
+          rsp_tag <= presented.tag;
+          rsp_data <= presented.write ? line_t'(random64()) : presented.data;
+        end else begin
+          rsp_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1766 @@
+`timescale 1ns/1ps
+
+module zle_tb;
+
+  import zle_tb_pkg::*;
+  import zle_ref_model::*;
+
+  // clocks and resets
+  logic ref_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+  wire core_clk_out;
+  wire core_rst_n_out;
+  real ref_period_ns = 10.0;
+  real hclk_period_ns = 1.25;
+
+  // host
+  wire host_rd_valid;
+  wire host_rd_ready;
+  wire [33:0] host_rd_addr;
+  wire [11:0] host_rd_tag;
+  wire host_wr_valid;
+  wire host_wr_ready;
+  wire [33:0] host_wr_addr;
+  wire [11:0] host_wr_tag;
+  wire [511:0] host_wr_data;
+  wire host_rsp_valid;
+  wire host_rsp_ready;
+  wire [11:0] host_rsp_tag;
+  wire [511:0] host_rsp_data;
+  wire host_cmp_valid;
+  wire host_cmp_ready;
+  wire [11:0] host_cmp_tag;
+
+  // media
+  wire media0_req_valid;
+  wire media0_req_write;
+  wire [33:0] media0_req_addr;
+  wire [23:0] media0_req_tag;
+  wire [511:0] media0_req_data;
+  wire media0_req_credit;
+  wire media0_rsp_valid;
+  wire media0_rsp_ready;
+  wire [23:0] media0_rsp_tag;
+  wire [511:0] media0_rsp_data;
+  wire media1_req_valid;
+  wire media1_req_write;
+  wire [33:0] media1_req_addr;
+  wire [23:0] media1_req_tag;
+  wire [511:0] media1_req_data;
+  wire media1_req_credit;
+  wire media1_rsp_valid;
+  wire media1_rsp_ready;
+  wire [23:0] media1_rsp_tag;
+  wire [511:0] media1_rsp_data;
+
+  // AHB-Lite
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hready = ahb_hreadyout;
+
+  zle_top dut (
+    .ref_clk(ref_clk),
+    .rst_n(rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .core_clk_out(core_clk_out),
+    .core_rst_n_out(core_rst_n_out),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .host_rd_valid(host_rd_valid),
+    .host_rd_ready(host_rd_ready),
+    .host_rd_addr(host_rd_addr),
+    .host_rd_tag(host_rd_tag),
+    .host_wr_valid(host_wr_valid),
+    .host_wr_ready(host_wr_ready),
+    .host_wr_addr(host_wr_addr),
+    .host_wr_tag(host_wr_tag),
+    .host_wr_data(host_wr_data),
+    .host_rsp_valid(host_rsp_valid),
+    .host_rsp_ready(host_rsp_ready),
+    .host_rsp_tag(host_rsp_tag),
+    .host_rsp_data(host_rsp_data),
+    .host_cmp_valid(host_cmp_valid),
+    .host_cmp_ready(host_cmp_ready),
+    .host_cmp_tag(host_cmp_tag),
+    .media0_req_valid(media0_req_valid),
+    .media0_req_write(media0_req_write),
+    .media0_req_addr(media0_req_addr),
+    .media0_req_tag(media0_req_tag),
+    .media0_req_data(media0_req_data),
+    .media0_req_credit(media0_req_credit),
+    .media0_rsp_valid(media0_rsp_valid),
+    .media0_rsp_ready(media0_rsp_ready),
+    .media0_rsp_tag(media0_rsp_tag),
+    .media0_rsp_data(media0_rsp_data),
+    .media1_req_valid(media1_req_valid),
+    .media1_req_write(media1_req_write),
+    .media1_req_addr(media1_req_addr),
+    .media1_req_tag(media1_req_tag),
+    .media1_req_data(media1_req_data),
+    .media1_req_credit(media1_req_credit),
+    .media1_rsp_valid(media1_rsp_valid),
+    .media1_rsp_ready(media1_rsp_ready),
+    .media1_rsp_tag(media1_rsp_tag),
+    .media1_rsp_data(media1_rsp_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  zle_host_agent host (
+    .clk(core_clk_out),
+    .rst_n(core_rst_n_out),
+    .rd_valid(host_rd_valid),
+    .rd_ready(host_rd_ready),
+    .rd_addr(host_rd_addr),
+    .rd_tag(host_rd_tag),
+    .wr_valid(host_wr_valid),
+    .wr_ready(host_wr_ready),
+    .wr_addr(host_wr_addr),
+    .wr_tag(host_wr_tag),
+    .wr_data(host_wr_data),
+    .rsp_valid(host_rsp_valid),
+    .rsp_ready(host_rsp_ready),
+    .rsp_tag(host_rsp_tag),
+    .rsp_data(host_rsp_data),
+    .cmp_valid(host_cmp_valid),
+    .cmp_ready(host_cmp_ready),
+    .cmp_tag(host_cmp_tag)
+  );
+
+  zle_media_model #(.PORT(0)) media0 (
+    .clk(core_clk_out),
+    .rst_n(core_rst_n_out),
+    .req_valid(media0_req_valid),
+    .req_write(media0_req_write),
+    .req_addr(media0_req_addr),
+    .req_tag(media0_req_tag),
+    .req_data(media0_req_data),
+    .req_credit(media0_req_credit),
+    .rsp_valid(media0_rsp_valid),
+    .rsp_ready(media0_rsp_ready),
+    .rsp_tag(media0_rsp_tag),
+    .rsp_data(media0_rsp_data)
+  );
+
+  zle_media_model #(.PORT(1)) media1 (
+    .clk(core_clk_out),
+    .rst_n(core_rst_n_out),
+    .req_valid(media1_req_valid),
+    .req_write(media1_req_write),
+    .req_addr(media1_req_addr),
+    .req_tag(media1_req_tag),
+    .req_data(media1_req_data),
+    .req_credit(media1_req_credit),
+    .rsp_valid(media1_rsp_valid),
+    .rsp_ready(media1_rsp_ready),
+    .rsp_tag(media1_rsp_tag),
+    .rsp_data(media1_rsp_data)
+  );
+
+  // clock generation, with the reference period taken from +period_ns
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) begin
+      ref_period_ns = period;
+    end
+    forever begin
+      #(ref_period_ns / 2.0);
+      ref_clk = ~ref_clk;
+    end
+  end
+
+  initial begin
+    real period;
+    if ($value$plusargs("hclk_ns=%f", period)) begin
+      hclk_period_ns = period;
+    end
+    forever begin
+      #(hclk_period_ns / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // core cycle count, advanced between edges so that every model sees one value
+  longint unsigned last_progress = 0;
+  longint unsigned progress_marks = 0;
+  realtime last_core_edge = 0;
+
+  always @(negedge core_clk_out) begin
+    cycle++;
+    tick();
+    if (reads_answered + writes_completed + reads_accepted + writes_accepted != progress_marks) begin
+      progress_marks = reads_answered + writes_completed + reads_accepted + writes_accepted;
+      last_progress = cycle;
+    end else if (reads_outstanding + writes_outstanding > 0 && cycle - last_progress > 5000) begin
+      fail($sformatf("no host transfer for 5000 cycles with %0d reads and %0d writes outstanding:%s",
+                     reads_outstanding, writes_outstanding, outstanding_summary()));
+      finish_run();
+    end
+  end
+
+  int core_resets_seen = 0;
+  realtime first_core_edge = 0;
+  realtime max_core_gap = 0;
+
+  always @(posedge core_clk_out) begin
+    if (last_core_edge != 0 && $realtime - last_core_edge > max_core_gap) begin
+      max_core_gap = $realtime - last_core_edge;
+    end
+    last_core_edge = $realtime;
+    if (first_core_edge == 0) begin
+      first_core_edge = $realtime;
+    end
+  end
+
+  // partners drop their transfers with the core reset
+  always @(negedge core_rst_n_out) begin
+    core_resets_seen++;
+    host_enabled = 1'b0;
+    core_reset();
+    dict_index_shadow = 0;
+  end
+
+  // fabric reset behaviour at the AHB pins
+  always @(posedge hclk) begin
+    if (hresetn === 1'b0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      fail("AHB slave not idle (hreadyout high, hresp low) while hresetn is low");
+    end
+  end
+
+  // AHB-Lite master
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CORE_CTRL = 12'h004;
+  localparam logic [11:0] REG_PLL_CFG = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00C;
+  localparam logic [11:0] REG_CTRL = 12'h100;
+  localparam logic [11:0] REG_STATE = 12'h104;
+  localparam logic [11:0] REG_VT_BASE = 12'h108;
+  localparam logic [11:0] REG_CHUNK_BASE = 12'h10C;
+  localparam logic [11:0] REG_VT_PAGES = 12'h110;
+  localparam logic [11:0] REG_CMD = 12'h114;
+  localparam logic [11:0] REG_DICT_INDEX = 12'h120;
+  localparam logic [11:0] REG_DICT_LO = 12'h124;
+  localparam logic [11:0] REG_DICT_HI = 12'h128;
+  localparam logic [11:0] REG_FREE_PUSH = 12'h130;
+  localparam logic [11:0] REG_FREE_COUNT = 12'h134;
+
+  typedef enum int {
+    AHB_OKAY,
+    AHB_ERROR,
+    AHB_ABORTED
+  } ahb_status_e;
+
+  // inputs change a quarter period after an edge, because Verilator shows a
+  // nonblocking write made by a task at an edge to the design's flops at
+  // that same edge; one process runs every transfer to keep the tests small
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [2:0] size;
+    bit now;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests[$];
+  int ahb_issued = 0;
+  int ahb_done = 0;
+  logic [31:0] ahb_result_data;
+  ahb_status_e ahb_result_status;
+
+  initial begin
+    ahb_request_t request;
+    int waits;
+    bit error_first;
+    forever begin
+      wait (ahb_requests.size() > 0);
+      request = ahb_requests.pop_front();
+      waits = 0;
+      error_first = 1'b0;
+      ahb_result_data = '0;
+      ahb_result_status = AHB_OKAY;
+      if (!request.now) begin
+        @(posedge hclk);
+        #(hclk_period_ns / 4.0);
+      end
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = request.addr;
+      ahb_hwrite = request.write;
+      ahb_hsize = request.size;
+      do begin
+        @(posedge hclk);
+        if (hresetn !== 1'b1) begin
+          ahb_result_status = AHB_ABORTED;
+        end
+      end while (ahb_result_status == AHB_OKAY && ahb_hreadyout !== 1'b1);
+      #(hclk_period_ns / 4.0);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = request.wdata;
+      while (ahb_result_status == AHB_OKAY) begin
+        @(posedge hclk);
+        if (hresetn !== 1'b1) begin
+          ahb_result_status = AHB_ABORTED;
+        end else if (ahb_hreadyout !== 1'b1) begin
+          error_first = ahb_hresp === 1'b1;
+          waits++;
+          if (waits > 4000) begin
+            fail($sformatf("AHB access to %h hung", request.addr));
+            finish_run();
+          end
+        end else begin
+          if ($isunknown(ahb_hresp)) begin
+            fail($sformatf("AHB response to %h unknown", request.addr));
+          end
+          if (ahb_hresp === 1'b1) begin
+            if (!error_first) begin
+              fail($sformatf("AHB ERROR to %h without its first cycle", request.addr));
+            end
+            ahb_result_status = AHB_ERROR;
+          end else begin
+            ahb_result_data = ahb_hrdata;
+            if (!request.write && $isunknown(ahb_hrdata)) begin
+              fail($sformatf("AHB read of %h returned unknown bits", request.addr));
+            end
+          end
+          break;
+        end
+      end
+      ahb_done++;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output ahb_status_e status,
+                              input bit now = 1'b0);
+    ahb_request_t request;
+    int ticket = ahb_issued;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    request.size = size;
+    request.now = now;
+    ahb_issued++;
+    ahb_requests.push_back(request);
+    wait (ahb_done > ticket);
+    rdata = ahb_result_data;
+    status = ahb_result_status;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_status_e status;
+    ahb_transfer(1'b1, addr, data, 3'd2, unused, status);
+    if (status != AHB_OKAY) begin
+      fail($sformatf("AHB write of %h to %h ended %s", data, addr, status.name()));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    ahb_status_e status;
+    ahb_transfer(1'b0, addr, '0, 3'd2, data, status);
+    if (status != AHB_OKAY) begin
+      fail($sformatf("AHB read of %h ended %s", addr, status.name()));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, expected, mask));
+    end
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [11:0] addr, input logic [31:0] data, input logic [2:0] size);
+    logic [31:0] unused;
+    ahb_status_e status;
+    ahb_transfer(write, addr, data, size, unused, status);
+    if (status != AHB_ERROR) begin
+      fail($sformatf("AHB %s of %h (size %0d) ended %s, expected ERROR", write ? "write" : "read", addr, size, status.name()));
+    end
+  endtask
+
+  // firmware
+
+  value_t dictionary_values[256];
+  int dict_index_shadow = 0;
+  logic [23:0] next_chunk = 24'h000100;
+  logic [23:0] next_preload_chunk = 24'h800000;
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    ahb_status_e status;
+    int polls = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      polls++;
+      if (polls > 20000) begin
+        fail("core domain never left reset");
+        finish_run();
+      end
+    end while (data[1] !== 1'b1);
+    do begin
+      ahb_transfer(1'b0, REG_STATE, '0, 3'd2, data, status);
+      polls++;
+      if (polls > 20000) begin
+        fail("reset sweep never ended");
+        finish_run();
+      end
+    end while (status != AHB_OKAY || data[0] !== 1'b0);
+  endtask
+
+  task automatic load_dictionary(input logic [7:0] index, input value_t value);
+    if (dict_index_shadow != index) begin
+      reg_write(REG_DICT_INDEX, 32'(index));
+    end
+    reg_write(REG_DICT_LO, value[31:0]);
+    reg_write(REG_DICT_HI, value[63:32]);
+    dictionary_load(index, value);
+    dict_index_shadow = (index + 1) % 256;
+  endtask
+
+  task automatic push_chunks(input int count);
+    for (int i = 0; i < count; i++) begin
+      reg_write(REG_FREE_PUSH, 32'(next_chunk));
+      chunk_pushed(next_chunk);
+      next_chunk++;
+    end
+  endtask
+
+  task automatic set_bases();
+    reg_write(REG_VT_BASE, 32'(vt_base));
+    reg_write(REG_CHUNK_BASE, 32'(chunk_base));
+  endtask
+
+  task automatic host_enable();
+    host_enabled = 1'b1;
+    reg_write(REG_CTRL, 32'd1);
+  endtask
+
+  task automatic wait_state_clear(input int bit_index, input string what);
+    logic [31:0] data;
+    int polls = 0;
+    do begin
+      reg_read(REG_STATE, data);
+      polls++;
+      if (polls > 20000) begin
+        fail($sformatf("%s never ended", what));
+        finish_run();
+      end
+    end while (data[bit_index] !== 1'b0);
+  endtask
+
+  // a FLUSH written while one is busy is ignored, so wait for the last one first
+  task automatic flush();
+    wait_state_clear(1, "flush");
+    reg_write(REG_CMD, 32'd1);
+    wait_state_clear(1, "flush");
+  endtask
+
+  // dictionary entries in use, loaded after every core reset
+  bit dictionary_used[256];
+
+  task automatic configure(input int chunks);
+    set_bases();
+    for (int i = 0; i < dictionary_size; i++) begin
+      if (dictionary_used[i]) begin
+        load_dictionary(8'(i), dictionary_values[i]);
+      end
+    end
+    push_chunks(chunks);
+    host_enable();
+    note("configured");
+  endtask
+
+  task automatic start_up();
+    #(3 * ref_period_ns);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    #(ref_period_ns);
+    rst_n = 1'b1;
+    wait (core_rst_n_out === 1'b1);
+    note("core out of reset");
+    wait_core_ready();
+    note("reset sweep done");
+  endtask
+
+  // media contents left by earlier use of the unit
+
+  function automatic value_t dictionary_value(logic [7:0] index);
+    if (dictionary_values[index] == '0) begin
+      dictionary_values[index] = value_with_hash(index, random64());
+    end
+    dictionary_used[index] = 1'b1;
+    return dictionary_values[index];
+  endfunction
+
+  // lines below zero_end are zero, then pattern lines up to pattern_end, then real lines
+  function automatic void preload_page(logic [27:0] number, int zero_end, int pattern_end, logic [7:0] index);
+    line_t vector = '0;
+    logic [23:0] chunk = next_preload_chunk;
+    for (int l = zero_end; l < page_lines; l++) begin
+      vector[l] = 1'b1;
+      if (l < pattern_end) begin
+        vector[64 + l] = 1'b1;
+      end else begin
+        media_memory[chunk_line_address(chunk, 6'(l))] = real_data(line_address(number, l), random64());
+      end
+    end
+    if (pattern_end > zero_end) begin
+      void'(dictionary_value(index));
+      vector[161] = 1'b1;
+      vector[160:153] = index;
+    end
+    if (pattern_end < 64) begin
+      vector[152] = 1'b1;
+      vector[151:128] = chunk;
+      next_preload_chunk++;
+    end
+    media_memory[vector_address(number)] = vector;
+  endfunction
+
+  // host requests
+
+  function automatic void read(addr_t addr);
+    request_t request;
+    request.addr = addr;
+    request.data = '0;
+    read_queue.push_back(request);
+  endfunction
+
+  function automatic void write(addr_t addr, line_t data);
+    request_t request;
+    request.addr = addr;
+    request.data = data;
+    write_queue.push_back(request);
+  endfunction
+
+  longint unsigned serial = 0;
+
+  function automatic void write_real(addr_t addr);
+    serial++;
+    write(addr, real_data(addr, serial));
+  endfunction
+
+  function automatic void write_zero(addr_t addr);
+    write(addr, '0);
+  endfunction
+
+  function automatic void write_pattern(addr_t addr, logic [7:0] index);
+    write(addr, repeat_line(dictionary_values[index]));
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk_out);
+  endtask
+
+  task automatic drain(input string what);
+    longint unsigned start = cycle;
+    note($sformatf("drain: %s", what));
+    while (read_queue.size() > 0 || write_queue.size() > 0 || host_rd_valid || host_wr_valid
+           || reads_outstanding > 0 || writes_outstanding > 0) begin
+      @(posedge core_clk_out);
+      if (cycle - start > 10000) begin
+        fail($sformatf("%s: requests still outstanding after 10000 cycles (%0d reads, %0d writes):%s",
+                       what, reads_outstanding, writes_outstanding, outstanding_summary()));
+        finish_run();
+      end
+    end
+    core_cycles(8);
+  endtask
+
+  // reads of five other pages of a page's set, so that its vector is written
+  // back; a page left alone for the reference model's settle time is then
+  // checked against it at the media port
+  task automatic crowd(input logic [27:0] number);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        read(line_address({17'(number[27:11] + 17'd1000 + 17'(i)), number[10:0]}, i));
+      end
+    end
+  endtask
+
+  // with require_all, every target was changed since its fill and must be
+  // written back and checked; otherwise at least one must be
+  task automatic crowd_after_settle(ref logic [27:0] targets[$], input bit require_all);
+    int checked = checked_writebacks;
+    drain("before crowding");
+    core_cycles(int'(SETTLE_CYCLES) + 120);
+    foreach (targets[i]) begin
+      crowd(targets[i]);
+    end
+    drain("crowding");
+    core_cycles(60);
+    foreach (targets[i]) begin
+      read(line_address(targets[i], 0));
+    end
+    drain("reads after crowding");
+    note($sformatf("%0d of %0d crowded pages checked at writeback", checked_writebacks - checked, targets.size()));
+    if (checked_writebacks < checked + (require_all ? targets.size() : 1)) begin
+      fail($sformatf("%0d of %0d crowded pages written back and checked", checked_writebacks - checked, targets.size()));
+    end
+  endtask
+
+  // the unit at rest: every request answered, every real write in media
+  task automatic settle(input string what);
+    drain(what);
+    core_cycles(60);
+    reg_expect(REG_STATE, 32'h8, 32'h8);
+  endtask
+
+  // every request answered and every real write in media; with +flush_check
+  // also the whole vector table after a flush, which takes the unit about
+  // 5000 cycles and so stays out of the standard runs
+  task automatic check_quiet(input string what);
+    logic [31:0] count;
+    if ($test$plusargs("flush_check")) begin
+      check_all(what);
+      return;
+    end
+    settle(what);
+    check_drained();
+    reg_read(REG_FREE_COUNT, count);
+    check_free_count(int'(count[6:0]));
+  endtask
+
+  // the same, then the whole vector table against the reference after a flush
+  task automatic check_all(input string what);
+    logic [31:0] count;
+    settle(what);
+    note("settled");
+    flush();
+    note("flushed");
+    core_cycles(100);
+    check_drained();
+    check_vectors();
+    reg_read(REG_FREE_COUNT, count);
+    check_free_count(int'(count[6:0]));
+  endtask
+
+  // traffic generators, keeping a request ready on each lane
+
+  bit traffic_on = 1'b0;
+
+  logic [27:0] pages[$];
+
+  function automatic void top_up(int depth, bit reads, bit writes, int real_read_percent,
+                                 int zero_write_percent, int pattern_write_percent);
+    while (reads && read_queue.size() < depth) begin
+      logic [27:0] number = pages[random_below(pages.size())];
+      int l;
+      if (chance(real_read_percent)) begin
+        l = 40 + random_below(24);
+      end else begin
+        l = random_below(40);
+      end
+      read(line_address(number, l));
+    end
+    while (writes && write_queue.size() < depth) begin
+      logic [27:0] number = pages[random_below(pages.size())];
+      int roll = random_below(100);
+      if (roll < zero_write_percent) begin
+        write_zero(line_address(number, random_below(24)));
+      end else if (roll < zero_write_percent + pattern_write_percent) begin
+        write_pattern(line_address(number, 24 + random_below(16)), page_index(number));
+      end else begin
+        write_real(line_address(number, 40 + random_below(24)));
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] page_index(logic [27:0] number);
+    return 8'(number[2:0] * 8'd29 + number[10:9] * 8'd7 + 8'd3);
+  endfunction
+
+  // run end
+
+  task automatic finish_run();
+    $display("cycles %0d, reads %0d accepted %0d answered, writes %0d accepted %0d completed",
+             cycle, reads_accepted, reads_answered, writes_accepted, writes_completed);
+    $display("media requests %0d and %0d: vector reads %0d, vector writes %0d, line reads %0d, line writes %0d",
+             media_requests[0], media_requests[1], media_vector_reads, media_vector_writes,
+             media_line_reads, media_line_writes);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors > 0) begin
+      $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us = 30.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run still going after %0.1f us", limit_us));
+    finish_run();
+  end
+
+  // tests
+
+  string test = "";
+  longint unsigned seed = 1;
+
+  initial begin
+    string fault_name;
+    for (int i = 0; i < dictionary_size; i++) begin
+      dictionary_values[i] = '0;
+      dictionary_used[i] = 1'b0;
+    end
+    void'($value$plusargs("test=%s", test));
+    trace_on = $value$plusargs("trace_page=%h", trace_page);
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("fault=%s", fault_name)) begin
+      fault = fault_name == "media_corrupt" ? 1 : fault_name == "inverted_rule" ? 2 : 0;
+    end
+    seed_random(seed);
+    reset_all();
+    case (test)
+      "workload": test_workload();
+      "wbuf_miss": test_wbuf_miss();
+      "latency": test_latency();
+      "resets": test_resets();
+      "pll": test_pll();
+      "hazards": test_hazards();
+      "alloc_fill": test_alloc_fill();
+      "random": test_random();
+      "models": test_models();
+      default: fail($sformatf("unknown test '%s'", test));
+    endcase
+    finish_run();
+  end
+
+  // sustained workload: one read and one write offered every cycle over
+  // 128 cached pages; a quarter of reads and of writes touch real lines
+  task automatic test_workload();
+    int real_read_percent = 25;
+    int zero_write_percent = 40;
+    int pattern_write_percent = 35;
+    longint unsigned window = 2000;
+    longint unsigned reads_before;
+    longint unsigned writes_before;
+    longint unsigned start;
+    realtime start_ns;
+    real read_rate;
+    real write_rate;
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("real_read_percent=%d", real_read_percent));
+    void'($value$plusargs("zero_write_percent=%d", zero_write_percent));
+    void'($value$plusargs("pattern_write_percent=%d", pattern_write_percent));
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int i = 0; i < 16; i++) begin
+        logic [27:0] number = page_at(slice, 16 * i + slice, i + 1);
+        pages.push_back(number);
+        preload_page(number, 24, 40, page_index(number));
+      end
+    end
+    core_reset();
+    start_up();
+    configure(0);
+
+    // warm the vector cache
+    foreach (pages[i]) begin
+      read(line_address(pages[i], 0));
+    end
+    drain("warm-up");
+
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        top_up(4, 1'b1, 1'b1, real_read_percent, zero_write_percent, pattern_write_percent);
+      end
+    join_none
+    core_cycles(200);
+    reads_before = reads_accepted;
+    writes_before = writes_accepted;
+    start = cycle;
+    start_ns = $realtime;
+    core_cycles(int'(window));
+    read_rate = real'(reads_accepted - reads_before) / real'(cycle - start);
+    write_rate = real'(writes_accepted - writes_before) / real'(cycle - start);
+    $display("FIGURE window_start_ns %0.0f", start_ns);
+    $display("FIGURE window_end_ns %0.0f", $realtime);
+    traffic_on = 1'b0;
+    $display("FIGURE read_accept_rate %0.4f", read_rate);
+    $display("FIGURE write_accept_rate %0.4f", write_rate);
+    if (read_rate < 0.98) begin
+      fail($sformatf("read acceptance %0.4f below 0.98", read_rate));
+    end
+    if (write_rate < 0.98) begin
+      fail($sformatf("write acceptance %0.4f below 0.98", write_rate));
+    end
+    check_quiet("workload");
+  endtask
+
+  // real writes every cycle, 3 in 16 of them to pages whose vectors are not
+  // cached; media serves one request per cycle per port so that the write
+  // buffer, not the media, limits the rate
+  logic [27:0] cold_pages[$];
+
+  task automatic test_wbuf_miss();
+    longint unsigned cold_count = 0;
+    longint unsigned window = 2000;
+    longint unsigned writes_before;
+    longint unsigned fills_before;
+    longint unsigned start;
+    real write_rate;
+    real miss_rate;
+    void'($value$plusargs("window=%d", window));
+    media_interval = 1;
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [27:0] number = page_at(slice, 32 + i, 1);
+        pages.push_back(number);
+        preload_page(number, 32, 32, 8'h00);
+      end
+    end
+
+    // eight pages on each of two sets per slice, taken in turn through four ways
+    for (int i = 0; i < 8; i++) begin
+      for (int set = 0; set < 2; set++) begin
+        for (int slice = 0; slice < slices; slice++) begin
+          logic [27:0] number = page_at(slice, 100 + set, 2 + i);
+          cold_pages.push_back(number);
+          preload_page(number, 32, 32, 8'h00);
+        end
+      end
+    end
+    core_reset();
+    start_up();
+    configure(0);
+    foreach (pages[i]) begin
+      read(line_address(pages[i], 0));
+    end
+    drain("warm-up");
+
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        while (read_queue.size() < 4) begin
+          read(line_address(pages[random_below(pages.size())], random_below(32)));
+        end
+        while (write_queue.size() < 4) begin
+          if (random_below(16) < 3) begin
+            write_real(line_address(cold_pages[cold_count % cold_pages.size()], 32 + random_below(32)));
+            cold_count++;
+          end else begin
+            write_real(line_address(pages[random_below(pages.size())], 32 + random_below(32)));
+          end
+        end
+      end
+    join_none
+    core_cycles(300);
+    writes_before = writes_accepted;
+    fills_before = media_vector_reads;
+    start = cycle;
+    core_cycles(int'(window));
+    write_rate = real'(writes_accepted - writes_before) / real'(cycle - start);
+    miss_rate = real'(media_vector_reads - fills_before) / real'(writes_accepted - writes_before);
+    traffic_on = 1'b0;
+    $display("FIGURE wbuf_write_accept_rate %0.4f", write_rate);
+    $display("FIGURE wbuf_vector_miss_rate %0.4f", miss_rate);
+    if (miss_rate < 0.15) begin
+      fail($sformatf("vector miss rate %0.4f is below the intended 3 in 16", miss_rate));
+    end
+    if (write_rate < 0.98) begin
+      fail($sformatf("write acceptance %0.4f below 0.98 with %0.3f of real writes missing", write_rate, miss_rate));
+    end
+    check_quiet("wbuf_miss");
+  endtask
+
+  // elided reads that hit, one at a time, on every slice
+  task automatic test_latency();
+    for (int slice = 0; slice < slices; slice++) begin
+      logic [27:0] number = page_at(slice, 7 * slice + 3, 5);
+      pages.push_back(number);
+      preload_page(number, 32, 64, page_index(number));
+    end
+    core_reset();
+    start_up();
+    configure(0);
+    foreach (pages[i]) begin
+      read(line_address(pages[i], 0));
+    end
+    drain("warm-up");
+    core_cycles(50);
+    worst_read_latency = 0;
+    for (int round = 0; round < 3; round++) begin
+      foreach (pages[i]) begin
+        read(line_address(pages[i], round * 29 % 64));
+        drain("latency");
+        core_cycles(4);
+      end
+    end
+    $display("FIGURE hit_read_latency_cycles %0d", worst_read_latency);
+    if (worst_read_latency > 10) begin
+      fail($sformatf("elided read hit took %0d cycles, more than 10", worst_read_latency));
+    end
+    check_quiet("latency");
+  endtask
+
+  // a page on each slice with a few lines of every kind
+  task automatic preload_spread(input int per_slice, input int first_set);
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int i = 0; i < per_slice; i++) begin
+        logic [27:0] number = page_at(slice, first_set + 5 * i + slice, 3 + i);
+        pages.push_back(number);
+        preload_page(number, 24, 40, page_index(number));
+      end
+    end
+  endtask
+
+  task automatic warm_pages();
+    foreach (pages[i]) begin
+      read(line_address(pages[i], 0));
+    end
+    drain("warm-up");
+  endtask
+
+  task automatic run_traffic(input int count, input int real_read_percent, input int zero_write_percent,
+                             input int pattern_write_percent);
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        top_up(2, 1'b1, 1'b1, real_read_percent, zero_write_percent, pattern_write_percent);
+      end
+    join_none
+    core_cycles(count);
+    traffic_on = 1'b0;
+  endtask
+
+  // fabric reset in mid-traffic with a core-register write caught in the
+  // crossing, while the core and the PLL carry on; then a core reset in
+  // mid-traffic with the partners dropping what is in flight, and a read of
+  // a pattern line known only from media and a write, both offered while
+  // the unit is still in reset
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] count;
+    ahb_status_e status;
+    longint unsigned accepted_before;
+    int core_resets_before;
+    logic [27:0] fresh;
+    longint unsigned reads_before;
+    longint unsigned writes_before;
+    preload_spread(4, 10);
+    fresh = page_at(5, 200, 9);
+    core_reset();
+    start_up();
+    configure(16);
+    warm_pages();
+
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        top_up(2, 1'b1, 1'b1, 25, 30, 35);
+      end
+    join_none
+    core_cycles(300);
+    reg_read(REG_FREE_COUNT, count);
+    core_resets_before = core_resets_seen;
+    max_core_gap = 0;
+
+    fork
+      ahb_transfer(1'b1, REG_FREE_PUSH, 32'(next_chunk), 3'd2, data, status);
+      begin
+        wait (ahb_hsel === 1'b1);
+        @(posedge hclk);
+        @(posedge hclk);
+        @(posedge hclk);
+        #(0.4);
+        hresetn = 1'b0;
+      end
+    join
+    if (status != AHB_ABORTED) begin
+      fail($sformatf("AHB write ended %s before the fabric reset caught it", status.name()));
+    end
+    accepted_before = reads_accepted + writes_accepted;
+    #(25.0);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    if (reads_accepted + writes_accepted == accepted_before) begin
+      fail("host traffic stopped during the fabric reset");
+    end
+
+    // an access in the first cycle after the reset ends
+    ahb_transfer(1'b0, REG_ID, '0, 3'd2, data, status, 1'b1);
+    if (status != AHB_OKAY || data !== 32'h5A4C_0001) begin
+      fail($sformatf("first access after the fabric reset ended %s with %h", status.name(), data));
+    end
+    reg_write(REG_FREE_PUSH, 32'(next_chunk + 1));
+    reg_read(REG_FREE_COUNT, data);
+    if (data[6:0] == count[6:0] + 2) begin
+      chunk_pushed(next_chunk);
+    end else if (data[6:0] != count[6:0] + 1) begin
+      fail($sformatf("FREE_COUNT went from %0d to %0d over one aborted and one completed push", count[6:0], data[6:0]));
+    end
+    chunk_pushed(next_chunk + 1);
+    next_chunk += 2;
+    core_cycles(200);
+    reg_expect(REG_FREE_COUNT, 32'h7F, data);
+    reg_expect(REG_CORE_CTRL, 32'h1, 32'h0);
+    reg_expect(REG_PLL_CFG, 32'hFF, 32'h0E);
+    reg_expect(REG_STATUS, 32'h3, 32'h3);
+    if (core_resets_seen != core_resets_before) begin
+      fail("the fabric reset reset the core domain");
+    end
+    if (max_core_gap > 1.5) begin
+      fail($sformatf("core clock stopped for %0.3f ns during the fabric reset", max_core_gap));
+    end
+    core_cycles(300);
+    traffic_on = 1'b0;
+    drain("fabric reset");
+
+    // a pattern line and real lines that only a writeback puts in media
+    write_pattern(line_address(pages[0], 1), page_index(pages[0]));
+    write_real(line_address(fresh, 7));
+    write_real(line_address(fresh, 8));
+    begin
+      logic [27:0] targets[$];
+      targets.push_back(pages[0]);
+      targets.push_back(fresh);
+      crowd_after_settle(targets, 1'b1);
+    end
+
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        top_up(2, 1'b1, 1'b1, 25, 30, 35);
+      end
+    join_none
+    core_cycles(300);
+
+    // asserted between edges, as the partner's reset would be
+    #(0.3);
+    note("rst_n asserted");
+    rst_n = 1'b0;
+    traffic_on = 1'b0;
+    #(5.0);
+    if (core_rst_n_out !== 1'b0) begin
+      fail("core_rst_n_out still high 5 ns after rst_n fell");
+    end
+    reg_expect_error(1'b1, REG_CTRL, 32'd1, 3'd2);
+    reg_expect_error(1'b0, REG_VT_BASE, 32'd0, 3'd2);
+    reg_expect_error(1'b1, REG_FREE_PUSH, 32'h123, 3'd2);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5A4C_0001);
+    reg_expect(REG_STATUS, 32'h3, 32'h1);
+    #(40.0);
+    rst_n = 1'b1;
+    wait (core_rst_n_out === 1'b1);
+    note("core reset released");
+
+    read(line_address(pages[0], 1));
+    write_real(line_address(pages[1], 45));
+    reads_before = reads_accepted;
+    writes_before = writes_accepted;
+    wait_core_ready();
+    reg_expect(REG_CTRL, 32'h1, 32'h0);
+    reg_expect(REG_VT_BASE, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'h0);
+    core_cycles(50);
+    if (reads_accepted != reads_before || writes_accepted != writes_before) begin
+      fail("host request accepted before HOST_ENABLE");
+    end
+    configure(16);
+    drain("first access after core reset");
+    if (reads_accepted != reads_before + 1 || writes_accepted != writes_before + 1) begin
+      fail("first read and write after core reset not accepted");
+    end
+
+    run_traffic(400, 25, 30, 35);
+    check_quiet("core_reset");
+  endtask
+
+
+  task automatic measure_core_period(output real period_ns);
+    realtime start;
+    @(posedge core_clk_out);
+    start = $realtime;
+    repeat (60) @(posedge core_clk_out);
+    period_ns = ($realtime - start) / 60.0;
+  endtask
+
+  // a PLL change with the core held and its clock stopped until lock has
+  // been steady for 64 reference cycles
+  task automatic test_pll();
+    logic [31:0] data;
+    realtime written;
+    realtime last_unlocked = 0;
+    real period_ns;
+    int core_resets_before;
+    preload_spread(2, 50);
+    core_reset();
+    start_up();
+    configure(4);
+    warm_pages();
+    measure_core_period(period_ns);
+    if (period_ns < 0.707 || period_ns > 0.721) begin
+      fail($sformatf("core clock period %0.4f ns at PLL_CFG 0x0E", period_ns));
+    end
+    run_traffic(200, 25, 30, 35);
+    drain("before the PLL change");
+
+    reg_expect_error(1'b1, REG_PLL_CFG, 32'h0C, 3'd2);
+    reg_expect(REG_PLL_CFG, 32'hFF, 32'h0E);
+    reg_write(REG_CORE_CTRL, 32'd1);
+    #(10.0);
+    if (core_rst_n_out !== 1'b0) begin
+      fail("core_rst_n_out high 10 ns after CORE_HOLD was set");
+    end
+    reg_expect(REG_STATUS, 32'h2, 32'h0);
+    reg_write(REG_PLL_CFG, 32'h0C);
+    written = $realtime;
+    first_core_edge = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      if (data[0] !== 1'b1) begin
+        last_unlocked = $realtime;
+      end
+      if ($realtime - written > 10_000.0) begin
+        fail("PLL never locked after the configuration change");
+        finish_run();
+      end
+    end while (data[0] !== 1'b1);
+    if (last_unlocked == 0) begin
+      fail("lock never fell after the configuration change");
+    end
+    #(64 * ref_period_ns + 100.0);
+    if (first_core_edge == 0) begin
+      fail("core clock still stopped long after lock");
+    end else if (first_core_edge < last_unlocked - 4 * hclk_period_ns + 63 * ref_period_ns) begin
+      fail($sformatf("core clock restarted %0.1f ns after lock, before 64 reference cycles", first_core_edge - last_unlocked));
+    end
+    if (core_rst_n_out !== 1'b0) begin
+      fail("core left reset while CORE_HOLD was set");
+    end
+    reg_expect(REG_PLL_CFG, 32'hFF, 32'h0C);
+    reg_write(REG_CORE_CTRL, 32'd0);
+    wait (core_rst_n_out === 1'b1);
+    wait_core_ready();
+    configure(4);
+    measure_core_period(period_ns);
+    if (period_ns < 0.825 || period_ns > 0.842) begin
+      fail($sformatf("core clock period %0.4f ns at PLL_CFG 0x0C, expected 0.833", period_ns));
+    end
+    warm_pages();
+    run_traffic(200, 25, 30, 35);
+
+    // a fabric reset alone leaves the PLL and the core running
+    core_resets_before = core_resets_seen;
+    max_core_gap = 0;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #(30.0);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    core_cycles(20);
+    if (core_resets_seen != core_resets_before) begin
+      fail("the fabric reset reset the core domain");
+    end
+    if (max_core_gap > 1.7) begin
+      fail($sformatf("core clock stopped for %0.3f ns during the fabric reset", max_core_gap));
+    end
+    reg_expect(REG_PLL_CFG, 32'hFF, 32'h0C);
+    reg_expect(REG_STATUS, 32'h3, 32'h3);
+    measure_core_period(period_ns);
+    if (period_ns < 0.825 || period_ns > 0.842) begin
+      fail($sformatf("core clock period %0.4f ns after the fabric reset", period_ns));
+    end
+    run_traffic(200, 25, 30, 35);
+    check_quiet("pll");
+  endtask
+
+  // requests that meet on one page or one set back to back;
+  // then media serving reads ahead of writes, with a dirty page evicted and
+  // read again at once, and a real line overwritten, read and overwritten again
+  task automatic test_hazards();
+    logic [27:0] set_pages[$];
+    logic [27:0] real_pages[$];
+    logic [27:0] chunkless = page_at(1, 5, 3);
+    logic [27:0] uncached = page_at(2, 9, 4);
+    logic [27:0] clean = page_at(3, 17, 2);
+    logic [27:0] same_set[$];
+    longint unsigned fills_before;
+    logic [7:0] index_a = 8'h21;
+    logic [7:0] index_b = 8'h42;
+    void'(dictionary_value(index_a));
+    void'(dictionary_value(index_b));
+    preload_page(uncached, 16, 40, 8'h11);
+    for (int i = 0; i < 6; i++) begin
+      same_set.push_back(page_at(4, 33, 10 + i));
+      preload_page(same_set[i], 32, 48, 8'h11);
+    end
+    for (int i = 0; i < 6; i++) begin
+      set_pages.push_back(page_at(6, 77, 20 + i));
+      preload_page(set_pages[i], 32, 48, 8'h33);
+    end
+    for (int slice = 0; slice < slices; slice++) begin
+      real_pages.push_back(page_at(slice, 90, 1));
+      preload_page(real_pages[slice], 0, 0, 8'h00);
+    end
+    core_reset();
+    start_up();
+    configure(8);
+
+    // two real writes to a page without a chunk, one cycle apart
+    write_real(line_address(chunkless, 0));
+    write_real(line_address(chunkless, 1));
+    drain("writes to a chunkless page");
+    read(line_address(chunkless, 0));
+    read(line_address(chunkless, 1));
+    drain("reads of a chunkless page");
+    settle("one chunk");
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'd7);
+
+    // two reads of an uncached page, one cycle apart
+    fills_before = media_vector_reads;
+    read(line_address(uncached, 20));
+    read(line_address(uncached, 50));
+    drain("reads of an uncached page");
+    if (media_vector_reads != fills_before + 1) begin
+      fail($sformatf("two reads of one uncached page made %0d fills", media_vector_reads - fills_before));
+    end
+
+    // pattern A then pattern B on one clean cached page, one cycle apart
+    read(line_address(clean, 0));
+    drain("fill of the clean page");
+    write_pattern(line_address(clean, 3), index_a);
+    write_pattern(line_address(clean, 5), index_b);
+    drain("two pattern writes");
+    read(line_address(clean, 3));
+    read(line_address(clean, 5));
+    drain("reads after two pattern writes");
+
+    // a chunk grant and a pattern write to another page of the set, then
+    // a dirty page against a miss in the same set
+    read(line_address(same_set[1], 0));
+    read(line_address(same_set[2], 0));
+    read(line_address(same_set[3], 0));
+    drain("set filled");
+    write_real(line_address(page_at(4, 33, 30), 9));
+    write_pattern(line_address(same_set[1], 2), 8'h11);
+    write_zero(line_address(same_set[2], 40));
+    write_real(line_address(same_set[3], 3));
+    read(line_address(same_set[4], 33));
+    read(line_address(same_set[5], 44));
+    read(line_address(same_set[0], 45));
+    drain("updates to one set");
+    foreach (same_set[i]) begin
+      read(line_address(same_set[i], 2));
+      read(line_address(same_set[i], 3));
+      read(line_address(same_set[i], 40));
+    end
+    read(line_address(page_at(4, 33, 30), 9));
+    drain("reads of the set");
+    begin
+      logic [27:0] targets[$];
+      targets.push_back(chunkless);
+      targets.push_back(clean);
+      crowd_after_settle(targets, 1'b1);
+    end
+    media_reads_first = 1'b1;
+    media_delay_min = 4;
+    media_delay_max = 30;
+
+    for (int round = 0; round < 4; round++) begin
+      int victim = round % 6;
+      read(line_address(set_pages[victim], 0));
+      drain("victim cached");
+      write_pattern(line_address(set_pages[victim], round), 8'h33);
+      write_real(line_address(set_pages[victim], 50));
+      drain("victim dirty");
+      for (int other = 1; other <= 4; other++) begin
+        read(line_address(set_pages[(victim + other) % 6], 10));
+      end
+      read(line_address(set_pages[victim], round));
+      read(line_address(set_pages[victim], 50));
+      drain("victim read again");
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      foreach (real_pages[i]) begin
+        addr_t target = line_address(real_pages[i], 8 * round + i);
+        write_real(target);
+        read(target);
+        write_real(target);
+      end
+      drain("overwrites");
+      foreach (real_pages[i]) begin
+        read(line_address(real_pages[i], 8 * round + i));
+      end
+      drain("reads after overwrites");
+    end
+    check_quiet("hazards");
+  endtask
+
+
+
+  // registers after reset, CLEAR before the first enable, dictionary loads,
+  // the allocator empty and refilled, the pattern rules, then misses, fills
+  // and dirty writebacks over pages that crowd a few sets
+  task automatic test_alloc_fill();
+    logic [27:0] waiting[$];
+    logic [27:0] pattern_page = page_at(0, 120, 6);
+    logic [27:0] reload_page = page_at(1, 121, 6);
+    logic [27:0] other_page = page_at(2, 122, 6);
+    logic [31:0] data;
+    value_t zero_slot_value;
+    value_t misplaced_value;
+    longint unsigned writes_before;
+    for (int slice = 0; slice < 6; slice++) begin
+      waiting.push_back(page_at(slice, 110, 7));
+    end
+    for (int number = 0; number < 16; number++) begin
+      media_memory[vector_address(28'(number))] = {350'd0, 1'b1, 8'h5A, 1'b0, 24'hFFFFFF, 128'hFFFF_0000_FFFF_0000_FFFF_0000_FFFF_0000};
+    end
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int i = 0; i < 6; i++) begin
+        logic [27:0] number = page_at(slice, 60 + (i % 2), 40 + i);
+        pages.push_back(number);
+        if (i < 3) begin
+          preload_page(number, 24, 40, page_index(number));
+        end else begin
+          preload_page(number, 40, 40, 8'h00);
+        end
+      end
+    end
+    core_reset();
+    start_up();
+
+    // registers after reset
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5A4C_0001);
+    reg_expect(REG_CORE_CTRL, 32'h1, 32'h0);
+    reg_expect(REG_PLL_CFG, 32'hFF, 32'h0E);
+    reg_expect(REG_CTRL, 32'h1, 32'h0);
+    reg_expect(REG_VT_BASE, 32'h0FFF_FFFF, 32'h0);
+    reg_expect(REG_CHUNK_BASE, 32'h0FFF_FFFF, 32'h0);
+    reg_expect(REG_VT_PAGES, 32'h0FFF_FFFF, 32'h0);
+    reg_expect(REG_DICT_INDEX, 32'hFF, 32'h0);
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'h0);
+    reg_expect(REG_CMD, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_FREE_PUSH, 32'hFFFF_FFFF, 32'h0);
+    reg_expect_error(1'b1, REG_ID, 32'h1, 3'd2);
+    reg_expect_error(1'b1, REG_STATUS, 32'h1, 3'd2);
+    reg_expect_error(1'b1, REG_STATE, 32'h1, 3'd2);
+    reg_expect_error(1'b1, REG_FREE_COUNT, 32'h1, 3'd2);
+    reg_expect_error(1'b0, REG_ID, 32'h0, 3'd1);
+    reg_expect_error(1'b1, REG_VT_BASE, 32'h1, 3'd0);
+    reg_expect_error(1'b0, 12'h0F0, 32'h0, 3'd2);
+    reg_expect_error(1'b1, 12'h200, 32'h0, 3'd2);
+    reg_expect(REG_VT_BASE, 32'h0FFF_FFFF, 32'h0);
+
+    // table lines cleared before the first enable
+    set_bases();
+    reg_write(REG_VT_PAGES, 32'd16);
+    reg_write(REG_CMD, 32'd2);
+    wait_state_clear(2, "clear");
+    for (int number = 0; number < 16; number++) begin
+      addr_t key = vector_address(28'(number));
+      if (media_memory.exists(key) && media_memory[key] != '0) begin
+        fail($sformatf("CLEAR left the vector of page %0d as %h", number, media_memory[key][191:0]));
+      end
+    end
+
+    // dictionary loads, with DICT_INDEX stepping after each DICT_HI
+    reg_write(REG_DICT_INDEX, 32'd40);
+    dict_index_shadow = 40;
+    load_dictionary(8'd40, value_with_hash(8'd40, 64'h1234));
+    load_dictionary(8'd41, value_with_hash(8'd41, 64'h5678));
+    reg_expect(REG_DICT_INDEX, 32'hFF, 32'd42);
+    reg_expect(REG_DICT_LO, 32'hFFFF_FFFF, dictionary[41][31:0]);
+    reg_expect(REG_DICT_HI, 32'hFFFF_FFFF, dictionary[41][63:32]);
+    dictionary_values[40] = dictionary[40];
+    dictionary_values[41] = dictionary[41];
+    misplaced_value = value_with_hash(8'd51, 64'h9ABC);
+    load_dictionary(8'd50, misplaced_value);
+    zero_slot_value = value_with_hash(8'd60, 64'hDEF0);
+    host_enable();
+
+    // real writes wait while the FIFO is empty
+    foreach (waiting[i]) begin
+      write_real(line_address(waiting[i], 10));
+      write_real(line_address(waiting[i], 11));
+    end
+    writes_before = media_line_writes;
+    core_cycles(400);
+    if (media_line_writes != writes_before) begin
+      fail("a real write reached media with the free-chunk FIFO empty");
+    end
+    foreach (waiting[i]) begin
+      read(line_address(waiting[i], 10));
+    end
+    push_chunks(3);
+    core_cycles(400);
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'h0);
+    if (media_line_writes != writes_before + 6) begin
+      fail($sformatf("%0d line writes after three chunks for six pages, expected 6", media_line_writes - writes_before));
+    end
+    push_chunks(3);
+    drain("writes after the FIFO was refilled");
+    foreach (waiting[i]) begin
+      read(line_address(waiting[i], 10));
+      read(line_address(waiting[i], 11));
+    end
+    drain("reads after allocation");
+    settle("allocation");
+
+    // pattern rules
+    write_pattern(line_address(pattern_page, 0), 8'd40);
+    write_pattern(line_address(pattern_page, 1), 8'd41);
+    write(line_address(pattern_page, 2), repeat_line(misplaced_value));
+    write(line_address(pattern_page, 3), repeat_line(zero_slot_value));
+    drain("pattern writes");
+    foreach (dictionary_values[i]) begin
+      if (i < 4) begin
+        read(line_address(pattern_page, i));
+      end
+    end
+    drain("pattern reads");
+    settle("pattern rules");
+
+    // a page whose pattern lines all go keeps no index
+    write_zero(line_address(pattern_page, 0));
+    drain("pattern plane emptied");
+    write_pattern(line_address(pattern_page, 5), 8'd41);
+    drain("new index");
+
+    // an entry reloaded while pages use it
+    write_pattern(line_address(reload_page, 7), 8'd40);
+    write_pattern(line_address(reload_page, 8), 8'd40);
+    write_pattern(line_address(other_page, 9), 8'd40);
+    drain("pages on one entry");
+    load_dictionary(8'd40, value_with_hash(8'd40, 64'h4321));
+    dictionary_values[40] = dictionary[40];
+    core_cycles(200);
+    read(line_address(reload_page, 7));
+    read(line_address(reload_page, 8));
+    read(line_address(other_page, 9));
+    read(line_address(pattern_page, 1));
+    drain("reads after reload");
+    begin
+      logic [27:0] targets[$];
+      targets.push_back(pattern_page);
+      targets.push_back(reload_page);
+      targets.push_back(waiting[0]);
+      crowd_after_settle(targets, 1'b1);
+    end
+
+    // misses, fills and dirty writebacks
+    push_chunks(24);
+    for (int number = 0; number < 16; number++) begin
+      read(line_address(28'(number), number));
+    end
+    drain("reads of cleared pages");
+
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        top_up(2, 1'b1, 1'b1, 30, 30, 30);
+      end
+    join_none
+    core_cycles(1200);
+    traffic_on = 1'b0;
+    begin
+      logic [27:0] targets[$];
+      for (int i = 0; i < pages.size(); i += 6) begin
+        targets.push_back(pages[i]);
+      end
+      crowd_after_settle(targets, 1'b0);
+    end
+    check_quiet("alloc_fill");
+  endtask
+
+  // random mixed traffic from a seed, with back-pressure on every channel
+  task automatic test_random();
+    logic [31:0] data;
+    logic [7:0] indices[4];
+    int rounds = 5;
+    rsp_ready_percent = 70;
+    cmp_ready_percent = 80;
+    media_rsp_ready_percent = 85;
+    media_delay_min = 2;
+    media_delay_max = 40 + random_below(40);
+    media_reads_first = chance(50);
+    for (int i = 0; i < 4; i++) begin
+      indices[i] = 8'(random_below(256));
+      void'(dictionary_value(indices[i]));
+    end
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int i = 0; i < 7; i++) begin
+        logic [27:0] number = page_at(slice, i < 5 ? 140 : 141 + i, 50 + i);
+        pages.push_back(number);
+        case (random_below(3))
+          0: preload_page(number, 64, 64, 8'h00);
+          1: preload_page(number, 20, 40, indices[random_below(4)]);
+          default: preload_page(number, 10, 10, 8'h00);
+        endcase
+      end
+    end
+    core_reset();
+    start_up();
+    configure(64);
+
+    // a full FIFO refuses a push
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'd64);
+    reg_expect_error(1'b1, REG_FREE_PUSH, 32'h00ABCD, 3'd2);
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'd64);
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        if (read_queue.size() < 2 && chance(70)) begin
+          read(line_address(pages[random_below(pages.size())], random_below(64)));
+        end
+        if (write_queue.size() < 2 && chance(70)) begin
+          addr_t target = line_address(pages[random_below(pages.size())], random_below(64));
+          int roll = random_below(100);
+          if (roll < 25) begin
+            write_zero(target);
+          end else if (roll < 55) begin
+            write_pattern(target, indices[random_below(4)]);
+          end else if (roll < 60) begin
+            write(target, repeat_line(value_with_hash(8'(random_below(256)), random64())));
+          end else begin
+            write_real(target);
+          end
+        end
+      end
+    join_none
+    core_cycles(400 * rounds);
+    traffic_on = 1'b0;
+    begin
+      logic [27:0] targets[$];
+      for (int i = 0; i < pages.size(); i += 7) begin
+        targets.push_back(pages[i]);
+      end
+      crowd_after_settle(targets, 1'b0);
+    end
+    check_quiet("random");
+  endtask
+
+  // pages on one slice and set: the first is page A or B, the rest crowd its ways
+  function automatic void set_of_pages(int set, ref logic [27:0] group[$]);
+    group.delete();
+    for (int i = 0; i < 6; i++) begin
+      group.push_back(page_at(7, set, 1 + i));
+      if (i > 0) begin
+        preload_page(group[i], 48, 48, 8'h00);
+      end
+    end
+  endfunction
+
+  // reads of the other pages of a set until the given page's table line is written
+  task automatic evict(ref logic [27:0] group[$], input bit require, input string what);
+    addr_t key = vector_address(group[0]);
+    int earlier = media_arrivals.exists(key) ? media_arrivals[key].size() : 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 1; i < group.size(); i++) begin
+        read(line_address(group[i], 10 + round));
+        core_cycles(2);
+      end
+      core_cycles(60);
+      if (media_arrivals.exists(key) && media_arrivals[key].size() > earlier) begin
+        return;
+      end
+    end
+    if (require) begin
+      fail($sformatf("%s: page %h never written back while its set was crowded", what, group[0]));
+    end
+  endtask
+
+  function automatic int arrivals(addr_t key);
+    return media_arrivals.exists(key) ? media_arrivals[key].size() : 0;
+  endfunction
+
+  // the testbench cases of the message model, each on its own set
+  task automatic test_models();
+    logic [27:0] fill_set[$];
+    logic [27:0] serial_set[$];
+    logic [27:0] overwrite_set[$];
+    logic [27:0] chunk_set[$];
+    logic [27:0] pinned_set[$];
+    logic [27:0] index_set[$];
+    logic [27:0] empty_set[$];
+    logic [7:0] first_index = 8'h17;
+    logic [7:0] second_index = 8'h71;
+    logic [31:0] count;
+    addr_t key;
+    longint unsigned mark;
+    int seen;
+    void'(dictionary_value(first_index));
+    void'(dictionary_value(second_index));
+    set_of_pages(11, fill_set);
+    set_of_pages(12, serial_set);
+    set_of_pages(13, overwrite_set);
+    set_of_pages(14, chunk_set);
+    set_of_pages(15, pinned_set);
+    set_of_pages(16, index_set);
+    set_of_pages(17, empty_set);
+    preload_page(overwrite_set[0], 0, 0, 8'h00);
+    media_reads_first = 1'b1;
+    media_delay_min = 2;
+    media_delay_max = 12;
+    core_reset();
+    start_up();
+    configure(0);
+
+    // pinned_vector_waits_for_grant
+    read(line_address(pinned_set[0], 5));
+    drain("pinned: page cached");
+    key = vector_address(pinned_set[0]);
+    seen = arrivals(key);
+    write_real(line_address(pinned_set[0], 0));
+    for (int i = 1; i < 5; i++) begin
+      read(line_address(pinned_set[i], 20));
+    end
+    core_cycles(200);
+    push_chunks(1);
+    drain("pinned: grant");
+    core_cycles(40);
+    begin
+      addr_t written = chunk_line_address(page(pinned_set[0]).chunk, 6'd0);
+      longint unsigned acknowledged = media_write_acks.exists(written) ? media_write_acks[written][0] : 0;
+      for (int i = seen; i < arrivals(key); i++) begin
+        if (media_arrivals[key][i] < acknowledged) begin
+          fail("pinned_vector_waits_for_grant: table line of B accessed before its line write was acknowledged");
+        end
+      end
+      if (acknowledged == 0) begin
+        fail("pinned_vector_waits_for_grant: line write of B never acknowledged");
+      end
+    end
+    read(line_address(pinned_set[0], 0));
+    drain("pinned: read back");
+    settle("pinned");
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'd0);
+
+    // empty_free_fifo
+    begin
+      longint unsigned answered;
+      longint unsigned completed = writes_completed;
+      write_real(line_address(empty_set[0], 0));
+      core_cycles(60);
+      read(line_address(empty_set[0], 0));
+      core_cycles(300);
+      if (writes_completed == completed) begin
+        fail("empty_free_fifo: write not completed while waiting for a chunk");
+      end
+      if (reads_outstanding == 0) begin
+        fail("empty_free_fifo: read returned before the chunk was pushed");
+      end
+      answered = reads_answered;
+      push_chunks(1);
+      drain("empty_free_fifo");
+      if (reads_answered != answered + 1) begin
+        fail("empty_free_fifo: read not answered after the push");
+      end
+    end
+
+    // one_chunk_per_page and pattern_index_conflict
+    push_chunks(2);
+    settle("chunks pushed");
+    write_real(line_address(chunk_set[0], 0));
+    write_real(line_address(chunk_set[0], 1));
+    drain("one_chunk_per_page");
+    read(line_address(chunk_set[0], 0));
+    read(line_address(chunk_set[0], 1));
+    drain("one_chunk_per_page reads");
+    settle("one_chunk_per_page");
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'd1);
+    mark = media_line_writes;
+    write_pattern(line_address(index_set[0], 0), first_index);
+    write_pattern(line_address(index_set[0], 1), second_index);
+    drain("pattern_index_conflict");
+    read(line_address(index_set[0], 0));
+    read(line_address(index_set[0], 1));
+    drain("pattern_index_conflict reads");
+    settle("pattern_index_conflict");
+    if (media_line_writes != mark + 1) begin
+      fail($sformatf("pattern_index_conflict: %0d line writes, expected 1", media_line_writes - mark));
+    end
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'd0);
+    if (kind_of(line_address(index_set[0], 1)) != KIND_REAL) begin
+      fail("pattern_index_conflict: reference model did not keep the second line real");
+    end
+
+    // overwrite_holds_entry
+    write_real(line_address(overwrite_set[0], 0));
+    drain("overwrite: first write");
+    settle("overwrite: first acknowledge");
+    begin
+      longint unsigned completed = writes_completed;
+      write_real(line_address(overwrite_set[0], 0));
+      while (writes_completed == completed) begin
+        @(posedge core_clk_out);
+      end
+      read(line_address(overwrite_set[0], 0));
+      drain("overwrite_holds_entry");
+    end
+
+    // fill_waits_for_writeback
+    write_pattern(line_address(fill_set[0], 0), first_index);
+    drain("fill: page dirty");
+    hold_address = vector_address(fill_set[0]);
+    hold_armed = 1'b1;
+    evict(fill_set, 1'b1, "fill_waits_for_writeback");
+    read(line_address(fill_set[0], 0));
+    drain("fill_waits_for_writeback");
+    hold_armed = 1'b0;
+
+    // writeback_waits_for_writeback
+    write_pattern(line_address(serial_set[0], 0), second_index);
+    drain("serial: page dirty");
+    hold_address = vector_address(serial_set[0]);
+    hold_armed = 1'b1;
+    reg_write(REG_CMD, 32'd1);
+    key = vector_address(serial_set[0]);
+    seen = arrivals(key);
+    while (arrivals(key) == seen) begin
+      @(posedge core_clk_out);
+    end
+    write_zero(line_address(serial_set[0], 0));
+    drain("serial: dirty again");
+    evict(serial_set, 1'b0, "writeback_waits_for_writeback");
+    core_cycles(int'(hold_cycles) + 100);
+    read(line_address(serial_set[0], 0));
+    drain("writeback_waits_for_writeback");
+    hold_armed = 1'b0;
+    check_quiet("models");
+  endtask
+
+endmodule
