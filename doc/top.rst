@@ -1,0 +1,213 @@
+Top-level units
+===============
+
+The top carries the data paths between the host ports on the west edge, the eight slices around the hub and the two media ports on the east edge. Five units make them up: ``zle_ingress`` at the host pins and in the north corridor, ``zle_dist`` in the hub, ``zle_wbuf`` along the east edge, ``zle_merge`` in the hub and at the media pins, and ``zle_expand`` in the north-west corner and at the host pins. Every crossing of the die, the hub or a strip starts and ends at a register. Where a handshake would have to cross the die and come back within a cycle, the sender holds credits for a buffer at the receiver instead, and the credits come back through their own register.
+
+Port behaviour, encodings and ordering outcomes are given in the Interface document and are not repeated here.
+
+Pipeline
+--------
+
+Edges count from the edge at which a request transfers at the host pins, which is edge 1.
+
+.. list-table:: Elided read that hits the vector cache
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - edge
+     - unit
+     - register
+   * - 1
+     - ``zle_ingress``
+     - host read input register at the pins
+   * - 2
+     - ``zle_dist``
+     - distribution register, one payload register shared by the eight slices and a valid per slice. A read that finds the hub's read queue empty goes straight from the input register.
+   * - 3 to 7
+     - slice
+     - slice input register to slice response register
+   * - 8
+     - ``zle_dist``
+     - response merge register. A response that finds its slice's response queue empty takes part in the merge in the cycle it arrives.
+   * - 9
+     - ``zle_expand``
+     - elided queue entry (expansion input register)
+   * - 10
+     - ``zle_expand``
+     - host output register, loaded with the expanded line
+
+The host sees ``host_rsp_valid`` high at the edge after edge 10, the 10th edge after the transfer.
+
+.. list-table:: Write
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - edge
+     - unit
+     - register
+   * - 1
+     - ``zle_ingress``
+     - host write input register at the pins, tag, address and 512 data bits
+   * - 2
+     - ``zle_ingress``
+     - corridor register with the data, a nonzero flag for each 64-bit word and an equal flag for each pair of neighbouring words
+   * - 3
+     - ``zle_wbuf``, ``zle_dist``
+     - a real write's data enters its write buffer entry, and the write enters the hub's write queue with its class, entry and first word
+   * - 4 and later
+     - ``zle_dist``
+     - the slice's write register, first beat and, for a repeat write, the value in the next cycle
+
+A line is zero when no word is nonzero and is real when any pair of neighbouring words differs. The class is decided from the flags in the corridor register.
+
+.. list-table:: Media request
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - edge
+     - unit
+     - register
+   * - 1
+     - ``zle_merge``
+     - the slice's beat enters its request queue, with its kind decoded beside it
+   * - 2
+     - ``zle_merge``
+     - pick register of the port that won the arbitration. A vector write gathers its second and third beats here in the following cycles.
+   * - 3
+     - ``zle_merge``
+     - issue register, with the media address, tag and data source. A line write reads its write buffer entry in this cycle.
+   * - 4
+     - ``zle_merge``
+     - media request register at the east pins
+
+.. list-table:: Media response
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - edge
+     - unit
+     - register
+   * - 1
+     - ``zle_merge``
+     - response buffer entry at the east pins
+   * - 2
+     - ``zle_merge``
+     - route queue in the hub for the slice's beat, and for a line read also the read data register in the north corridor
+   * - 3
+     - ``zle_merge``, ``zle_expand``
+     - the slice's response register at its port corner, and the media queue entry of ``zle_expand``
+   * - 4
+     - ``zle_expand``
+     - host output register. A line that finds the media queue empty goes there from the corridor register one edge earlier.
+
+Buffers
+-------
+
+Every buffer is written only while its sender holds a credit for it, so none can overflow. Entries of 512 bits are clock-gated registers, one clock gate for each 64 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 44
+
+   * - buffer
+     - unit
+     - entries
+     - flow control
+   * - hub read queue
+     - ``zle_dist``
+     - 4
+     - credits to ``zle_ingress``, loop of 3 cycles
+   * - hub write queue
+     - ``zle_dist``
+     - 8
+     - credits to ``zle_ingress``, up to two a cycle, loop of 5 cycles
+   * - response queue, per slice
+     - ``zle_dist``
+     - 4
+     - ``RSP_CREDITS`` to the slice
+   * - completion queue at the west pins
+     - ``zle_dist``
+     - 4
+     - credits held by the completion merge, loop of 4 cycles
+   * - write buffer
+     - ``zle_wbuf``
+     - 16 x 512 bits
+     - credits held by ``zle_ingress``
+   * - request queue, per slice
+     - ``zle_merge``
+     - 4 beats
+     - ``MREQ_CREDITS`` to the slice
+   * - response buffer, per port
+     - ``zle_merge``
+     - 3 x (24 + 512) bits
+     - ``mediaN_rsp_ready``
+   * - route queue, per port
+     - ``zle_merge``
+     - 3
+     - credits held by the response buffer, loop of 3 cycles
+   * - elided queue
+     - ``zle_expand``
+     - 4
+     - credits to the response merge of ``zle_dist``, loop of 4 cycles
+   * - media queue
+     - ``zle_expand``
+     - 4 x 512 bits
+     - credits to ``zle_merge``, loop of 4 cycles through a register in the corridor
+
+A unit that receives credits starts from none and gets them from the unit that holds the buffer, in the cycles after reset, as the slices do. The write buffer is the exception, since its credits and its entry state are both in ``zle_ingress``.
+
+The response buffer of a media port raises ``mediaN_rsp_ready`` from the count before the edge's transfer, while at least two entries are free. It takes one response a cycle while the responses drain.
+
+Write buffer
+------------
+
+``zle_ingress`` reserves a write buffer entry for every write it accepts, because its class is known only in the corridor register, an edge later. A zero or repeat write gives its reservation back from the corridor register. A real write takes the lowest free entry there, and the entry is written at the next edge. ``host_wr_ready`` stays high only while at least one reservation is free, so a real write never waits for an entry after it is accepted.
+
+An entry is given back when ``zle_merge`` picks its line write, a cycle before the read, and ``zle_ingress`` registers the release. The entry can be written again at the edge after its read at the earliest. The top's own share of an entry's life is about six cycles: two edges from the corridor register to the slice's pins, and four from the slice's request pins to the release.
+
+Arbitration
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - point
+     - sources
+     - rule
+   * - hub write queue
+     - the two oldest writes
+     - Both leave in one cycle when they go to different slices that can take them. A write never passes an older write to its own slice. Dictionary loads and flush commands go ahead of queued host writes to a slice.
+   * - read response merge
+     - the eight slices' response queues
+     - round robin among slices whose head is a read response, while the elided queue has credit
+   * - completion merge
+     - the eight slices' response queues
+     - round robin among slices whose head is a write completion. A flush completion is taken at once.
+   * - media port
+     - the eight slices' request queues, and the clear engine
+     - round robin, one request a cycle on each port, with a port credit. The clear engine goes first. Line writes use the write buffer's one read port, which the ports take in turn a cycle each.
+   * - read data toward the host
+     - the two response buffers
+     - alternating between the ports when both hold a line read
+   * - slice response lane
+     - the two route queues and the chunk grant
+     - A fill in progress keeps its slice until its third beat. A chunk grant goes next, and the route queues alternate.
+   * - host read response
+     - elided queue and media queue
+     - round robin
+
+Resets
+------
+
+``zle_top`` passes the core reset through one register stage beside each unit and beside the hub for the slices. These stages, the stages that hold the host and media handshakes low and the stage that drives ``core_rst_n_out`` are cleared at once with the core reset, so the handshakes and the partners' reset fall together even while the core clock is gated. They all leave reset on the same edge. A unit starts to return credits at the next edge, so every receiver is out of reset when the first credit arrives. The units themselves reset synchronously. Synthesis must keep these stage registers apart although they are equal.
+
+Details beyond the Interface document
+-------------------------------------
+
+- A table line written by ``CMD.CLEAR`` carries kind 7 in its media tag, with slice 0 and the low 18 bits of the page in [17:0], which is unique among the requests outstanding on a port.
+- ``STATE.IDLE`` is set when every accepted read has had its response transfer, every accepted write has had its completion transfer and no write buffer entry is in use.
+- A chunk request goes to the allocator as a one-cycle request when it reaches the head of its slice's request queue, and its beat credit returns at once. The allocator's grant waits while the slice is taking a vector fill.
+- A vector request keeps its page, {vector tag, set, slice}, in the address field of its request queue entry, so that every media address is the base times 64 plus that field.
+- The write lane is in order for each slice. Writes to different slices may leave the hub in another order than they arrived.
+- The host output registers load whenever ``host_rsp_valid`` is low or ``host_rsp_ready`` is high. The host write input register loads whenever ``host_wr_ready`` is high, whatever ``host_wr_valid`` is, since the valid pin arrives too late for a clock gate.
