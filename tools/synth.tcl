@@ -47,6 +47,15 @@ if {[info exists env(SYNTH_BLACKBOXES)]} {
     read_rtl -blackbox $module
   }
 }
+
+# unit paths
+# A level whose floorplan fences units keeps its modules for their names only,
+# still optimized across their borders, and is written flat with the module
+# path on every cell.
+set unit_paths [expr {[info exists env(SYNTH_UNIT_PATHS)] && $env(SYNTH_UNIT_PATHS) ne ""}]
+if {$unit_paths} {
+  set_keep_hierarchy -all -across
+}
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -60,7 +69,11 @@ if {[llength $clock_gates]} {
 # 300 ps, and a clock missed that far is relaxed for every path.
 synthesize -effort high -stages $out_dir/stages -removed $out_dir/removed.txt
 
-write_netlist $out_dir/$top.v
+if {$unit_paths} {
+  write_netlist -flat -paths $out_dir/$top.v
+} else {
+  write_netlist $out_dir/$top.v
+}
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_design_area > $out_dir/area.txt

@@ -12,8 +12,8 @@ POPPY_VERSION := 2026-12-14
 EQCHECK_VERSION := 0.14.0
 
 # synthesis: top, output folder, constraints, sources, barred cells, macro
-# Liberty, hardened modules
-synthesize = SYNTH_DONT_USE='$(5)' SYNTH_LIBS='$(6)' SYNTH_BLACKBOXES='$(7)' \
+# Liberty, hardened modules, unit paths kept (any word)
+synthesize = SYNTH_DONT_USE='$(5)' SYNTH_LIBS='$(6)' SYNTH_BLACKBOXES='$(7)' SYNTH_UNIT_PATHS='$(8)' \
   $(GATESYN) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3) $(4)
 
 # layout: the flow's steps and sessions on its saved stages
