@@ -18,8 +18,20 @@ zle_slice_SDC ?= constraints/zle_slice.sdc
 zle_slice_DONT_USE = DFFASRHQN*
 zle_top_RTL ?= $(ALL_RTL)
 zle_top_SDC ?= constraints/zle_top.sdc
-zle_top_LIBS = views/clk_pll_ss.lib $(BUILD)/zle_slice/views/zle_slice_slow.lib
+
+# the top's macros
+# The slice's views come from the slice's own build.
+VIEW_CORNERS = slow typical fast
+SLICE_VIEWS = $(BUILD)/zle_slice/views
+SLICE_VIEW_FILES = $(SLICE_VIEWS)/zle_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/zle_slice_$(corner).lib)
+zle_top_LIBS = views/clk_pll_ss.lib $(SLICE_VIEWS)/zle_slice_slow.lib
+zle_top_LEFS = views/clk_pll.lef $(SLICE_VIEWS)/zle_slice.lef
 zle_top_BLACKBOXES = zle_slice
+zle_top_MACRO_VIEWS = $(SLICE_VIEW_FILES)
+zle_top_FLOW_ARGS = SLICE_VIEWS=$(abspath $(SLICE_VIEWS))
+
+# The top's fences hold units by the paths that its cells carry.
+zle_top_UNIT_PATHS = yes
 
 LEVEL_DIR = $(BUILD)/$(LEVEL)
 RESULTS = $(abspath $(LEVEL_DIR))/results/asap7/$(LEVEL)/base
@@ -35,21 +47,22 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   $(LAYOUT_EXE) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  LEVEL_SDC=$(abspath $(SDC))
+  LEVEL_SDC=$(abspath $(SDC)) \
+  $($(LEVEL)_FLOW_ARGS)
 # the netlist comes from synthesis above, so the flow's own synthesis rules stay out
 flow_stage = $(flow) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route gds placed-report check-floorplan
 synth: $(RESULTS)/1_synth.odb
 
-$(NETLIST): $($(LEVEL)_RTL) $(SDC) tools/synth.tcl
+$(NETLIST): $($(LEVEL)_RTL) $(SDC) tools/synth.tcl $($(LEVEL)_LIBS)
 	mkdir -p $(LEVEL_DIR)/synth
-	$(call synthesize,$(LEVEL),$(LEVEL_DIR)/synth,$(SDC),$($(LEVEL)_RTL),$($(LEVEL)_DONT_USE),$($(LEVEL)_LIBS),$($(LEVEL)_BLACKBOXES)) 2>&1 | tee $(LEVEL_DIR)/synth.log
+	$(call synthesize,$(LEVEL),$(LEVEL_DIR)/synth,$(SDC),$($(LEVEL)_RTL),$($(LEVEL)_DONT_USE),$($(LEVEL)_LIBS),$($(LEVEL)_BLACKBOXES),$($(LEVEL)_UNIT_PATHS)) 2>&1 | tee $(LEVEL_DIR)/synth.log
 
 $(RESULTS)/1_synth.odb: $(NETLIST) $(SDC)
 	$(flow) synth
 
-floorplan: synth
+floorplan: synth $($(LEVEL)_MACRO_VIEWS)
 	$(flow_stage) floorplan
 
 place: floorplan
@@ -68,20 +81,30 @@ gds: route
 flow-%:
 	$(flow_stage) $*
 
-# placed design: timing at the slow corner, DEF, picture and floorplan check
-SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# libraries by corner
+# The SRAMs have a typical view only, which stands in at every corner.
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(SRAM_LIBS)
+SLOW_LIBS = $(call corner_libs,SS)
+TYPICAL_LIBS = $(call corner_libs,TT)
+FAST_LIBS = $(call corner_libs,FF)
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+LEVEL_LEFS = $(LEFS) $($(LEVEL)_LEFS)
+
+# placed design: timing at the slow corner, DEF, picture and the level's checks
+zle_slice_PLACED_CHECKS = check-floorplan
+zle_top_PLACED_CHECKS = check-channels check-pll-ring
 
 placed-report: place
-	TIMING_LIBS="$(SLOW_LIBS)" DATABASE=$(RESULTS)/3_place.odb TIMING_SDC=$(abspath $(SDC)) \
+	TIMING_LIBS="$(SLOW_LIBS) $($(LEVEL)_LIBS)" DATABASE=$(RESULTS)/3_place.odb TIMING_SDC=$(abspath $(SDC)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(RESULTS)/3_place.def \
 	  $(call layout_session,flow/report_placed.tcl) 2>&1 | tee $(REPORTS)/placed_timing.txt
-	LEFS="$(LEFS)" DEF=$(RESULTS)/3_place.def IMAGE=$(abspath $(LEVEL_DIR))/$(LEVEL)_placed.png \
+	LEFS="$(LEVEL_LEFS)" DEF=$(RESULTS)/3_place.def IMAGE=$(abspath $(LEVEL_DIR))/$(LEVEL)_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory $($(LEVEL)_PLACED_CHECKS)
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --level $(LEVEL) --config flow/$(LEVEL)/config.mk \
@@ -95,6 +118,45 @@ check-floorplan-fails:
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	else echo "check_floorplan failed the bad layout, as it must"; fi
 
+# router DRC violations of a routed level, which must be none
+ROUTE_DRC ?= $(REPORTS)/5_route_drc.rpt
+
+.PHONY: check-route check-route-fails
+route_clean = test -f $(1) || { echo "$(1) is missing"; exit 1; }; \
+  count=$$(grep -c '^violation type' $(1)); echo "$$count router DRC violations in $(1)"; test "$$count" -eq 0
+
+check-route:
+	@$(call route_clean,$(ROUTE_DRC))
+
+check-route-fails:
+	@if ( $(call route_clean,tests/cases/route_drc_bad/5_route_drc.rpt) ); then \
+	  echo "check-route passed a DRC report with a violation"; exit 1; \
+	else echo "check-route failed the DRC report with a violation, as it must"; fi
+
+# the top's channels and PLL ring, on its placed DEF
+TOP_RESULTS = $(abspath $(BUILD))/zle_top/results/asap7/zle_top/base
+TOP_LEFS = $(LEFS) $(zle_top_LEFS)
+
+.PHONY: check-channels check-pll-ring check-channels-fails check-pll-ring-fails
+check-channels:
+	python3 scripts/check_channels.py --def $(TOP_RESULTS)/3_place.def --lef $(TOP_LEFS)
+
+check-pll-ring:
+	python3 scripts/check_pll_ring.py --def $(TOP_RESULTS)/3_place.def --lef $(TOP_LEFS)
+
+# slices with too many pins on one arm, and a cell and a foreign wire in the
+# ring, which must fail
+check-channels-fails:
+	@if python3 scripts/check_channels.py --def tests/cases/channels_bad/zle_top.def \
+	  --lef $(LEFS) tests/cases/channels_bad/zle_slice.lef; then \
+	  echo "check_channels passed a bad floorplan"; exit 1; \
+	else echo "check_channels failed the bad floorplan, as it must"; fi
+
+check-pll-ring-fails:
+	@if python3 scripts/check_pll_ring.py --def tests/cases/pll_ring_bad/zle_top.def --lef $(LEFS) views/clk_pll.lef; then \
+	  echo "check_pll_ring passed a bad ring"; exit 1; \
+	else echo "check_pll_ring failed the bad ring, as it must"; fi
+
 # synthesis with only SLVT cells offered, which the share check must stop
 .PHONY: synth-slvt-fails
 synth-slvt-fails:
@@ -103,6 +165,50 @@ synth-slvt-fails:
 	  > $(BUILD)/checks/slvt_share/log.txt 2>&1; then \
 	  echo "synthesis passed an all-SLVT netlist"; exit 1; \
 	else grep "SLVT share" $(BUILD)/checks/slvt_share/log.txt; echo "the SLVT share check stopped synthesis, as it must"; fi
+
+# hand-off views of a hardened level
+# An abstract and a timing view for each corner, each view in a session of its
+# own, since with several corners loaded every view takes the slow corner's
+# clock-to-output. The constraints lose their driving cell, which the model
+# would count into every arc. Until the level is routed the views rest on its
+# placed or clock-tree database and are estimates.
+VIEWS_STAGE ?= cts
+VIEWS_DIR = $(LEVEL_DIR)/views
+VIEW_FILES = $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
+stage_name = $(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst route,5_route,$(patsubst gds,6_final,$(1)))))
+stage_database = $(RESULTS)/$(call stage_name,$(1)).odb
+VIEWS_SDC = $(VIEWS_DIR)/$(LEVEL)_views.sdc
+slow_VIEW_LIBS = $(SLOW_LIBS)
+typical_VIEW_LIBS = $(TYPICAL_LIBS)
+fast_VIEW_LIBS = $(FAST_LIBS)
+
+write_view = TIMING_LIBS="$($(1)_VIEW_LIBS)" DATABASE=$(call stage_database,$(VIEWS_STAGE)) \
+  CLOCK_TREE_BUILT=$(if $(filter place,$(VIEWS_STAGE)),0,1) VIEWS_SDC=$(abspath $(VIEWS_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LIBRARY_NAME=$(LEVEL)_$(1) CELL_NAME=$(LEVEL) LIBERTY=$(abspath $(VIEWS_DIR))/$(LEVEL)_$(1).lib \
+  $(if $(filter slow,$(1)),ABSTRACT=$(abspath $(VIEWS_DIR))/$(LEVEL).lef) \
+  $(call layout_session,flow/write_views.tcl) > $(VIEWS_DIR)/$(1).log 2>&1 || { tail $(VIEWS_DIR)/$(1).log; exit 1; }
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEW_FILES) &: $(call stage_database,$(VIEWS_STAGE)) $(SDC) flow/write_views.tcl
+	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEW_FILES)
+	sed '/^ *set_driving_cell /d' $(SDC) > $(VIEWS_SDC)
+	@! grep -q set_driving_cell $(VIEWS_SDC) || { echo "$(VIEWS_SDC) still sets a driving cell"; exit 1; }
+	$(foreach corner,$(VIEW_CORNERS),$(call write_view,$(corner)) && ) true
+	@for view in $(VIEW_FILES); do test -s $$view || { echo "$$view was not written"; exit 1; }; done
+	@echo "views of $(LEVEL) from $(notdir $(call stage_database,$(VIEWS_STAGE))), estimates until it is routed"
+
+# The slice's views come from its own flow, which is brought up to date first.
+.PHONY: views-slice
+views-slice:
+	$(MAKE) --no-print-directory $(VIEWS_STAGE)-slice
+	$(MAKE) --no-print-directory views LEVEL=zle_slice
+
+ifneq ($(LEVEL),zle_slice)
+$(SLICE_VIEW_FILES): views-slice ;
+endif
 
 # named targets for each level
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice
@@ -130,4 +236,85 @@ signoff:
 	$(MAKE) gds-top
 	signoff run signoff/zle_slice.toml
 	signoff run signoff/zle_top.toml
+
+# flow in continuous integration
+# The layout checks are first run on their bad cases. Each level then goes as
+# far as its flow is known to go: the slice through CI_SLICE_STAGES, whose last
+# database gives its views and the netlist that is proved against the RTL, and
+# the top through placement. The early sign-off on each placed DEF and the
+# slack gate follow. The slice's routing ends with router DRC violations, so it
+# joins CI_SLICE_STAGES, with the check of its DRC report, once it routes clean.
+# The first stage that fails stops the run, and each stage's time goes to
+# build/ci/stage_times.txt.
+CI_DIR = $(BUILD)/ci
+CI_SLICE_STAGES ?= place cts
+CI_SLICE_LAST = $(lastword $(CI_SLICE_STAGES))
+CI_SLICE_DATABASE = $(abspath $(BUILD))/zle_slice/results/asap7/zle_slice/base/$(call stage_name,$(CI_SLICE_LAST)).odb
+define newline
+
+
+endef
+ci_stage = @start=$$(date +%s) && echo "ci-flow: $(1)" && $(MAKE) --no-print-directory $(2) && \
+  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/stage_times.txt
+early = signoff run signoff/$(1).toml -j $$(( $(THREADS) / 2 )) --early $(abspath $(BUILD))/$(1)/results/asap7/$(1)/base/3_place.def \
+  --out $(CI_DIR)/early_$(2) > $(CI_DIR)/early_$(2).log 2>&1 || { tail -20 $(CI_DIR)/early_$(2).log; exit 1; }; \
+  tail -1 $(CI_DIR)/early_$(2).log
+
+.PHONY: ci-flow early-slice early-top slack-gate slack-gate-fails
+ci-flow:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/stage_times.txt
+	$(call ci_stage,checks on bad cases,check-floorplan-fails check-channels-fails check-pll-ring-fails check-route-fails slack-gate-fails)
+	$(call ci_stage,slice synthesis,synth-slice)
+	$(call ci_stage,slice floorplan,floorplan-slice)
+	$(call ci_stage,slice placement,place-slice)
+	$(call ci_stage,slice placed report and floorplan check,placed-report LEVEL=zle_slice)
+	$(foreach stage,$(filter-out place,$(CI_SLICE_STAGES)),$(call ci_stage,slice $(stage),$(stage)-slice)$(newline))
+	$(if $(filter route,$(CI_SLICE_STAGES)),$(call ci_stage,slice router DRC check,check-route LEVEL=zle_slice))
+	$(call ci_stage,slice views,views-slice VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_stage,top synthesis,synth-top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_stage,top floorplan,floorplan-top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_stage,top placement,place-top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_stage,top placed report and channel and ring checks,placed-report LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_stage,slice equivalence,equiv LEVEL=zle_slice STITCHED_DATABASE=$(CI_SLICE_DATABASE))
+	$(call ci_stage,early sign-off,-j 2 early-slice early-top)
+	$(call ci_stage,slack gate,slack-gate)
+	@echo "ci-flow: passed"; cat $(CI_DIR)/stage_times.txt
+
+# early sign-off on the placed DEFs
+# Each run times its modes in sessions of one thread, so CI runs both levels
+# side by side.
+early-slice:
+	@mkdir -p $(CI_DIR)
+	@$(call early,zle_slice,slice)
+
+early-top:
+	@mkdir -p $(CI_DIR)
+	@$(call early,zle_top,top)
+
+# placed slack of each level against signoff/pending
+slack-gate:
+	python3 scripts/check_slack.py --pending signoff/pending \
+	  zle_slice=$(BUILD)/zle_slice/reports/asap7/zle_slice/base/placed_timing.txt \
+	  zle_top=$(BUILD)/zle_top/reports/asap7/zle_top/base/placed_timing.txt
+
+# A negative setup slack that the case's rows list for the top only must fail
+# at the slice and pass at the top.
+slack-gate-fails:
+	@if python3 scripts/check_slack.py --pending tests/cases/slack_bad/pending \
+	  zle_slice=tests/cases/slack_bad/placed_timing.txt; then \
+	  echo "check_slack passed a negative slack that no row lists"; exit 1; \
+	else echo "check_slack failed the negative slack, as it must"; fi
+	python3 scripts/check_slack.py --pending tests/cases/slack_bad/pending \
+	  zle_top=tests/cases/slack_bad/placed_timing.txt
 include tools/checks.mk
+
+# continuous integration
+# The function checks and the layout flow, each open item listed in
+# signoff/pending.
+.PHONY: ci ci-function
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run signoff/zle_slice.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/function_slice
+	signoff run signoff/zle_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/function_top

@@ -2,12 +2,17 @@
   "top": "zle_slice",
   "files": [
     "rtl/zle_pkg.sv",
-    "rtl/zle_arbiter.sv",
-    "rtl/zle_clk_mux.sv",
-    "rtl/zle_gated_reg.sv",
     "rtl/zle_icg.sv",
-    "rtl/zle_reset_sync.sv",
-    "rtl/zle_sync.sv"
+    "rtl/zle_gated_reg.sv",
+    "rtl/zle_arbiter.sv",
+    "rtl/zle_sram_256x128.sv",
+    "rtl/zle_sram_256x64.sv",
+    "rtl/zle_dict.sv",
+    "rtl/zle_put.sv",
+    "rtl/zle_reqq.sv",
+    "rtl/zle_vcache.sv",
+    "rtl/zle_fill.sv",
+    "rtl/zle_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,12 +32,15 @@
     "instance": "dut.u_slice_0",
     "files": [
       "rtl/zle_alloc.sv",
+      "rtl/zle_clk_mux.sv",
       "rtl/zle_clkgen.sv",
       "rtl/zle_dist.sv",
       "rtl/zle_expand.sv",
       "rtl/zle_ingress.sv",
       "rtl/zle_merge.sv",
       "rtl/zle_regs.sv",
+      "rtl/zle_reset_sync.sv",
+      "rtl/zle_sync.sv",
       "rtl/zle_top.sv",
       "rtl/zle_wbuf.sv",
       "tb/zle_tb_pkg.sv",
@@ -49,13 +57,10 @@
       "+test=workload",
       "+test=wbuf_miss",
       "+test=latency",
-      "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=resets",
       "+test=pll",
-      "+test=hazard_page",
-      "+test=hazard_media",
-      "+test=fill_evict",
-      "+test=alloc_dict",
+      "+test=hazards",
+      "+test=alloc_fill",
       "+test=random +seed=1",
       "+test=models"
     ]

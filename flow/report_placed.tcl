@@ -17,6 +17,10 @@ report_checks -path_delay min -group_path_count 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+# The DEF is written ahead of the drop analysis, which stops the session where
+# a supply is cut off.
+write_def $::env(DEF)
+
 # supply drop
 # Without the workload's activity this is an estimate: every input toggles
 # in one cycle of five, and the rails take the platform's wire resistance.
@@ -27,4 +31,3 @@ foreach {net volts} {VDD 0.63 VSS 0.0} {
   analyze_power_grid -net $net
 }
 
-write_def $::env(DEF)

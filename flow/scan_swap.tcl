@@ -5,12 +5,14 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # flops to scan flops
 # SDFH and SDFL match DFFHQN and DFFLQN in drive, pins and polarity (QN) and
 # add SE and SI. Their pin lists differ, so each flop is made anew under its
-# own name rather than swapped in place.
+# own name rather than swapped in place. The exclusions are tested ahead of
+# that match, since the flops that they name, such as those with an
+# asynchronous reset, may have no twin.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^DFF([HL])QNx([123])_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> edge drive suffix]} {
+  if {![string match DFF* [[$inst getMaster] getName]]} {
     continue
   }
   set excluded 0
@@ -21,6 +23,9 @@ foreach inst [$block getInsts] {
   }
   if {$excluded} {
     lappend kept $name
+    continue
+  }
+  if {![regexp {^DFF([HL])QNx([123])_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> edge drive suffix]} {
     continue
   }
   set master [$db findMaster SDF${edge}x${drive}_$suffix]

@@ -9,6 +9,10 @@ from collections import defaultdict
 ARM_NETS_MAX = 450
 EDGE_PINS_MAX = 225
 
+# Copies of a column or row stand up to a track pitch apart, since each is put
+# on the tracks of its own pins.
+SAME_LINE_UM = 0.5
+
 # Lanes between the hub and a strip take the arm between these two slots,
 # given as (column, row) with the hub at (1, 1).
 LANE_ARMS = {
@@ -54,6 +58,19 @@ def statements(text, section):
     return [s.strip() for s in match.group(1).split(";") if s.strip().startswith("-")]
 
 
+def lines_of(values):
+    """The distinct positions among values, taking those within SAME_LINE_UM of the first as one."""
+    lines = []
+    for value in sorted(values):
+        if not lines or value - lines[-1] > SAME_LINE_UM:
+            lines.append(value)
+    return lines
+
+
+def line_index(lines, value):
+    return min(range(len(lines)), key=lambda index: abs(lines[index] - value))
+
+
 def placed_point(x, y, orient, width, height):
     """A point of a cell's own frame in the die's frame."""
     if orient in ("S", "FN"):
@@ -89,13 +106,13 @@ def check(def_path, lef_paths, master):
     if len(slices) != 8:
         raise SystemExit("check_channels: found %d slices, not 8" % len(slices))
     width, height = macros[master]["size"]
-    columns = sorted({round(p[0], 1) for p in slices.values()})
-    rows = sorted({round(p[1], 1) for p in slices.values()})
+    columns = lines_of(p[0] for p in slices.values())
+    rows = lines_of(p[1] for p in slices.values())
     if len(columns) != 3 or len(rows) != 3:
         raise SystemExit("check_channels: the slices do not stand in 3 columns and 3 rows")
     slot_of = {}
     for name, (x, y, orient) in slices.items():
-        slot = (columns.index(round(x, 1)), rows.index(round(y, 1)))
+        slot = (line_index(columns, x), line_index(rows, y))
         if slot == (1, 1) or slot in slot_of.values():
             raise SystemExit("check_channels: %s takes slot %s, which is the hub's or another slice's" % (name, slot))
         slot_of[name] = slot
