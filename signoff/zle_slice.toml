@@ -56,6 +56,10 @@ model = ["views/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["views/fakeram_256x64.sv"]
 
+[[macro]]
+name = "clk_pll"
+model = ["views/clk_pll.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
