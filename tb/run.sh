@@ -7,16 +7,27 @@ threads=${THREADS:-4}
 watchdog_s=${WATCHDOG_S:-120}
 kit=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
 
+# design files, bench files, runs and the first clock's period
 design=${DESIGN:-design.json}
-field() {
-  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(eval(sys.argv[2]))' "$design" "$1"
+read_design() {
+  python3 -c '
+import json, sys
+design = json.load(open(sys.argv[1]))
+items = {
+    "rtl": design["files"],
+    "bench": design["bench"]["files"],
+    "runs": design["bench"]["plusargs"],
+    "period": [design["clocks"][0]["period_ns"]],
+}[sys.argv[2]]
+print("\n".join(str(item) for item in items))
+' "$design" "$1"
 }
-mapfile -t bench_files < <(field '"\n".join(d["bench"]["files"])')
-mapfile -t runs < <(field '"\n".join(d["bench"]["plusargs"])')
-period=$(field 'd["clocks"][0]["period_ns"]')
+mapfile -t rtl < <(read_design rtl)
+mapfile -t bench_files < <(read_design bench)
+mapfile -t runs < <(read_design runs)
+period=$(read_design period)
 
-# the whole design, package first, with the macro models and the kit cells it instantiates
-rtl=(rtl/zle_pkg.sv $(ls rtl/*.sv | grep -v '/zle_pkg.sv$'))
+# macro models and the kit cells that the RTL instantiates
 models=(views/clk_pll.sv views/fakeram_256x128.sv views/fakeram_256x64.sv)
 cells=()
 for file in "$kit"/asap7sc7p5t_{SEQ,AO,INVBUF,SIMPLE}_RVT_*.v; do
@@ -40,6 +51,7 @@ passed=0
 failed=0
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+
   # arguments pick runs by a piece of their plusargs
   if [ $# -gt 0 ]; then
     wanted=0
@@ -48,6 +60,7 @@ for plusargs in "${runs[@]}"; do
     done
     [ $wanted -eq 1 ] || continue
   fi
+
   log="$build/log/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
@@ -67,7 +80,9 @@ for plusargs in "${runs[@]}"; do
   printf '%-4s %-24s %8s cycles %6.2f s  %s\n' "$verdict" "$name" "${cycles:-?}" "$seconds" "$figures"
   if [ $verdict = FAIL ]; then
     grep -m1 'BENCH FAIL' "$log" | cut -c1-300 | sed 's/^/     /'
-    [ $status -eq 124 ] && echo "     killed after ${watchdog_s} s"
+    if [ $status -eq 124 ]; then
+      echo "     killed after ${watchdog_s} s"
+    fi
   fi
 done
 echo "$passed passed, $failed failed"

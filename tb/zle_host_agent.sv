@@ -60,7 +60,7 @@ module zle_host_agent (
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b1) begin
       drop_all();
       rd_valid <= 1'b0;
       wr_valid <= 1'b0;

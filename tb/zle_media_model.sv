@@ -173,7 +173,7 @@ module zle_media_model #(
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b1) begin
       waiting.delete();
       served.delete();
       inflight.delete();

@@ -66,7 +66,6 @@ package zle_ref_model;
   int checked_writebacks = 0;
 
   value_t dictionary[256];
-  value_t dictionary_loaded[256];
   page_state pages[logic [27:0]];
   line_state lines[addr_t];
   read_t reads[logic [11:0]];
@@ -87,7 +86,6 @@ package zle_ref_model;
   function automatic void reset_all();
     for (int i = 0; i < dictionary_size; i++) begin
       dictionary[i] = '0;
-      dictionary_loaded[i] = '0;
     end
     pages.delete();
     lines.delete();
@@ -393,7 +391,6 @@ package zle_ref_model;
     commit_t commit;
     value_t old = dictionary[index];
     dictionary[index] = value;
-    dictionary_loaded[index] = value;
     if (old == value) begin
       return;
     end

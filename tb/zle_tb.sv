@@ -8,8 +8,8 @@ module zle_tb;
   // clocks and resets
   logic ref_clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [35:0] scan_in = '0;
@@ -203,6 +203,8 @@ module zle_tb;
       hclk = ~hclk;
     end
   end
+
+  int dict_index_shadow = 0;
 
   // core cycle count, advanced between edges so that every model sees one value
   longint unsigned last_progress = 0;
@@ -409,7 +411,6 @@ module zle_tb;
   // firmware
 
   value_t dictionary_values[256];
-  int dict_index_shadow = 0;
   logic [23:0] next_chunk = 24'h000100;
   logic [23:0] next_preload_chunk = 24'h800000;
 
@@ -595,7 +596,7 @@ module zle_tb;
     core_cycles(8);
   endtask
 
-  // reads of five other pages of a page's set, so that its vector is written
+  // reads of eight other pages of a page's set, twice, so that its vector is written
   // back; a page left alone for the reference model's settle time is then
   // checked against it at the media port
   task automatic crowd(input logic [27:0] number);
@@ -717,7 +718,8 @@ module zle_tb;
 
   // watchdog
   initial begin
-    real limit_us = 30.0;
+    real limit_us;
+    limit_us = 30.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: run still going after %0.1f us", limit_us));
@@ -744,6 +746,11 @@ module zle_tb;
     end
     seed_random(seed);
     reset_all();
+
+    // both resets fall after time zero, so that every asynchronous reset sees an edge
+    #1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
     case (test)
       "workload": test_workload();
       "wbuf_miss": test_wbuf_miss();
@@ -829,6 +836,7 @@ module zle_tb;
 
   task automatic test_wbuf_miss();
     longint unsigned cold_count = 0;
+    int cold_per_16 = 3;
     longint unsigned window = 2000;
     longint unsigned writes_before;
     longint unsigned fills_before;
@@ -836,6 +844,7 @@ module zle_tb;
     real write_rate;
     real miss_rate;
     void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("cold_per_16=%d", cold_per_16));
     media_interval = 1;
     for (int slice = 0; slice < slices; slice++) begin
       for (int i = 0; i < 8; i++) begin
@@ -871,7 +880,7 @@ module zle_tb;
           read(line_address(pages[random_below(pages.size())], random_below(32)));
         end
         while (write_queue.size() < 4) begin
-          if (random_below(16) < 3) begin
+          if (random_below(16) < cold_per_16) begin
             write_real(line_address(cold_pages[cold_count % cold_pages.size()], 32 + random_below(32)));
             cold_count++;
           end else begin
@@ -890,7 +899,7 @@ module zle_tb;
     traffic_on = 1'b0;
     $display("FIGURE wbuf_write_accept_rate %0.4f", write_rate);
     $display("FIGURE wbuf_vector_miss_rate %0.4f", miss_rate);
-    if (miss_rate < 0.15) begin
+    if (cold_per_16 == 3 && miss_rate < 0.15) begin
       fail($sformatf("vector miss rate %0.4f is below the intended 3 in 16", miss_rate));
     end
     if (write_rate < 0.98) begin
@@ -1337,7 +1346,6 @@ module zle_tb;
     logic [27:0] pattern_page = page_at(0, 120, 6);
     logic [27:0] reload_page = page_at(1, 121, 6);
     logic [27:0] other_page = page_at(2, 122, 6);
-    logic [31:0] data;
     value_t zero_slot_value;
     value_t misplaced_value;
     longint unsigned writes_before;
@@ -1438,7 +1446,8 @@ module zle_tb;
     drain("reads after allocation");
     settle("allocation");
 
-    // pattern rules
+    // pattern rules, with chunks for the writes that turn real
+    push_chunks(3);
     write_pattern(line_address(pattern_page, 0), 8'd40);
     write_pattern(line_address(pattern_page, 1), 8'd41);
     write(line_address(pattern_page, 2), repeat_line(misplaced_value));
@@ -1507,7 +1516,6 @@ module zle_tb;
 
   // random mixed traffic from a seed, with back-pressure on every channel
   task automatic test_random();
-    logic [31:0] data;
     logic [7:0] indices[4];
     int rounds = 5;
     rsp_ready_percent = 70;
@@ -1574,10 +1582,10 @@ module zle_tb;
   endtask
 
   // pages on one slice and set: the first is page A or B, the rest crowd its ways
-  function automatic void set_of_pages(int set, ref logic [27:0] group[$]);
+  function automatic void set_of_pages(int set, ref logic [27:0] group[$], input int slice = 7);
     group.delete();
     for (int i = 0; i < 6; i++) begin
-      group.push_back(page_at(7, set, 1 + i));
+      group.push_back(page_at(slice, set, 1 + i));
       if (i > 0) begin
         preload_page(group[i], 48, 48, 8'h00);
       end
@@ -1607,7 +1615,8 @@ module zle_tb;
     return media_arrivals.exists(key) ? media_arrivals[key].size() : 0;
   endfunction
 
-  // the testbench cases of the message model, each on its own set
+  // the testbench cases of the message model and of the slice pipeline
+  // model, each on its own set
   task automatic test_models();
     logic [27:0] fill_set[$];
     logic [27:0] serial_set[$];
@@ -1616,9 +1625,15 @@ module zle_tb;
     logic [27:0] pinned_set[$];
     logic [27:0] index_set[$];
     logic [27:0] empty_set[$];
+    logic [27:0] zero_set[$];
+    logic [27:0] read_set[$];
+    logic [27:0] stall_set[$];
+    logic [27:0] squash_set[$];
+    logic [27:0] match_set[$];
+    logic [27:0] held_set[$];
+    logic [27:0] replay_set[$];
     logic [7:0] first_index = 8'h17;
     logic [7:0] second_index = 8'h71;
-    logic [31:0] count;
     addr_t key;
     longint unsigned mark;
     int seen;
@@ -1632,6 +1647,19 @@ module zle_tb;
     set_of_pages(16, index_set);
     set_of_pages(17, empty_set);
     preload_page(overwrite_set[0], 0, 0, 8'h00);
+    set_of_pages(201, zero_set, 6);
+    set_of_pages(202, read_set, 6);
+    set_of_pages(203, stall_set, 6);
+    set_of_pages(204, squash_set, 6);
+    set_of_pages(205, match_set, 6);
+    set_of_pages(206, held_set, 6);
+    set_of_pages(207, replay_set, 6);
+    preload_page(zero_set[0], 5, 6, first_index);
+    preload_page(read_set[0], 5, 6, first_index);
+    preload_page(replay_set[0], 5, 8, first_index);
+    preload_page(squash_set[0], 0, 0, 8'h00);
+    preload_page(match_set[0], 0, 0, 8'h00);
+    preload_page(held_set[0], 32, 32, 8'h00);
     media_reads_first = 1'b1;
     media_delay_min = 2;
     media_delay_max = 12;
@@ -1730,6 +1758,97 @@ module zle_tb;
       end
       read(line_address(overwrite_set[0], 0));
       drain("overwrite_holds_entry");
+    end
+
+    // bypass_pattern_then_zero
+    read(line_address(zero_set[0], 0));
+    drain("bypass_pattern_then_zero: cached");
+    write_zero(line_address(zero_set[0], 5));
+    drain("bypass_pattern_then_zero: pattern line overwritten");
+    write_pattern(line_address(zero_set[0], 0), second_index);
+    write_zero(line_address(zero_set[0], 1));
+    drain("bypass_pattern_then_zero");
+    read(line_address(zero_set[0], 0));
+    read(line_address(zero_set[0], 1));
+    drain("bypass_pattern_then_zero reads");
+
+    // bypass_pattern_then_read and dictionary_index_replay
+    read(line_address(read_set[0], 0));
+    read(line_address(replay_set[0], 0));
+    drain("pattern then read: cached");
+    write_zero(line_address(read_set[0], 5));
+    write_zero(line_address(replay_set[0], 5));
+    write_zero(line_address(replay_set[0], 6));
+    write_zero(line_address(replay_set[0], 7));
+    drain("pattern then read: pattern lines overwritten");
+    write_pattern(line_address(read_set[0], 0), second_index);
+    @(posedge core_clk_out);
+    read(line_address(read_set[0], 0));
+    drain("bypass_pattern_then_read");
+    write_pattern(line_address(replay_set[0], 0), second_index);
+    @(posedge core_clk_out);
+    read(line_address(replay_set[0], 0));
+    drain("dictionary_index_replay");
+
+    // stall_two_pages
+    read(line_address(stall_set[1], 50));
+    write_zero(line_address(stall_set[2], 50));
+    drain("stall_two_pages");
+    read(line_address(stall_set[1], 50));
+    read(line_address(stall_set[2], 50));
+    drain("stall_two_pages reads");
+    for (int i = 1; i <= 2; i++) begin
+      if (arrivals(vector_address(stall_set[i])) != 1) begin
+        fail($sformatf("stall_two_pages: page %h filled %0d times", stall_set[i], arrivals(vector_address(stall_set[i]))));
+      end
+    end
+
+    // squash_write_order
+    write_zero(line_address(squash_set[0], 0));
+    write_pattern(line_address(squash_set[0], 0), first_index);
+    drain("squash_write_order");
+    read(line_address(squash_set[0], 0));
+    drain("squash_write_order read");
+
+    // allocation_match
+    read(line_address(match_set[0], 1));
+    drain("allocation_match: cached");
+    write_real(line_address(match_set[0], 0));
+    write_real(line_address(match_set[0], 0));
+    drain("allocation_match");
+    settle("allocation_match acknowledges");
+    read(line_address(match_set[0], 0));
+    drain("allocation_match read");
+
+    // pin_held_way
+    read(line_address(held_set[0], 1));
+    drain("pin_held_way: cached");
+    key = vector_address(held_set[0]);
+    seen = arrivals(key);
+    hold_address = chunk_line_address(page(held_set[0]).chunk, 6'd40);
+    hold_armed = 1'b1;
+    write_real(line_address(held_set[0], 40));
+    core_cycles(20);
+    for (int i = 1; i < 5; i++) begin
+      read(line_address(held_set[i], 30));
+    end
+    drain("pin_held_way");
+    while (!media_write_acks.exists(hold_address)) begin
+      @(posedge core_clk_out);
+    end
+    for (int i = seen; i < arrivals(key); i++) begin
+      if (media_arrivals[key][i] < media_write_acks[hold_address][0]) begin
+        fail("pin_held_way: page written back while its line write was outstanding");
+      end
+    end
+    hold_armed = 1'b0;
+    read(line_address(held_set[0], 40));
+    drain("pin_held_way read");
+    begin
+      logic [27:0] targets[$];
+      targets.push_back(zero_set[0]);
+      targets.push_back(squash_set[0]);
+      crowd_after_settle(targets, 1'b1);
     end
 
     // fill_waits_for_writeback

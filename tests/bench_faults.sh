@@ -1,0 +1,40 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+binary=build/bench/obj/Vzle_tb
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+if [ ! -x "$binary" ]; then
+  echo "no testbench binary at $binary"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# each case must end in BENCH FAIL with this reason
+# plusargs, then a piece of the expected BENCH FAIL line
+cases=(
+  "+test=hazards +fault=media_corrupt|read of line"
+  "+test=hazards +fault=inverted_rule|never reached media"
+)
+
+passed=0
+failed=0
+mkdir -p build/bench/log
+for entry in "${cases[@]}"; do
+  plusargs=${entry%%|*}
+  reason=${entry#*|}
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log=build/bench/log/fault-$name.log
+  # shellcheck disable=SC2086
+  timeout 120 "$binary" $plusargs +period_ns="$period" > "$log" 2>&1
+  first=$(grep -m1 'BENCH FAIL' "$log")
+  if [ -n "$first" ] && ! grep -q '^BENCH PASS' "$log" && echo "$first" | grep -q "$reason"; then
+    passed=$((passed + 1))
+    echo "PASS $name: $(echo "$first" | cut -c1-160)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name: expected BENCH FAIL with '$reason', got: $(grep -m1 'BENCH' "$log" | cut -c1-160)"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
