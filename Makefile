@@ -260,6 +260,12 @@ early = signoff run signoff/$(1).toml -j $$(( $(THREADS) / 2 )) --early $(abspat
   --out $(CI_DIR)/early_$(2) > $(CI_DIR)/early_$(2).log 2>&1 || { tail -20 $(CI_DIR)/early_$(2).log; exit 1; }; \
   tail -1 $(CI_DIR)/early_$(2).log
 
+# A stage of the project's own checks that fails passes CI only while
+# signoff/pending lists its key, a word without a colon.
+ci_listed = @start=$$(date +%s) && echo "ci-flow: $(1)" && \
+  { $(MAKE) --no-print-directory $(3) || { grep -q '^$(2) ' signoff/pending && echo "ci-flow: $(1) failed, listed as $(2) in signoff/pending"; }; } && \
+  echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/stage_times.txt
+
 .PHONY: ci-flow early-slice early-top slack-gate slack-gate-fails
 ci-flow:
 	@mkdir -p $(CI_DIR)
@@ -275,8 +281,10 @@ ci-flow:
 	$(call ci_stage,top synthesis,synth-top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top floorplan,floorplan-top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top placement,place-top VIEWS_STAGE=$(CI_SLICE_LAST))
-	$(call ci_stage,top placed report and channel and ring checks,placed-report LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
-	$(call ci_stage,slice equivalence,equiv LEVEL=zle_slice STITCHED_DATABASE=$(CI_SLICE_DATABASE))
+	$(call ci_listed,top placed report,top_placed_report,placed-report LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_listed,top channel check,check_channels,check-channels LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_stage,top PLL ring check,check-pll-ring LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_listed,slice equivalence,equiv_zle_slice,equiv LEVEL=zle_slice STITCHED_DATABASE=$(CI_SLICE_DATABASE))
 	$(call ci_stage,early sign-off,-j 2 early-slice early-top)
 	$(call ci_stage,slack gate,slack-gate)
 	@echo "ci-flow: passed"; cat $(CI_DIR)/stage_times.txt

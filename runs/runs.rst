@@ -115,3 +115,30 @@ Each row is a stage that a run of the partition ``zle_slice`` reached in the flo
      - not run
      - 22,100
      - `top-05 <top-05-free-repeaters.rst>`_
+   * - ci-01
+     - placed
+     - -160.4
+     - -47.9
+     - 15.9
+     - not routed
+     - not run
+     - 7,021
+     - `ci-01 <ci-01-clean-build.rst>`_
+   * - ci-01
+     - clock tree
+     - -45.8
+     - -22.5
+     - 10.0
+     - not routed
+     - not run
+     - 7,770
+     - `ci-01 <ci-01-clean-build.rst>`_
+   * - ci-01 (top)
+     - placed
+     - -8,431.6
+     - -6,521.5
+     - -8.0
+     - not routed
+     - not run
+     - 23,018
+     - `ci-01 <ci-01-clean-build.rst>`_

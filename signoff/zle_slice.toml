@@ -48,6 +48,21 @@ name = "mrsp_*"
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 60.0]
 
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["views/fakeram_256x128.sv"]
