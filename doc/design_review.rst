@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the unit was reviewed against its targets before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries, clocks, resets, power and the design's own hazards. A finding was kept only when its failing case could be shown. Later changes to the architecture were reviewed the same way, and their findings follow as DR-12 to DR-17. The fixes are part of the specification. A finding stays open until the test or run that covers it exists and passes, and none does yet.
+The plan of the unit was reviewed against its targets before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries, clocks, resets, power and the design's own hazards. A finding was kept only when its failing case could be shown. Later changes to the architecture were reviewed the same way, and their findings follow as DR-12 to DR-19. The fixes are part of the specification. A finding stays open until the test or run that covers it exists and passes. The testbench runs named below are those of ``design.json``, as run by the function checks of CI.
 
 Severity is high where data, a transfer or a whole test mode is lost, and medium where a target or a margin is missed.
 
@@ -21,57 +21,57 @@ Plan
      - Two real writes to lines 0 and 1 of a zero page without a chunk arrive one cycle apart. Both find no chunk and both request one, so a chunk leaks from the pool or a line is read from the wrong chunk. Two back-to-back reads of an uncached page likewise both miss and fill the page into two ways.
      - high
      - The meta word carries chunk requested and fill pending. Later requests to the page wait for the grant or the fill.
-     - Not yet covered. The message model under ``make model``, and directed testbench cases of both sequences.
+     - The pipeline model's runs ``pipeline_without_chunk_requested`` and ``pipeline_without_fill_pending_wait`` and the message model's ``messages_without_chunk_requested`` fail without the rule, and ``pipeline`` and ``messages`` pass with it. The testbench run ``hazards`` passes both sequences.
    * - DR-2
      - A pattern write to line 3 of a clean page is followed one cycle later by a write of another pattern to line 5. The second reads a stale meta word, finds no dictionary index and installs its own, so line 3 then reads the second pattern. A stale meta word can also drop a chunk pointer or a dirty bit.
      - high
      - Every change to a vector passes through one update stage that writes the plane and meta words together. A younger lookup of the same set takes the whole 192-bit vector from it, and stalls where the bypass cannot serve.
-     - Not yet covered. The slice pipeline model under ``make model``, and testbench cases of back-to-back updates to one set (pattern, chunk grant, dirty bit against a miss).
+     - The pipeline model's run ``pipeline_without_whole_vector_bypass`` finds this case when only part of the vector is bypassed, and ``pipeline`` passes. The testbench run ``hazards`` passes the back-to-back updates.
    * - DR-3
      - After reset the meta SRAMs hold random valid and dirty bits. The first miss writes back a garbage victim over another page's vector, and a four-state simulation shows unknown response valids. Unloaded dictionary entries compare as unknown.
      - high
      - After every core reset each slice sweeps its 256 sets, writing invalid meta words and a zero dictionary, and returns no credit until the sweep ends.
-     - Not yet covered. The four-state reset simulation (no control output unknown after reset), and a testbench access in the first cycle the host ports accept after reset.
+     - ``make sim-unknowns`` found no unknown control output in 54,941 samples, on the 32-entry RTL. The testbench run ``resets`` passes an access in the first cycle after the reset.
    * - DR-4
      - In shift the second stage of the ``hresetn`` synchronizer sits on a chain, and a shifted 0 resets the fabric domain. The core reset also depends on the PLL lock, which is unknown with the PLL bypassed.
      - high
      - With ``scan_mode`` set each reset comes straight from its pin and the lock term is ignored. Synchronizer stages are kept off the chains.
-     - Not yet covered. The scan shift simulation through every chain, with patterns of zeros and of ones.
+     - ``make scan-shift`` passes on the slice (four chains, zeros and ones, one capture). The top's chains are not stitched yet, so its synchronizer stages are not yet shown to stay off them.
    * - DR-5
      - While the core is in reset, an AHB write to a core register waits for an acknowledge that never comes, and the bus hangs. After ``hresetn`` alone, a toggle handshake replays a phantom write or loses the first one.
      - high
      - Both halves of every crossing are reset by either domain's reset. A core-register access during a core reset ends at once with ERROR and no effect.
-     - Not yet covered. Testbench runs with each reset alone in mid-traffic, each with an access in the first cycle after the reset ends.
+     - The testbench run ``resets`` passes each reset alone in mid-traffic, with an access in the first cycle after each.
    * - DR-6
      - With ``PLL_CFG`` reset by ``hresetn``, a fabric reset alone changes the PLL under a running core, which then runs off frequency until lock loss resets it. With ``PLL_CFG`` in the core domain, the core reset during relock undoes every write.
      - high
      - ``PLL_CFG`` is in the fabric domain and reset by ``rst_n`` alone. It is written only while ``CORE_HOLD`` holds the core in reset, and the core clock is gated, glitch-free, until the lock has been stable for 64 reference cycles.
-     - Not yet covered. A testbench case that changes the configuration, checks that the core stays in reset and gated until lock and then runs traffic, and the fabric-reset-alone run showing the PLL untouched.
+     - The testbench run ``pll`` passes.
    * - DR-7
      - Two slices' port corners meet at each hub corner. With the first slice interface one channel arm took about 760 nets against 770 tracks, 578 after the router's adjustment, and a detour through the strips would add 400 to 600 um to latency stages.
      - high
      - The slice interface is cut to 384 signal pins, 192 on each port edge, by narrow separate lanes, 64-bit vector beats, grants and completions on the response lanes, and bases added in the top. No arm carries more than 384 slice nets, within the cap of 450.
-     - Not yet covered. A pin count per slice edge and a net count per arm from the floorplan script, and the top's global-route congestion map with no overflow.
+     - Open. ``scripts/check_channels.py`` on the placed top (run ci-01) finds 190 to 194 pins on every slice edge and 345 to 385 nets on the arms between slices, but 787 to 1,910 nets on the four lane arms between the hub and the strips, which is listed in ``signoff/pending``. Global routing has not been run.
    * - DR-8
      - With one request lane per slice, a read and a write to the same slice in one cycle (1 in 8 under spread traffic) lose a slot that is never made up, so each acceptance rate settles near 0.94.
      - medium
      - Separate read and write lanes, which can both enqueue in one cycle.
-     - Not yet covered. The testbench workload run's ``read_accept_rate`` and ``write_accept_rate`` against 0.98.
+     - Open. The testbench run ``workload`` gives a read acceptance of 1.000 and a write acceptance of 0.839, listed in ``signoff/pending``.
    * - DR-9
      - Every write took a write buffer entry at ingress, zero and pattern writes too. Misses hold entries for about 40 cycles, so at 30% write misses write acceptance falls to about 0.91.
      - medium
      - Only a write whose eight words differ takes an entry, and a pattern write that turns real is rebuilt from its value. The specification states the miss rate that 16 entries carry (under a fifth of real writes).
-     - Not yet covered. A workload variant with real writes missing at that rate, reporting write acceptance.
+     - Open. The testbench run ``wbuf_miss`` gives a write acceptance of 0.596 with 16% of real writes missing, listed in ``signoff/pending``. Write buffer entries live about 21 cycles, longer than the plan assumed.
    * - DR-10
      - A core reset with ten media requests outstanding leaves them at the controller. A stale response with a reused tag is installed as a fill, and stale credit returns let the unit send more requests than the controller can hold.
      - medium
      - The core reset is shared with the transaction layer's and media controllers' ports, which drop their transfers in flight. The testbench resets its host and media models with it.
-     - Not yet covered. The core-reset-in-mid-traffic run, with the models reset and the first access after the reset checked.
+     - The testbench run ``resets`` passes, with the host and media models reset by ``core_rst_n_out``.
    * - DR-11
      - Counted bottom-up, the top holds about 12,500 flops and 40,000 cells against the target of 32,000, and the write buffer does not fit an 18 um east strip with its nets.
      - medium
      - The specification carries the bottom-up count. The buffer is bit-sliced along the east edge beside the media data pins, the east strip is 32 um, and the die is derived again at about 565 um.
-     - Not yet covered. The first synthesis count of the top against the estimate, and the placed utilization and congestion of the east strip.
+     - Open. The first synthesis (run ci-01) gives the top 82,555 cells and 31,062 flops of its own, twice the bottom-up estimate. The east strip was 39.5% used when placed on estimated slice views (run top-04).
 
 Later changes
 -------------
@@ -89,37 +89,37 @@ Later changes
      - A dirty vector is evicted and its writeback issued. A miss on the same page then issues a fill, the media controller answers the fill first, and the stale vector is restored, losing the page's newer lines, chunk pointer or pattern.
      - high
      - A fill of a page waits until that page's writeback is acknowledged.
-     - Not yet covered. The message model under ``make model``, and a testbench case in which the media model delays the writeback acknowledge.
+     - The message model's run ``messages_without_writeback_hold`` and the pipeline model's ``pipeline_without_writeback_hold`` fail without the rule. The testbench runs ``hazards`` and ``models`` (case ``fill_waits_for_writeback``) pass.
    * - DR-13
      - An overwrite of a line that was already real had no pending-update entry. A later read or write of the line could pass it at the media controller and return or leave stale data.
      - high
      - Every media access to a line holds a pending-update entry until its response.
-     - Not yet covered. The message model, and a testbench case of two real writes and a read to one real line back to back, with the media model reordering its responses.
+     - The message model's run ``messages_without_overwrite_entry`` fails without the rule. The testbench runs ``hazards`` and ``models`` (case ``overwrite_holds_entry``) pass.
    * - DR-14
      - Nothing initialized the vector table in media, so the first access to a page used a meaningless vector, with random planes and chunk pointer.
      - high
      - In the media encoding an all-zero table line is a page of zero lines without a chunk, which the media controller's own initialization gives. ``CMD.CLEAR`` writes such lines for pages 0 to ``VT_PAGES - 1`` where firmware must.
-     - Not yet covered. A testbench run that reads pages never written from a zeroed media model, and a ``CMD.CLEAR`` run over a media model that starts with nonzero data.
+     - The testbench's media model starts with an all-zero table, and the run ``alloc_fill`` passes a ``CMD.CLEAR`` of 16 table lines before the first enable. No run starts from nonzero table contents.
    * - DR-15
      - The partners on the core clock had neither the core clock nor the core reset, so their port registers could not be timed against the unit's and the reset shared for DR-10 had no source.
      - high
      - The outputs ``core_clk_out`` and ``core_rst_n_out``. Balancing ``core_clk_out`` to the port registers' mean arrival is a clock tree step that is not done yet.
-     - Not yet covered. The testbench's host and media models clocked and reset from these outputs, and port timing after clock tree synthesis.
+     - Open. Every testbench run clocks and resets its partners from these outputs and passes. The clock tree does not balance ``core_clk_out`` yet, and the placed top times it with a hold miss of 8 ps, listed in ``signoff/pending``.
    * - DR-16
      - After a core reset the host ports reopened when the sweep ended, before firmware had reloaded the dictionary. A read of a pattern line then met a zero entry and returned the wrong data.
      - high
      - The host ports stay closed until firmware sets ``CTRL.HOST_ENABLE``.
-     - Not yet covered. A testbench case that resets the core, holds requests at the closed ports, and reads a pattern line in the first cycle after the enable.
+     - The testbench run ``resets`` passes a read of a pattern line offered before the reset ends, which transfers only after ``HOST_ENABLE``.
    * - DR-17
      - The PLL lock clock gate took ``scan_en`` as its test enable. In capture, with ``scan_en`` low, the gate followed the lock qualifier and could block the core domain's capture pulse.
      - high
      - The lock gate's test enable is ``scan_mode``, and capture mode is part of the specification. Its constraints and a capture cycle in the scan shift simulation are not built yet.
-     - Not yet covered. A capture cycle in the scan shift simulation, and capture-mode constraints in the timing run.
+     - Open. The lock gate's test enable is ``scan_mode`` in the RTL, and the slice's scan shift simulation has a capture cycle. Capture-mode constraints and a capture cycle through the top's chains are not built yet.
    * - DR-18
      - A flush writeback of a page and a later eviction writeback of the same page were both in flight. The media controller performed them in reverse order and kept the older vector. Found by the message model.
      - high
      - A writeback of a page waits until that page's earlier writeback is acknowledged.
-     - The message model's run ``messages_without_writeback_serial`` shows the failure and ``messages_flush`` passes with the rule. No testbench case yet.
+     - The message model's run ``messages_without_writeback_serial`` fails without the rule and ``messages_flush`` passes with it. The testbench run ``models`` (case ``writeback_waits_for_writeback``) passes.
    * - DR-19
      - Every value whose eight bytes XOR to zero, such as a repeated byte, a repeated 16-bit word or a repeated 32-bit word, hashes to dictionary slot 0. Only one such value can ever be a pattern, so common fill values (all ones, 0xDEADBEEF twice) compete for one slot.
      - low
