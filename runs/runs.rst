@@ -142,3 +142,12 @@ Each row is a stage that a run of the partition ``zle_slice`` reached in the flo
      - not run
      - 23,018
      - `ci-01 <ci-01-clean-build.rst>`_
+   * - ci-02
+     - placed (both levels)
+     - -160.4 (slice), -8,431.6 (top)
+     - -47.9, -6,521.5
+     - 15.9, -8.0
+     - not routed
+     - not run
+     - as ci-01
+     - `ci-02 <ci-02-ci-rehearsal.rst>`_
