@@ -17,7 +17,7 @@ Units
    * - ``zle_reqq``
      - input registers of the read and write lanes, request queue, replay register, read and write credits
    * - ``zle_vcache``
-     - lookup pipeline: plane and meta SRAMs of the four ways, tag compare, victim choice, decision, the update stage, the whole-vector bypass, reset sweep, response register
+     - lookup pipeline: plane and meta SRAMs of the four ways, tag compare, victim choice, decision, the update stage, the whole-vector bypass, reset sweep, held read responses, response register
    * - ``zle_put``
      - pending-update table: one entry for every media access to a line and for every write waiting for a chunk, line match, held ways, chunk grant broadcast
    * - ``zle_fill``
@@ -32,7 +32,7 @@ Each way has one plane SRAM and one meta SRAM, both addressed by the set. The pi
 Lookup pipeline
 ---------------
 
-Every access to a vector is an op that passes the same four stages. Host ops come from the request queue or straight from the read input register. Internal ops (a fill, the acknowledge of a media write, a chunk grant and a flush step) come from the internal op register in ``zle_fill``. Edges are numbered as in the plan's latency table, so edge 3 is the slice input register.
+Every access to a vector is an op that passes the same four stages. Host ops come from the request queue or straight from the read or write input register. Internal ops (a fill, the acknowledge of a media write, a chunk grant and a flush step) come from the internal op register in ``zle_fill``. Edges are numbered as in the plan's latency table, so edge 3 is the slice input register.
 
 .. list-table::
    :header-rows: 1
@@ -46,28 +46,30 @@ Every access to a vector is an op that passes the same four stages. Host ops com
      - ``rd_*`` and ``wr_*`` are registered at the pins
    * - 4
      - L1
-     - issue: the plane and meta SRAMs of all four ways capture the set of the first waiting op; the op and its queue entry are registered as stage P1
+     - issue: the plane and meta SRAMs of all four ways capture the set of the first waiting op, and the table's held ways of that set are matched; the op, its queue entry and the held ways are registered as stage P1
    * - 5
      - P1
-     - tag compare on the four meta words, held ways from the table, victim choice, way select; the selected 192-bit vector is registered as P2
+     - tag compare on the four meta words, victim choice; the four ways' 192-bit vectors and the selected way, one-hot, are registered as P2
    * - 6
      - P2
-     - dictionary SRAM captures the page's index (read) or the hash of the value (repeat write), or loads an entry (dictionary load); table line match; the line's plane bits are registered as P3
+     - way select; dictionary SRAM captures the page's index (read) or the hash of the value (repeat write), or loads an entry (dictionary load); table line match; the selected vector and the tests of the line on it are registered as P3
    * - 7
      - P3
-     - decision; the response register, the update register (U), the table allocation and the queue results are loaded
+     - decision; the response register, the update register (U), the table allocation and the queue results are loaded, and the tests of the line of the op in P2 on the vector loaded into U
    * - 8
      - U
      - the SRAMs of the op's way write the plane and meta words; no lookup issues in this cycle
 
-A read that reaches the input register at edge 3 and finds nothing waiting goes from the input register to the SRAMs in the cycle that ends at edge 4, so its response is in the response register at edge 7. Every read is written into the queue at edge 4, whether it issued or not, and a write always enters the queue first. A queued op is loaded into the replay register one edge before its L1 cycle.
+A read that reaches the input register at edge 3 and finds nothing waiting goes from the input register to the SRAMs in the cycle that ends at edge 4, so its response is in the response register at edge 7. A zero or real write takes the same path from the write input register when no read is in the read input register and no older write of its page is still in the queue. Every read and every write is written into the queue at edge 4, marked issued when it went straight to the SRAMs. Repeat writes, dictionary loads and flush commands always wait in the queue, since the value or the command's turn comes later. A queued op is loaded into the replay register one edge before its L1 cycle.
 
-The issue order in a cycle is: the internal op register, then the replay register, then the read input register. When the first of these that holds an op cannot issue, nothing issues, so a waiting internal op is never starved by host traffic and a waiting replay by new reads. The SRAMs read the set of the first waiting op whether or not it issues, so that their pins wait for no hazard logic. An op that does not issue ignores the data.
+The issue order in a cycle is: the internal op register, then the replay register, then the read input register, then the write input register. When the first of these that holds an op cannot issue, nothing issues, so a waiting internal op is never starved by host traffic and a waiting replay by new requests. A new write does not issue in the cycle after a write replays, for the reason given under Request queue and replay. The SRAMs read the set of the first waiting op whether or not it issues, so that their pins wait for no hazard logic. An op that does not issue ignores the data.
+
+The four ways' vectors are registered whole at edge 5 and the way is selected in P2, so the tag compare ends in four flops instead of a 192-bit select. The tests of the op's line (zero, pattern, pattern plane empty) are made on each way in P2 and selected with the vector.
 
 Update stage
 ~~~~~~~~~~~~
 
-Every change to a vector is decided in P3 and written by the U register, which holds the way, the set, the plane word and the meta word. Its write takes the SRAM port for one cycle.
+Every change to a vector is decided in P3 and written by the U register, which holds the way, the set, the meta word, and the plane word as the op found it (zero for a miss, the media planes for a fill) with the change to the op's line as four flags: nonzero bit set or cleared, pattern bit set or cleared. The written plane word, which the SRAMs and every bypass take, is formed from them after the register, so that the decision does not reach the 128 plane bits. Its write takes the SRAM port for one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +102,7 @@ Bypass and stall
 A vector read at edge 4 is written at edge 8 at the earliest, so up to three younger ops can hold a copy of it that is out of date. The rules below keep each copy current.
 
 - Stall. An op does not issue while P1, P2 or P3 holds an op of another page of the same set. A flush step conflicts with every op of its set, in both directions. So all vector ops between their read and their write in one set are of one page, and their vectors are the same way's.
-- Bypass. While U writes a set, the whole 192-bit vector in U replaces the vector of the op of that set in P1 (at the way select) and in P2 (before the dictionary read). An op in P3 whose predecessor wrote its set at the same edge (adjacent) uses the vector in U, and its line inputs are worked out again from it. A bypassed op hits in the way of U.
+- Bypass. While U writes a set, the whole 192-bit vector in U replaces the vector of the op of that set in P1 (in the register of U's way) and in P2 (before the dictionary read). An op in P3 whose predecessor wrote its set at the same edge (adjacent) uses the vector in U. The tests of its line on that vector (zero, pattern, pattern plane empty, index equal to its hash, index equal to the entry it read) are made in the cycle before, beside the decision that builds the vector, for each way the decision can build it, and registered with the op. A bypassed op hits in the way of U. Whether U writes the set of the op in P1 or P2 is registered at the edge that loads U.
 - Dictionary index. A read of a pattern line that is adjacent to a write that changed the page's dictionary index has read the old entry. It is replayed.
 - Table match. The line match of the op in P2 also counts the allocation that the op in P3 makes at the same edge.
 
@@ -118,17 +120,17 @@ An op completes, replays, or (a miss) installs its page and replays. A host op w
    * - op and state
      - outcome
    * - read, zero line
-     - ``RSP_READ_ZERO``; needs a response credit
+     - ``RSP_READ_ZERO``, at once or from a held response (see Responses)
    * - read, pattern line
-     - ``RSP_READ_PATTERN`` with the dictionary entry; needs a response credit
+     - ``RSP_READ_PATTERN`` with the dictionary entry, at once or from a held response
    * - read, real line
      - a table entry for the line read; no response from the slice, since the top answers from media
    * - zero write
-     - vector updated, ``RSP_WRITE_DONE``; needs a response credit
+     - vector updated, ``RSP_WRITE_DONE`` at once or from a held completion; needs a response credit or a free held completion
    * - repeat write
      - pattern line when the dictionary entry at the hash of the value equals the value and the page's pattern plane is all zero or uses that same index; otherwise as a real write with its value
    * - real write
-     - a table entry for the line, then ``RSP_WRITE_DONE``; needs a free entry and a response credit
+     - a table entry for the line, then ``RSP_WRITE_DONE`` at once or from a held completion; needs a free entry, and a response credit or a free held completion
    * - miss
      - installs the page in the victim way and allocates a fill slot; a dirty victim also needs a free writeback slot, the free beat buffer and no writeback of its page outstanding
    * - dictionary load
@@ -143,13 +145,37 @@ Request queue and replay
 
 The queue has ``RD_CREDITS`` read entries and ``WR_CREDITS`` write entries. An entry is taken when its first beat leaves the input register and freed when its op completes. A two-beat write becomes eligible when its value has arrived. Dictionary loads and flush commands take write entries too, so every write-lane transfer holds one write credit until it completes.
 
-An entry is marked issued while its op is in the replay register or the pipeline, and a replay clears the mark. The replay register takes reads and writes in turn, each by round robin over its eligible entries. A replayed op is eligible again at once, so a blocked request retries until what it waits for has changed.
+An entry is marked issued while its op is in the replay register or the pipeline, and a replay clears the mark. The replay register takes reads and writes in turn, each by round robin over its eligible entries. It holds the entry, the op and the address, and the op's tag, write buffer entry and value are read from the entry in the L1 cycle. A replayed op is eligible again at once, so a blocked request retries until what it waits for has changed.
 
-Writes to one page leave the queue in the order they were accepted. A new write records the newest older write to its page still in the queue, and it is eligible only while that write is issued or done. When a write of a page replays in P3, every younger write of that set in P2, P1 or the L1 cycle is taken back to the queue, and so is a write of the set in the replay register in the next cycle. Reads are not ordered against writes in the queue.
+Writes to one page leave the queue in the order they were accepted. A new write records the newest older write to its page still in the queue, and it is eligible only while that write is issued or done. Such a write never issues straight from the input register. When a write of a page replays in P3, every younger write of that set in P2, P1 or the L1 cycle is taken back to the queue, and so is a write of the set in the replay register in the next cycle. Reads are not ordered against writes in the queue.
 
-Results of P3 (done and replay for each entry) reach the queue at the edge after the decision. For that one cycle the replay register takes no new op after a write replays, so that no write can pass the write it follows while the queue does not yet know of the replay.
+Results of P3 (done and replay for each entry) reach the queue at the edge after the decision. For that one cycle the replay register takes no new op and no new write issues after a write replays, so that no write can pass the write it follows while the queue does not yet know of the replay.
 
 The read and write credits are pulses from registers. After reset the slice owes ``RD_CREDITS`` and ``WR_CREDITS`` credits and sends them once the reset sweep ends. Afterwards it returns one credit for every entry freed.
+
+Responses
+---------
+
+Elided read responses and write completions share the slice's response port and its ``RSP_CREDITS`` credits. The top keeps a slice's responses in one queue and takes them in order, so a completion waits behind every read response queued ahead of it, and read responses wait for the host's read response port, which reads from media share. To keep write completions, and with them the write credits, moving, at most ``READ_LIMIT`` (1) of the responses that hold a credit may be a read response.
+
+The slice follows the top's queue with a register of the kinds of the responses sent and not yet credited back, oldest first. Every credit after the first ``RSP_CREDITS`` after reset retires the oldest, and the first ones arrive while the reset sweep runs, before any response is sent.
+
+A write in P3 answers at once when it has a credit and no completion waits. Otherwise it completes into one of ``HELD_DONES`` (4) held completions, which keep the tag, and its queue entry and write credit are freed at once. Only when all four are taken does it replay. An elided read in P3 answers at once when it has a credit, is under the read limit and no other response waits. Otherwise it completes into one of ``HELD_READS`` (4) held read responses, which keep the kind, the tag and the dictionary entry, and its queue entry is freed. Only when all four are taken does it replay. The last flush step answers only when no completion waits, and otherwise retries.
+
+The oldest held read is sent when a credit and room under the read limit are there and the op in P3 is not a host write or a flush step, which may answer in that cycle. The oldest held completion is sent when a credit is there and no held read is sent. When both wait, they are sent in turn. While a completion is held, P3 sends nothing, since every answer from P3 needs the held completions empty. Every choice is made from registers, not from the decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - response register loads
+     - when
+   * - the oldest held read
+     - a read is held, a credit is free, no read response is in the top's queue, P3 holds no host write or flush step, and either no completion is held or the last held response sent was a completion
+   * - the oldest held completion
+     - a completion is held, a credit is free, and no held read is sent
+   * - the op in P3's answer
+     - nothing is held ahead of it, a credit is free, and a write completes, the last flush step passes, or an elided read under the limit completes
 
 Pending-update table
 --------------------
@@ -179,7 +205,9 @@ The table has ``SLICE_ENTRIES`` entries. An entry holds the line address, the wa
    * - op
      - the grant op makes it ready, the acknowledge op frees it
 
-The line match for the op in P2 compares the whole line address with every live entry. The held-ways match for the op in P1 compares the set with every live entry and marks the entry's way. The table's next media request is chosen a cycle ahead, by round robin over ready and chunk-request entries, and held in a candidate register until the media request port takes it. The internal op is the lowest acknowledged or granted entry. A count of chunk requests sent and not yet granted, with a chunk request held as the candidate, keeps the slice to the four that the Interface document (Partition ports) allows: while four are outstanding, chunk-request entries wait and other requests go on.
+The line match for the op in P2 compares the whole line address with every live entry. The held-ways match for the op in its L1 cycle compares the set with every live entry, marks the entry's way and is registered with the op. An entry allocated at the edge that starts P1 or P2 of the op is not among them. It belongs to an op of the same page, since the stall keeps other pages of the set out of P1 to P3, so the op hits that page's way and chooses no victim.
+
+The table's next media request is chosen a cycle ahead, by round robin over ready and chunk-request entries, and held in a candidate register until the media request port takes it. When no other entry is ready, an entry allocated with its chunk becomes the candidate at the edge that allocates it. The candidate register holds the entry and the request kind, and the address and data are read from the entry, whose fields do not change while it waits. The internal op is the lowest acknowledged or granted entry, chosen a cycle ahead. A count of chunk requests made candidate and not yet granted keeps the slice to the four that the Interface document (Partition ports) allows: while four are outstanding, chunk-request entries wait and other requests go on.
 
 Fill and writeback
 ------------------
@@ -189,6 +217,8 @@ Fill and writeback
 A dirty victim is copied into the beat buffer at the decision and its page into a writeback slot. The three beats of ``MREQ_VEC_WRITE`` go out in consecutive cycles once three beat credits are held. The slot is freed by ``MRSP_VEC_WRITE_ACK``. A miss whose dirty victim's page already has a writeback outstanding replays, so two writebacks of one page are never outstanding.
 
 A way is a victim only when it has no live table entry and no fill pending. An empty eligible way is taken first, otherwise the first eligible way from a pointer that moves past each way installed. When no way of the set is eligible, the miss replays.
+
+The internal op register takes fills first, then the table's grants and acknowledges, then the flush sweep's steps. It loads only while empty, so that the lookup's issue decision does not reach the table's selection, and internal ops issue at most every second cycle.
 
 The media request register sends at most one beat a cycle, each against one beat credit (four once the top has returned them): writeback beats first, then fill requests, then the table's requests. ``mreq_id`` is the table entry of a line request or chunk request, the fill slot of a vector read and the writeback slot of a vector write. Responses are registered at the pins and routed by kind and id.
 
@@ -205,7 +235,7 @@ Reset sweep
 Flush
 -----
 
-A flush command passes the pipeline and starts the flush sweep in ``zle_fill``, which offers one flush step for every way of every set (1,024 steps) through the internal op register, after fills, acknowledges and grants. A step of a valid, dirty way without fill pending writes the vector back and clears its dirty bit. It needs a free writeback slot and beat buffer and no writeback of the page outstanding, and otherwise retries. The last step sends ``RSP_FLUSH_DONE``, which needs a response credit. A flush command that arrives while a sweep runs replays until the sweep ends.
+A flush command passes the pipeline and starts the flush sweep in ``zle_fill``, which offers one flush step for every way of every set (1,024 steps) through the internal op register, after fills, acknowledges and grants. A step of a valid, dirty way without fill pending writes the vector back and clears its dirty bit. It needs a free writeback slot and beat buffer and no writeback of the page outstanding, and otherwise retries. The last step sends ``RSP_FLUSH_DONE``, which needs a response credit and no held completion. A flush command that arrives while a sweep runs replays until the sweep ends.
 
 Pipeline model
 --------------
@@ -438,6 +468,7 @@ These reductions keep the run under five minutes.
 - Flush, dictionary loads and the reset sweep. The dictionary is fixed.
 - The victim is the lowest eligible way and the table sends its lowest ready entry first, in the cycle after it becomes ready, where the RTL uses a rotating pointer, round robin and a candidate register. Both choices are among those the RTL can make, and the candidate's cycle of delay is one that media may add anyway.
 - The speculative SRAM read of an op that does not issue, which changes no state the model holds.
+- The direct path of new writes from the write input register, the held-ways match in the L1 cycle (the model matches in P1), the internal op register that loads only while empty (the model reloads it in the cycle it issues), the candidate taken at allocation and the internal op chosen a cycle ahead, the read response limit, and the held read responses and completions. These are not yet in the model, so the results above do not cover them.
 
 What had to be decided
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -453,3 +484,9 @@ These points are not settled by the Interface document. The model and the RTL fo
 - The first real write of a chunkless page owns the chunk request, and the others of the page wait on that entry. The owner's number is kept in the vector while the request is outstanding.
 - A real read needs no response credit, since the top answers it from media, and a dictionary load sends no response.
 - Queue results arrive one cycle after the decision, to keep the decision's logic out of the queue's selection path.
+
+The three points below are in the RTL alone (see What the model leaves out).
+
+- A new write issues straight from its input register only when it follows no queued write of its page, and never in the cycle after a write replays, so that page order holds without a new check.
+- Read responses hold at most one of the four response credits, because the top's response queue of a slice is in order and a write completion behind read responses holds its write credit.
+- An elided read or a write that cannot answer completes into a held response rather than replaying or waiting in the queue. A request that waits in the queue needs five cycles from its release to reach the decision again, and a write that waits holds its write credit.

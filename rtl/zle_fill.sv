@@ -236,6 +236,9 @@ module zle_fill
 
   // media request port: writeback beats, then fills, then line and chunk requests
   logic [CREDIT_W-1:0] credit_q;
+  logic [CREDIT_W-1:0] credit_d;
+  logic                credit_any_q;
+  logic                credit_beats_q;
   logic                fill_send_any;
   logic [SLOT_W-1:0]   fill_send_slot;
   logic                wb_send_any;
@@ -265,19 +268,24 @@ module zle_fill
 
   // a writeback starts only with credit for all three beats, which go back to back
   assign send_wb_next = wb_beat_q != 2'd0;
-  assign send_wb_first = !send_wb_next & wb_send_any & (credit_q >= CREDIT_W'(VEC_BEATS));
-  assign send_fill = !send_wb_next & !send_wb_first & fill_send_any & (credit_q != '0);
-  assign send_put = !send_wb_next & !send_wb_first & !fill_send_any & put_req_valid & (credit_q != '0);
+  assign send_wb_first = !send_wb_next & wb_send_any & credit_beats_q;
+  assign send_fill = !send_wb_next & !send_wb_first & fill_send_any & credit_any_q;
+  assign send_put = !send_wb_next & !send_wb_first & !fill_send_any & put_req_valid & credit_any_q;
   assign send_any = send_wb_next | send_wb_first | send_fill | send_put;
   assign put_req_take = send_put;
+  assign credit_d = credit_q + CREDIT_W'(mreq_credit) - CREDIT_W'(send_any);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= '0;
+      credit_any_q <= 1'b0;
+      credit_beats_q <= 1'b0;
       mreq_valid <= 1'b0;
       wb_beat_q <= '0;
     end else begin
-      credit_q <= credit_q + CREDIT_W'(mreq_credit) - CREDIT_W'(send_any);
+      credit_q <= credit_d;
+      credit_any_q <= credit_d != '0;
+      credit_beats_q <= credit_d >= CREDIT_W'(VEC_BEATS);
       mreq_valid <= send_any;
       if (send_wb_first) begin
         wb_beat_q <= 2'd1;
@@ -370,7 +378,9 @@ module zle_fill
     end
   end
 
-  assign iop_load = !iop_valid | iop_take;
+  // The register loads only while empty, so that the lookup's issue decision does not
+  // reach the table's selection. Internal ops can therefore issue every second cycle.
+  assign iop_load = !iop_valid;
   assign take_fill = iop_load & fill_ready_any;
   assign take_put = iop_load & !fill_ready_any & put_op_valid;
   assign take_flush = iop_load & !fill_ready_any & !put_op_valid & flush_active & !flush_inflight_q;
@@ -381,6 +391,8 @@ module zle_fill
       iop_valid <= 1'b0;
     end else if (iop_load) begin
       iop_valid <= take_fill | take_put | take_flush;
+    end else if (iop_take) begin
+      iop_valid <= 1'b0;
     end
   end
 

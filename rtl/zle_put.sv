@@ -67,6 +67,35 @@ module zle_put
   localparam int CHUNK_REQUESTS = 4;
   localparam int CHUNK_COUNT_W = $clog2(CHUNK_REQUESTS + 1);
 
+  // lowest set bit, through a prefix OR of log depth
+  function automatic logic [SLICE_ENTRIES-1:0] lowest(input logic [SLICE_ENTRIES-1:0] bits);
+    logic [SLICE_ENTRIES-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < SLICE_ENTRIES; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  // entries above a one-hot pick, the round robin's next upper half
+  function automatic logic [SLICE_ENTRIES-1:0] above(input logic [SLICE_ENTRIES-1:0] pick);
+    logic [SLICE_ENTRIES-1:0] upper;
+    upper = pick << 1;
+    for (int step = 1; step < SLICE_ENTRIES; step = step * 2) begin
+      upper = upper | (upper << step);
+    end
+    return upper;
+  endfunction
+
+  function automatic logic [ENTRY_IDX_W-1:0] encode(input logic [SLICE_ENTRIES-1:0] onehot);
+    logic [ENTRY_IDX_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
+      index = index | (ENTRY_IDX_W'(i) & {ENTRY_IDX_W{onehot[i]}});
+    end
+    return index;
+  endfunction
+
   logic [2:0]              state_q [SLICE_ENTRIES];
   logic                    read_q  [SLICE_ENTRIES];
   logic                    repeat_q[SLICE_ENTRIES];
@@ -80,29 +109,34 @@ module zle_put
   logic [SLICE_ENTRIES-1:0] op_ready;
   logic [SLICE_ENTRIES-1:0] req_ready;
   logic [SLICE_ENTRIES-1:0] req_upper;
-  logic [ENTRY_IDX_W-1:0]   req_ptr_q;
+  logic [SLICE_ENTRIES-1:0] req_mask_q;
+  logic [SLICE_ENTRIES-1:0] req_onehot_q;
+  logic [SLICE_ENTRIES-1:0] req_addr_sel_q [2];
+  logic [SLICE_ENTRIES-1:0] req_data_sel_q [4];
+  logic [SLICE_ENTRIES-1:0] free_onehot;
+  logic [SLICE_ENTRIES-1:0] op_onehot;
   logic [CHUNK_COUNT_W-1:0] chunk_out_q;
-  logic                     cand_chunk_q;
   logic                     chunk_room;
-  logic                     chunk_sent;
+  logic                     chunk_held;
 
-  assign chunk_room = (chunk_out_q + CHUNK_COUNT_W'(req_valid & cand_chunk_q)) < CHUNK_COUNT_W'(CHUNK_REQUESTS);
+  assign chunk_room = chunk_out_q < CHUNK_COUNT_W'(CHUNK_REQUESTS);
 
   always_comb begin
     for (int i = 0; i < SLICE_ENTRIES; i++) begin
       live[i] = state_q[i] != S_FREE;
       op_ready[i] = (state_q[i] == S_GRANTED) | (state_q[i] == S_ACKED);
-      req_ready[i] = (((state_q[i] == S_CHUNK_REQ) & chunk_room) | (state_q[i] == S_READY)) & !(req_valid & (req_index == ENTRY_IDX_W'(i)));
-      req_upper[i] = req_ready[i] & (i >= int'(req_ptr_q));
+      req_ready[i] = (((state_q[i] == S_CHUNK_REQ) & chunk_room) | (state_q[i] == S_READY)) & !(req_valid & req_onehot_q[i]);
     end
   end
 
+  assign req_upper = req_ready & req_mask_q;
+
   // ways of one set held by live entries
   always_comb begin
-    held_ways = '0;
-    for (int i = 0; i < SLICE_ENTRIES; i++) begin
-      if (live[i] & (addr_q[i][LINE_W +: SET_W] == held_set)) begin
-        held_ways[way_q[i]] = 1'b1;
+    for (int w = 0; w < 4; w++) begin
+      held_ways[w] = 1'b0;
+      for (int i = 0; i < SLICE_ENTRIES; i++) begin
+        held_ways[w] = held_ways[w] | (live[i] & (way_q[i] == 2'(w)) & (addr_q[i][LINE_W +: SET_W] == held_set));
       end
     end
   end
@@ -116,82 +150,107 @@ module zle_put
   end
 
   // lowest free entry
-  always_comb begin
-    free_valid = 1'b0;
-    free_index = '0;
-    for (int i = SLICE_ENTRIES - 1; i >= 0; i--) begin
-      if (!live[i]) begin
-        free_valid = 1'b1;
-        free_index = ENTRY_IDX_W'(i);
-      end
+  assign free_onehot = lowest(~live);
+  assign free_valid = !(&live);
+  assign free_index = encode(free_onehot);
+
+  // internal op candidate: lowest entry granted or acknowledged, chosen a cycle ahead
+  // The internal op register takes an op only while empty, so the entry it took last
+  // has left the granted or acknowledged state before this choice is used again.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_onehot <= '0;
+    end else begin
+      op_onehot <= lowest(op_ready);
     end
   end
 
-  // internal op candidate: lowest entry granted or acknowledged
+  assign op_valid = |op_onehot;
+  assign op_index = encode(op_onehot);
+
   always_comb begin
-    op_valid = 1'b0;
-    op_index = '0;
-    for (int i = SLICE_ENTRIES - 1; i >= 0; i--) begin
-      if (op_ready[i]) begin
-        op_valid = 1'b1;
-        op_index = ENTRY_IDX_W'(i);
-      end
+    op_grant = 1'b0;
+    op_addr = '0;
+    op_way = '0;
+    op_chunk = '0;
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
+      op_grant = op_grant | (op_onehot[i] & (state_q[i] == S_GRANTED));
+      op_addr = op_addr | (addr_q[i] & {SLICE_ADDR_W{op_onehot[i]}});
+      op_way = op_way | (way_q[i] & {2{op_onehot[i]}});
+      op_chunk = op_chunk | (chunk_q[i] & {CHUNK_W{op_onehot[i]}});
     end
   end
 
-  assign op_grant = state_q[op_index] == S_GRANTED;
-  assign op_addr = addr_q[op_index];
-  assign op_way = way_q[op_index];
-  assign op_chunk = chunk_q[op_index];
+  // media request candidate, chosen a cycle ahead by round robin
+  // With no other entry ready, an allocation that has its chunk goes into the
+  // candidate register at the edge that allocates it.
+  logic [SLICE_ENTRIES-1:0] pick;
+  logic                     pick_valid;
+  logic                     pick_chunk;
+  logic                     pick_read;
+  logic                     pick_repeat;
+  logic                     cand_load;
+  logic                     direct;
+  logic                     direct_valid;
 
-  // media request candidate, chosen a cycle ahead by round robin from the pointer
-  logic                    pick_valid;
-  logic [ENTRY_IDX_W-1:0]  pick;
-  logic                    cand_load;
+  assign pick_valid = |req_ready;
+  assign pick = (req_upper != '0) ? lowest(req_upper) : lowest(req_ready);
 
   always_comb begin
-    pick_valid = 1'b0;
-    pick = '0;
-    for (int i = SLICE_ENTRIES - 1; i >= 0; i--) begin
-      if (req_ready[i]) begin
-        pick_valid = 1'b1;
-        pick = ENTRY_IDX_W'(i);
-      end
-    end
-    for (int i = SLICE_ENTRIES - 1; i >= 0; i--) begin
-      if (req_upper[i]) begin
-        pick = ENTRY_IDX_W'(i);
-      end
+    pick_chunk = 1'b0;
+    pick_read = 1'b0;
+    pick_repeat = 1'b0;
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
+      pick_chunk = pick_chunk | (pick[i] & (state_q[i] == S_CHUNK_REQ));
+      pick_read = pick_read | (pick[i] & read_q[i]);
+      pick_repeat = pick_repeat | (pick[i] & repeat_q[i]);
     end
   end
 
   assign cand_load = !req_valid | req_take;
+  assign direct = !pick_valid & alloc_prepare & free_valid;
+  assign direct_valid = alloc_valid & alloc_has_chunk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-      req_ptr_q <= '0;
+      req_mask_q <= '1;
     end else if (cand_load) begin
-      req_valid <= pick_valid;
+      req_valid <= direct ? direct_valid : pick_valid;
       if (pick_valid) begin
-        req_ptr_q <= (int'(pick) == SLICE_ENTRIES - 1) ? '0 : pick + 1'b1;
+        req_mask_q <= above(pick);
       end
     end
   end
 
+  // The candidate register holds the entry and the request kind. Address and data are
+  // read from the entry, whose fields stay as they are while it waits to be sent. The
+  // entry is held in seven copies, each of which selects a share of the address and data
+  // bits, so that no select drives more than 32 of them.
   always_ff @(posedge clk) begin
     if (cand_load) begin
-      req_index <= pick;
-      req_data <= data_q[pick];
-      cand_chunk_q <= state_q[pick] == S_CHUNK_REQ;
-      if (state_q[pick] == S_CHUNK_REQ) begin
-        req_kind <= MREQ_CHUNK;
-        req_addr <= 30'(addr_q[pick][SLICE_ADDR_W-1:LINE_W]);
-      end else begin
-        req_addr <= {chunk_q[pick], addr_q[pick][LINE_W-1:0]};
-        if (read_q[pick]) begin
+      if (direct) begin
+        req_onehot_q <= free_onehot;
+        req_addr_sel_q <= '{default: free_onehot};
+        req_data_sel_q <= '{default: free_onehot};
+        req_index <= free_index;
+        if (alloc_read) begin
           req_kind <= MREQ_LINE_READ;
-        end else if (repeat_q[pick]) begin
+        end else if (alloc_repeat) begin
+          req_kind <= MREQ_LINE_REPEAT;
+        end else begin
+          req_kind <= MREQ_LINE_WRITE;
+        end
+      end else begin
+        req_onehot_q <= pick;
+        req_addr_sel_q <= '{default: pick};
+        req_data_sel_q <= '{default: pick};
+        req_index <= encode(pick);
+        if (pick_chunk) begin
+          req_kind <= MREQ_CHUNK;
+        end else if (pick_read) begin
+          req_kind <= MREQ_LINE_READ;
+        end else if (pick_repeat) begin
           req_kind <= MREQ_LINE_REPEAT;
         end else begin
           req_kind <= MREQ_LINE_WRITE;
@@ -200,20 +259,56 @@ module zle_put
     end
   end
 
-  // a chunk request held as the candidate counts as outstanding
-  assign chunk_sent = req_take & cand_chunk_q;
+  always_comb begin
+    logic [SLICE_ADDR_W-1:0] addr;
+    logic [CHUNK_W-1:0]      chunk;
+    addr = '0;
+    chunk = '0;
+    req_data = '0;
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
+      addr = addr | (addr_q[i] & {SLICE_ADDR_W{req_addr_sel_q[0][i]}});
+      chunk = chunk | (chunk_q[i] & {CHUNK_W{req_addr_sel_q[1][i]}});
+      for (int part = 0; part < 4; part++) begin
+        req_data[16*part +: 16] = req_data[16*part +: 16] | (data_q[i][16*part +: 16] & {16{req_data_sel_q[part][i]}});
+      end
+    end
+    if (req_kind == MREQ_CHUNK) begin
+      req_addr = 30'(addr[SLICE_ADDR_W-1:LINE_W]);
+    end else begin
+      req_addr = {chunk, addr[LINE_W-1:0]};
+    end
+  end
+
+  // a chunk request counts as outstanding from the edge that makes it the candidate
+  assign chunk_held = cand_load & !direct & pick_valid & pick_chunk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chunk_out_q <= '0;
     end else begin
-      chunk_out_q <= chunk_out_q + CHUNK_COUNT_W'(chunk_sent) - CHUNK_COUNT_W'(rsp_grant);
+      chunk_out_q <= chunk_out_q + CHUNK_COUNT_W'(chunk_held) - CHUNK_COUNT_W'(rsp_grant);
+    end
+  end
+
+  // state of a new entry
+  // Only the free entry can take it, so the late allocation decision is folded into this
+  // one value, which each entry selects by its place as the free entry.
+  logic [2:0] alloc_state;
+
+  always_comb begin
+    if (!alloc_valid) begin
+      alloc_state = S_FREE;
+    end else if (alloc_has_chunk) begin
+      alloc_state = S_READY;
+    end else if (alloc_wait_chunk) begin
+      alloc_state = S_WAIT_CHUNK;
+    end else begin
+      alloc_state = S_CHUNK_REQ;
     end
   end
 
   // entries
   for (genvar i = 0; i < SLICE_ENTRIES; i++) begin : g_entry
-    logic               alloc_here;
     logic               prepare_here;
     logic               broadcast_here;
     logic               chunk_load;
@@ -221,21 +316,14 @@ module zle_put
     logic [FIXED_W-1:0] fixed_q;
     logic [CHUNK_W-1:0] chunk_d;
 
-    assign alloc_here = alloc_valid & (free_index == ENTRY_IDX_W'(i));
-    assign prepare_here = alloc_prepare & free_valid & (free_index == ENTRY_IDX_W'(i));
+    assign prepare_here = alloc_prepare & free_onehot[i];
     assign broadcast_here = grant_done & (state_q[i] == S_WAIT_CHUNK) & (owner_q[i] == done_index);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state_q[i] <= S_FREE;
-      end else if (alloc_here) begin
-        if (alloc_has_chunk) begin
-          state_q[i] <= S_READY;
-        end else if (alloc_wait_chunk) begin
-          state_q[i] <= S_WAIT_CHUNK;
-        end else begin
-          state_q[i] <= S_CHUNK_REQ;
-        end
+      end else if (free_onehot[i]) begin
+        state_q[i] <= alloc_state;
       end else begin
         case (state_q[i])
           S_CHUNK_REQ: begin
@@ -251,7 +339,7 @@ module zle_put
             end
           end
           S_GRANTED, S_ACKED: begin
-            if (op_take & (op_index == ENTRY_IDX_W'(i))) begin
+            if (op_take & op_onehot[i]) begin
               state_q[i] <= S_OP;
             end
           end

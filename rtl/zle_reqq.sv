@@ -24,6 +24,15 @@ module zle_reqq
   output logic [QIDX_W-1:0]       new_index,
   input  logic                    new_take,
 
+  output logic                    wnew_valid,
+  output logic                    wnew_follows,
+  output logic                    wnew_real,
+  output logic [SLICE_ADDR_W-1:0] wnew_addr,
+  output logic [HOST_TAG_W-1:0]   wnew_tag,
+  output logic [WBUF_IDX_W-1:0]   wnew_wbuf,
+  output logic [QIDX_W-1:0]       wnew_index,
+  input  logic                    wnew_take,
+
   output logic                    q_valid,
   output logic                    q_write,
   output logic [2:0]              q_op,
@@ -47,6 +56,44 @@ module zle_reqq
   localparam int RD_COUNT_W = $clog2(RD_CREDITS + 1);
   localparam int WR_COUNT_W = $clog2(WR_CREDITS + 1);
 
+  // lowest set bit, through a prefix OR of log depth
+  function automatic logic [RD_CREDITS-1:0] rd_lowest(input logic [RD_CREDITS-1:0] bits);
+    logic [RD_CREDITS-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < RD_CREDITS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [WR_CREDITS-1:0] wr_lowest(input logic [WR_CREDITS-1:0] bits);
+    logic [WR_CREDITS-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < WR_CREDITS; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return bits & ~below;
+  endfunction
+
+  // entries above a one-hot pick, the round robin's next upper half
+  function automatic logic [RD_CREDITS-1:0] rd_above(input logic [RD_CREDITS-1:0] pick);
+    logic [RD_CREDITS-1:0] above;
+    above = pick << 1;
+    for (int step = 1; step < RD_CREDITS; step = step * 2) begin
+      above = above | (above << step);
+    end
+    return above;
+  endfunction
+
+  function automatic logic [WR_CREDITS-1:0] wr_above(input logic [WR_CREDITS-1:0] pick);
+    logic [WR_CREDITS-1:0] above;
+    above = pick << 1;
+    for (int step = 1; step < WR_CREDITS; step = step * 2) begin
+      above = above | (above << step);
+    end
+    return above;
+  endfunction
+
   // input registers at the pins
   logic                    rd_in_valid_q;
   logic [SLICE_ADDR_W-1:0] rd_in_addr_q;
@@ -55,7 +102,7 @@ module zle_reqq
   logic [2:0]              wr_in_op_q;
   logic [63:0]             wr_in_payload_q;
   logic                    second_q;
-  logic [QIDX_W-1:0]       second_index_q;
+  logic [WR_CREDITS-1:0]   second_onehot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,29 +130,29 @@ module zle_reqq
   logic [WR_CREDITS-1:0]   wr_issued_q;
   logic [WR_CREDITS-1:0]   wr_complete_q;
   logic [WR_CREDITS-1:0]   wr_tail_q;
-  logic [WR_CREDITS-1:0]   wr_dep_valid_q;
-  logic [QIDX_W-1:0]       wr_dep_q   [WR_CREDITS];
+  logic [WR_CREDITS-1:0]   wr_dep_q   [WR_CREDITS];
   logic [WR_FIXED_W-1:0]   wr_fixed_q [WR_CREDITS];
   logic [VALUE_W-1:0]      wr_value_q [WR_CREDITS];
 
+  logic [RD_CREDITS-1:0]   rd_free;
+  logic [WR_CREDITS-1:0]   wr_free;
   logic [QIDX_W-1:0]       rd_free_index;
   logic [QIDX_W-1:0]       wr_free_index;
 
+  assign rd_free = rd_lowest(~rd_valid_q);
+  assign wr_free = wr_lowest(~wr_valid_q);
+
   always_comb begin
     rd_free_index = '0;
-    for (int i = RD_CREDITS - 1; i >= 0; i--) begin
-      if (!rd_valid_q[i]) begin
-        rd_free_index = QIDX_W'(i);
-      end
+    for (int i = 0; i < RD_CREDITS; i++) begin
+      rd_free_index = rd_free_index | (QIDX_W'(i) & {QIDX_W{rd_free[i]}});
     end
   end
 
   always_comb begin
     wr_free_index = '0;
-    for (int i = WR_CREDITS - 1; i >= 0; i--) begin
-      if (!wr_valid_q[i]) begin
-        wr_free_index = QIDX_W'(i);
-      end
+    for (int i = 0; i < WR_CREDITS; i++) begin
+      wr_free_index = wr_free_index | (QIDX_W'(i) & {QIDX_W{wr_free[i]}});
     end
   end
 
@@ -121,8 +168,8 @@ module zle_reqq
   logic                    two_beats;
   logic                    vector_write;
   logic [SLICE_PAGE_W-1:0] new_page;
+  logic [WR_CREDITS-1:0]   dep_match;
   logic                    dep_found;
-  logic [QIDX_W-1:0]       dep_index;
 
   assign value_beat = wr_in_valid_q & second_q;
   assign first_beat = wr_in_valid_q & !second_q;
@@ -142,93 +189,84 @@ module zle_reqq
 
   always_ff @(posedge clk) begin
     if (first_beat) begin
-      second_index_q <= wr_free_index;
+      second_onehot_q <= wr_free;
     end
   end
 
   // newest write of the same page, which the new write follows
+  // A page has at most one tail entry, so the match is one-hot or empty.
   always_comb begin
-    dep_found = 1'b0;
-    dep_index = '0;
     for (int i = 0; i < WR_CREDITS; i++) begin
-      if (wr_valid_q[i] & wr_tail_q[i] & (wr_fixed_q[i][SLICE_ADDR_W-1:LINE_W] == new_page)) begin
-        dep_found = 1'b1;
-        dep_index = QIDX_W'(i);
-      end
+      dep_match[i] = wr_valid_q[i] & wr_tail_q[i] & (wr_fixed_q[i][SLICE_ADDR_W-1:LINE_W] == new_page);
     end
   end
 
-  // replay register selection, reads and writes in turn
+  assign dep_found = |dep_match;
+
+  // a one-beat write that follows no queued write of its page may go straight to the lookup
+  assign wnew_valid = first_beat & ((wr_in_op_q == WR_ZERO) | (wr_in_op_q == WR_REAL));
+  assign wnew_follows = dep_found;
+  assign wnew_real = wr_in_op_q == WR_REAL;
+  assign wnew_addr = wr_in_payload_q[SLICE_ADDR_W-1:0];
+  assign wnew_tag = wr_in_payload_q[SLICE_ADDR_W +: HOST_TAG_W];
+  assign wnew_wbuf = wr_in_payload_q[SLICE_ADDR_W + HOST_TAG_W +: WBUF_IDX_W];
+  assign wnew_index = wr_free_index;
+
+  // replay register selection, reads and writes in turn, each by round robin
   logic [RD_CREDITS-1:0] rd_eligible;
   logic [WR_CREDITS-1:0] wr_eligible;
   logic [RD_CREDITS-1:0] rd_upper;
   logic [WR_CREDITS-1:0] wr_upper;
-  logic [QIDX_W-1:0]     rd_ptr_q;
-  logic [QIDX_W-1:0]     wr_ptr_q;
+  logic [RD_CREDITS-1:0] rd_mask_q;
+  logic [WR_CREDITS-1:0] wr_mask_q;
   logic                  turn_write_q;
   logic                  rd_pick_valid;
-  logic [QIDX_W-1:0]     rd_pick;
+  logic [RD_CREDITS-1:0] rd_pick;
   logic                  wr_pick_valid;
-  logic [QIDX_W-1:0]     wr_pick;
+  logic [WR_CREDITS-1:0] wr_pick;
   logic                  reload;
   logic                  pick_write;
   logic                  pick_valid;
-  logic [QIDX_W-1:0]     pick_index;
+  logic [QIDX_W-1:0]     rd_pick_index;
+  logic [QIDX_W-1:0]     wr_pick_index;
 
   always_comb begin
     for (int i = 0; i < RD_CREDITS; i++) begin
       rd_eligible[i] = rd_valid_q[i] & !rd_issued_q[i];
-      rd_upper[i] = rd_eligible[i] & (i >= int'(rd_ptr_q));
     end
     for (int i = 0; i < WR_CREDITS; i++) begin
-      wr_eligible[i] = wr_valid_q[i] & wr_complete_q[i] & !wr_issued_q[i] & (!wr_dep_valid_q[i] | wr_issued_q[wr_dep_q[i]]);
-      wr_upper[i] = wr_eligible[i] & (i >= int'(wr_ptr_q));
+      wr_eligible[i] = wr_valid_q[i] & wr_complete_q[i] & !wr_issued_q[i] & !(|(wr_dep_q[i] & ~wr_issued_q));
     end
   end
 
-  always_comb begin
-    rd_pick_valid = 1'b0;
-    rd_pick = '0;
-    for (int i = RD_CREDITS - 1; i >= 0; i--) begin
-      if (rd_eligible[i]) begin
-        rd_pick_valid = 1'b1;
-        rd_pick = QIDX_W'(i);
-      end
-    end
-    for (int i = RD_CREDITS - 1; i >= 0; i--) begin
-      if (rd_upper[i]) begin
-        rd_pick = QIDX_W'(i);
-      end
-    end
-  end
+  assign rd_upper = rd_eligible & rd_mask_q;
+  assign wr_upper = wr_eligible & wr_mask_q;
+  assign rd_pick_valid = |rd_eligible;
+  assign wr_pick_valid = |wr_eligible;
+  assign rd_pick = (rd_upper != '0) ? rd_lowest(rd_upper) : rd_lowest(rd_eligible);
+  assign wr_pick = (wr_upper != '0) ? wr_lowest(wr_upper) : wr_lowest(wr_eligible);
 
   always_comb begin
-    wr_pick_valid = 1'b0;
-    wr_pick = '0;
-    for (int i = WR_CREDITS - 1; i >= 0; i--) begin
-      if (wr_eligible[i]) begin
-        wr_pick_valid = 1'b1;
-        wr_pick = QIDX_W'(i);
-      end
+    rd_pick_index = '0;
+    for (int i = 0; i < RD_CREDITS; i++) begin
+      rd_pick_index = rd_pick_index | (QIDX_W'(i) & {QIDX_W{rd_pick[i]}});
     end
-    for (int i = WR_CREDITS - 1; i >= 0; i--) begin
-      if (wr_upper[i]) begin
-        wr_pick = QIDX_W'(i);
-      end
+    wr_pick_index = '0;
+    for (int i = 0; i < WR_CREDITS; i++) begin
+      wr_pick_index = wr_pick_index | (QIDX_W'(i) & {QIDX_W{wr_pick[i]}});
     end
   end
 
   assign reload = (!q_valid | q_take) & !hold_reload;
   assign pick_write = wr_pick_valid & (turn_write_q | !rd_pick_valid);
   assign pick_valid = rd_pick_valid | wr_pick_valid;
-  assign pick_index = pick_write ? wr_pick : rd_pick;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q_valid <= 1'b0;
       turn_write_q <= 1'b0;
-      rd_ptr_q <= '0;
-      wr_ptr_q <= '0;
+      rd_mask_q <= '1;
+      wr_mask_q <= '1;
     end else if (q_squash) begin
       q_valid <= 1'b0;
     end else if (reload) begin
@@ -237,29 +275,68 @@ module zle_reqq
         turn_write_q <= !pick_write;
       end
       if (pick_valid & pick_write) begin
-        wr_ptr_q <= (int'(wr_pick) == WR_CREDITS - 1) ? '0 : wr_pick + 1'b1;
+        wr_mask_q <= wr_above(wr_pick);
       end
       if (pick_valid & !pick_write) begin
-        rd_ptr_q <= (int'(rd_pick) == RD_CREDITS - 1) ? '0 : rd_pick + 1'b1;
+        rd_mask_q <= rd_above(rd_pick);
       end
     end else if (q_take) begin
       q_valid <= 1'b0;
     end
   end
 
+  // The replay register holds the entry, its op and its address, which the issue checks
+  // and the SRAMs need at once. Tag, buffer entry and value are read from the entry, whose
+  // fields stay as they are while it is issued.
+  logic [RD_CREDITS-1:0]   q_rd_onehot;
+  logic [WR_CREDITS-1:0]   q_wr_onehot;
+  logic [SLICE_ADDR_W-1:0] wr_pick_addr;
+  logic [2:0]              wr_pick_op;
+  logic [SLICE_ADDR_W-1:0] rd_pick_addr;
+
+  always_comb begin
+    wr_pick_addr = '0;
+    wr_pick_op = '0;
+    for (int i = 0; i < WR_CREDITS; i++) begin
+      wr_pick_addr = wr_pick_addr | (wr_fixed_q[i][SLICE_ADDR_W-1:0] & {SLICE_ADDR_W{wr_pick[i]}});
+      wr_pick_op = wr_pick_op | (wr_fixed_q[i][WR_FIXED_W-1 -: 3] & {3{wr_pick[i]}});
+    end
+    rd_pick_addr = '0;
+    for (int i = 0; i < RD_CREDITS; i++) begin
+      rd_pick_addr = rd_pick_addr | (rd_fixed_q[i][RD_FIXED_W-1 -: SLICE_ADDR_W] & {SLICE_ADDR_W{rd_pick[i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reload & pick_valid) begin
       q_write <= pick_write;
-      q_index <= pick_index;
       if (pick_write) begin
-        {q_op, q_wbuf, q_tag, q_addr} <= wr_fixed_q[wr_pick];
-        q_value <= wr_value_q[wr_pick];
+        q_index <= wr_pick_index;
+        q_op <= wr_pick_op;
+        q_addr <= wr_pick_addr;
+        q_wr_onehot <= wr_pick;
+        q_rd_onehot <= '0;
       end else begin
+        q_index <= rd_pick_index;
         q_op <= WR_ZERO;
-        q_wbuf <= '0;
-        {q_addr, q_tag} <= rd_fixed_q[rd_pick];
-        q_value <= '0;
+        q_addr <= rd_pick_addr;
+        q_wr_onehot <= '0;
+        q_rd_onehot <= rd_pick;
       end
+    end
+  end
+
+  always_comb begin
+    q_tag = '0;
+    q_wbuf = '0;
+    q_value = '0;
+    for (int i = 0; i < WR_CREDITS; i++) begin
+      q_tag = q_tag | (wr_fixed_q[i][SLICE_ADDR_W +: HOST_TAG_W] & {HOST_TAG_W{q_wr_onehot[i]}});
+      q_wbuf = q_wbuf | (wr_fixed_q[i][SLICE_ADDR_W + HOST_TAG_W +: WBUF_IDX_W] & {WBUF_IDX_W{q_wr_onehot[i]}});
+      q_value = q_value | (wr_value_q[i] & {VALUE_W{q_wr_onehot[i]}});
+    end
+    for (int i = 0; i < RD_CREDITS; i++) begin
+      q_tag = q_tag | (rd_fixed_q[i][HOST_TAG_W-1:0] & {HOST_TAG_W{q_rd_onehot[i]}});
     end
   end
 
@@ -268,8 +345,8 @@ module zle_reqq
     logic alloc_here;
     logic pick_here;
 
-    assign alloc_here = rd_in_valid_q & (rd_free_index == QIDX_W'(i));
-    assign pick_here = reload & pick_valid & !pick_write & (rd_pick == QIDX_W'(i));
+    assign alloc_here = rd_in_valid_q & rd_free[i];
+    assign pick_here = reload & pick_valid & !pick_write & rd_pick[i];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -309,9 +386,9 @@ module zle_reqq
     logic value_here;
     logic pick_here;
 
-    assign alloc_here = first_beat & (wr_free_index == QIDX_W'(i));
-    assign value_here = value_beat & (second_index_q == QIDX_W'(i));
-    assign pick_here = reload & pick_valid & pick_write & (wr_pick == QIDX_W'(i));
+    assign alloc_here = first_beat & wr_free[i];
+    assign value_here = value_beat & second_onehot_q[i];
+    assign pick_here = reload & pick_valid & pick_write & wr_pick[i];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -319,7 +396,7 @@ module zle_reqq
         wr_issued_q[i] <= 1'b0;
         wr_complete_q[i] <= 1'b0;
         wr_tail_q[i] <= 1'b0;
-        wr_dep_valid_q[i] <= 1'b0;
+        wr_dep_q[i] <= '0;
       end else begin
         if (alloc_here) begin
           wr_valid_q[i] <= 1'b1;
@@ -328,7 +405,7 @@ module zle_reqq
         end
 
         if (alloc_here) begin
-          wr_issued_q[i] <= 1'b0;
+          wr_issued_q[i] <= wnew_take;
         end else if (pick_here) begin
           wr_issued_q[i] <= 1'b1;
         end else if (wr_unissue[i] | (q_squash & q_write & (q_index == QIDX_W'(i)))) begin
@@ -343,22 +420,16 @@ module zle_reqq
 
         if (alloc_here) begin
           wr_tail_q[i] <= vector_write;
-        end else if (first_beat & vector_write & dep_found & (dep_index == QIDX_W'(i))) begin
+        end else if (first_beat & vector_write & dep_match[i]) begin
           wr_tail_q[i] <= 1'b0;
         end
 
         // a write follows the newest older write of its page until that one is done
         if (alloc_here) begin
-          wr_dep_valid_q[i] <= vector_write & dep_found & !wr_done[dep_index];
-        end else if (wr_dep_valid_q[i] & wr_done[wr_dep_q[i]]) begin
-          wr_dep_valid_q[i] <= 1'b0;
+          wr_dep_q[i] <= vector_write ? dep_match & ~wr_done : '0;
+        end else begin
+          wr_dep_q[i] <= wr_dep_q[i] & ~wr_done;
         end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (alloc_here) begin
-        wr_dep_q[i] <= dep_index;
       end
     end
 

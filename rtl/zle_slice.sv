@@ -57,6 +57,14 @@ module zle_slice
   logic [HOST_TAG_W-1:0]   new_tag;
   logic [QIDX_W-1:0]       new_index;
   logic                    new_take;
+  logic                    wnew_valid;
+  logic                    wnew_follows;
+  logic                    wnew_real;
+  logic [SLICE_ADDR_W-1:0] wnew_addr;
+  logic [HOST_TAG_W-1:0]   wnew_tag;
+  logic [WBUF_IDX_W-1:0]   wnew_wbuf;
+  logic [QIDX_W-1:0]       wnew_index;
+  logic                    wnew_take;
 
   logic                    q_valid;
   logic                    q_write;
@@ -179,6 +187,14 @@ module zle_slice
     .new_tag(new_tag),
     .new_index(new_index),
     .new_take(new_take),
+    .wnew_valid(wnew_valid),
+    .wnew_follows(wnew_follows),
+    .wnew_real(wnew_real),
+    .wnew_addr(wnew_addr),
+    .wnew_tag(wnew_tag),
+    .wnew_wbuf(wnew_wbuf),
+    .wnew_index(wnew_index),
+    .wnew_take(wnew_take),
     .q_valid(q_valid),
     .q_write(q_write),
     .q_op(q_op),
@@ -206,6 +222,14 @@ module zle_slice
     .new_tag(new_tag),
     .new_index(new_index),
     .new_take(new_take),
+    .wnew_valid(wnew_valid),
+    .wnew_follows(wnew_follows),
+    .wnew_real(wnew_real),
+    .wnew_addr(wnew_addr),
+    .wnew_tag(wnew_tag),
+    .wnew_wbuf(wnew_wbuf),
+    .wnew_index(wnew_index),
+    .wnew_take(wnew_take),
     .q_valid(q_valid),
     .q_write(q_write),
     .q_op(q_op),
