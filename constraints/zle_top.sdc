@@ -130,17 +130,21 @@ if {$mode eq "func"} {
 }
 
 # resets
-# Both resets are asserted asynchronously and released through synchronizers,
-# so each is bounded by its domain's period and has no hold check. The zero
-# input delay only gives the bound its start.
+# Each reset pin reaches the asynchronous clears of its synchronizers (core,
+# configuration and fabric), whose last stage releases the reset on its own
+# clock. An assertion takes effect whenever it arrives and a release is seen
+# only through the two stages, so no path from the pins is timed. hresetn
+# also clears the lock status synchronizer, and holds ahb_hreadyout high
+# while it is low and lets it fall when it rises, which the bus sees at its
+# next edge, as it sees the pin itself. The release is timed from the last
+# stage, as an ordinary path on its clock to the core reset's root stage and
+# to the fabric registers. In shift and
+# capture the pins drive the resets through the bypass and are held steady
+# while the clocks run.
 set_input_delay 0 -clock $core_clock [get_ports rst_n]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-
-# fabric reset, likewise
+set_false_path -from [get_ports rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
-set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
-set_false_path -hold -from [get_ports hresetn]
+set_false_path -from [get_ports hresetn]
 
 # pll lock
 # Lock comes from the PLL's own detector and has no timing arc. It is
@@ -159,11 +163,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [ge
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks $core_clock]
 
-# The lock counter reaches the fabric's copy of the core reset through the
-# core reset synchronizer's asynchronous clear, and is bounded alike.
+# The lock counter reaches the fabric side only through the asynchronous
+# clears of the core reset synchronizer and of the fabric's copy of the core
+# reset, where it can only assert them. Their release is taken again by the
+# fabric's own two stages, so no path from ref_clk to hclk is timed.
 if {$mode eq "func"} {
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks ref_clk] -to [get_clocks hclk]
-  set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks hclk]
+  set_false_path -from [get_clocks ref_clk] -to [get_clocks hclk]
 }
 
 # on-chip variation

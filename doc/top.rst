@@ -50,15 +50,18 @@ The host sees ``host_rsp_valid`` high at the edge after edge 10, the 10th edge a
      - host write input register at the pins, tag, address and 512 data bits
    * - 2
      - ``zle_ingress``
-     - corridor register with the data, a nonzero flag for each 64-bit word and an equal flag for each pair of neighbouring words
+     - corridor register with the data, and beside it the request register with the tag, the address, a copy of the first word, a nonzero flag for each 64-bit word and an equal flag for each pair of neighbouring words
    * - 3
      - ``zle_wbuf``, ``zle_dist``
-     - a real write's data enters its write buffer entry, and the write enters the hub's write queue with its class, entry and first word
+     - a real write's data enters the write buffer's input register beside its bit slices, and the write enters the hub's write queue with its class, entry and first word
+   * - 4
+     - ``zle_wbuf``
+     - the write buffer entry
    * - 4 and later
      - ``zle_dist``
      - the slice's write register, first beat and, for a repeat write, the value in the next cycle
 
-A line is zero when no word is nonzero and is real when any pair of neighbouring words differs. The class is decided from the flags in the corridor register.
+A line is zero when no word is nonzero and is real when any pair of neighbouring words differs. The class is decided from the flags in the request register, so that only the data travels along the corridor toward the write buffer.
 
 .. list-table:: Media request
    :header-rows: 1
@@ -69,16 +72,21 @@ A line is zero when no word is nonzero and is real when any pair of neighbouring
      - register
    * - 1
      - ``zle_merge``
-     - the slice's beat enters its request queue, with its kind decoded beside it
+     - the slice's beat enters its request queue in the hub, with its kind decoded beside it
    * - 2
      - ``zle_merge``
-     - pick register of the port that won the arbitration. A vector write gathers its second and third beats here in the following cycles.
+     - pick register of the port that won the arbitration, in the hub. A vector write's second and third beats follow it in the next two cycles.
    * - 3
      - ``zle_merge``
-     - issue register, with the media address, tag and data source. A line write reads its write buffer entry in this cycle.
+     - landing register, for port 0 in the east strip, for port 1 at the east end of the north strip
    * - 4
      - ``zle_merge``
+     - issue register at the east pins, with the media address, tag and data source. A vector write gathers its three beats here. A line write reads its write buffer entry in this cycle.
+   * - 5
+     - ``zle_merge``
      - media request register at the east pins
+
+Only 64-bit beats leave the hub toward the media pins, each port's on a lane of its own, and the base addresses are added at the east pins. Port 0's lane takes the channel between the east and north-east slots, with the beats coming back, and port 1's lane leaves the hub northward, so that neither channel arm carries more than its share.
 
 .. list-table:: Media response
    :header-rows: 1
@@ -92,13 +100,18 @@ A line is zero when no word is nonzero and is real when any pair of neighbouring
      - response buffer entry at the east pins
    * - 2
      - ``zle_merge``
-     - route queue in the hub for the slice's beat, and for a line read also the read data register in the north corridor
+     - beat register toward the hub at the east pins, and for a line read also the port's read data register there
    * - 3
+     - ``zle_merge``
+     - route queue entry in the hub, and for a line read the read data register in the north corridor
+   * - 4
      - ``zle_merge``, ``zle_expand``
      - the slice's response register at its port corner, and the media queue entry of ``zle_expand``
-   * - 4
+   * - 5
      - ``zle_expand``
      - host output register. A line that finds the media queue empty goes there from the corridor register one edge earlier.
+
+A response leaves its buffer as one beat toward the hub, without data, or as the three 64-bit beats of a vector fill. The two ports share one fill data bus, and the route queue gathers a fill's beats in its tail entry before it hands them to the slice in three consecutive cycles.
 
 Buffers
 -------
@@ -143,8 +156,8 @@ Every buffer is written only while its sender holds a credit for it, so none can
      - ``mediaN_rsp_ready``
    * - route queue, per port
      - ``zle_merge``
-     - 3
-     - credits held by the response buffer, loop of 3 cycles
+     - 4
+     - credits held by the beat register at the east pins, loop of 4 cycles
    * - elided queue
      - ``zle_expand``
      - 4
@@ -152,7 +165,7 @@ Every buffer is written only while its sender holds a credit for it, so none can
    * - media queue
      - ``zle_expand``
      - 4 x 512 bits
-     - credits to ``zle_merge``, loop of 4 cycles through a register in the corridor
+     - credits to ``zle_merge``, loop of 5 cycles through the read data registers at the east pins and in the corridor
 
 A unit that receives credits starts from none and gets them from the unit that holds the buffer, in the cycles after reset, as the slices do. The write buffer is the exception, since its credits and its entry state are both in ``zle_ingress``.
 
@@ -161,9 +174,9 @@ The response buffer of a media port raises ``mediaN_rsp_ready`` from the count b
 Write buffer
 ------------
 
-``zle_ingress`` reserves a write buffer entry for every write it accepts, because its class is known only in the corridor register, an edge later. A zero or repeat write gives its reservation back from the corridor register. A real write takes the lowest free entry there, and the entry is written at the next edge. ``host_wr_ready`` stays high only while at least one reservation is free, so a real write never waits for an entry after it is accepted.
+``zle_ingress`` reserves a write buffer entry for every write it accepts, because its class is known only in the corridor register, an edge later. A zero or repeat write gives its reservation back from the corridor register. A real write takes the lowest free entry there, and its line reaches the entry two edges later, through the write buffer's input register. ``host_wr_ready`` stays high only while at least one reservation is free, so a real write never waits for an entry after it is accepted.
 
-An entry is given back when ``zle_merge`` picks its line write, a cycle before the read, and ``zle_ingress`` registers the release. The entry can be written again at the edge after its read at the earliest. The top's own share of an entry's life is about six cycles: two edges from the corridor register to the slice's pins, and four from the slice's request pins to the release.
+An entry is given back when ``zle_merge`` picks its line write, two cycles before the read at the east pins, and ``zle_ingress`` registers the release. A new line for the entry reaches the write buffer's input register at the edge that ends the read at the earliest, and the entry itself an edge later. The top's own share of an entry's life is about six cycles: two edges from the corridor register to the slice's pins, and four from the slice's request pins to the release.
 
 Arbitration
 -----------
@@ -190,6 +203,9 @@ Arbitration
    * - read data toward the host
      - the two response buffers
      - alternating between the ports when both hold a line read
+   * - fill data bus toward the hub
+     - the two response buffers
+     - A fill keeps the bus for its three beats. Alternating between the ports when both start a fill.
    * - slice response lane
      - the two route queues and the chunk grant
      - A fill in progress keeps its slice until its third beat. A chunk grant goes next, and the route queues alternate.
@@ -200,7 +216,16 @@ Arbitration
 Resets
 ------
 
-``zle_top`` passes the core reset through one register stage beside each unit and beside the hub for the slices. These stages, the stages that hold the host and media handshakes low and the stage that drives ``core_rst_n_out`` are cleared at once with the core reset, so the handshakes and the partners' reset fall together even while the core clock is gated. They all leave reset on the same edge. A unit starts to return credits at the next edge, so every receiver is out of reset when the first credit arrives. The units themselves reset synchronously. Synthesis must keep these stage registers apart although they are equal.
+The core reset is asserted at once by its synchronizer in ``zle_clkgen`` and released there on the core clock. From there it is a synchronous reset that passes through three register stages: a root beside the synchronizer, one stage for each region (hub, west, east and south) and one beside each unit, each slice, each pin edge and the ``core_rst_n_out`` register. Every path has the same depth, so every unit, the slices, the stages that hold the host and media handshakes low and ``core_rst_n_out`` enter reset on the same edge, three edges after the synchronizer, and leave it together. A unit starts to return credits at the next edge, so every receiver is out of reset when the first credit arrives. The stages are ordinary scan flops, and synthesis keeps them apart although they are equal.
+
+While the lock is awaited the core clock is stopped, and the stages hold. A reset that begins with a loss of lock therefore reaches the units and ``core_rst_n_out`` on the third edge after the clock restarts, while the synchronizer holds the reset for at least three more edges. The partners run on ``core_clk_out`` and see no edge in between.
+
+The core half of the register crossing is reset by its own stage. The fabric side takes the core as alive only when both the synchronizer's output and that stage are high, so an access never reaches a core half that is still in reset.
+
+Register block
+--------------
+
+The register block sits in the south strip, beside the AHB-Lite pins. Its core registers feed the read mux there, and each far consumer takes a registered copy of its own: the issue registers at the east pins copy ``VT_BASE`` and ``CHUNK_BASE``, and the clear engine in the hub copies ``VT_PAGES``. A copy follows a write one cycle later, long before the next access can arrive through the crossing. ``STATE`` and ``FREE_COUNT`` are registered beside the read mux. ``PLL_CFG`` is held twice, one copy beside the PLL and one beside the read mux, both written and reset alike. A write of ``DICT_HI`` completes once the load's valid has fallen, so that the hub's ready reaches only that register.
 
 Details beyond the Interface document
 -------------------------------------
@@ -210,4 +235,5 @@ Details beyond the Interface document
 - A chunk request goes to the allocator as a one-cycle request when it reaches the head of its slice's request queue, and its beat credit returns at once. The allocator's grant waits while the slice is taking a vector fill.
 - A vector request keeps its page, {vector tag, set, slice}, in the address field of its request queue entry, so that every media address is the base times 64 plus that field.
 - The write lane is in order for each slice. Writes to different slices may leave the hub in another order than they arrived.
+- ``ahb_hreadyout`` is low from the rise of ``hresetn`` until the fabric reset's synchronizer releases the slave two ``hclk`` edges later, so that an access in the first cycle after a fabric reset waits instead of being lost. The lock bit of ``STATUS`` is cleared by the ``hresetn`` pin itself, so that it is settled when the slave leaves a fabric reset.
 - The host output registers load whenever ``host_rsp_valid`` is low or ``host_rsp_ready`` is high. The host write input register loads whenever ``host_wr_ready`` is high, whatever ``host_wr_valid`` is, since the valid pin arrives too late for a clock gate.

@@ -79,6 +79,7 @@ module zle_ingress
   logic [LINE_ADDR_W-1:0] w2_addr;
   logic [HOST_TAG_W-1:0]  w2_tag;
   logic [DATA_W-1:0]      w2_data;
+  logic [VALUE_W-1:0]     w2_value;
   logic [WORDS-1:0]       w2_nonzero;
   logic [WORDS-2:0]       w2_equal;
   logic                   w2_zero;
@@ -181,19 +182,29 @@ module zle_ingress
     end
   end
 
+  // Only the data goes on along the north corridor toward the write buffer. The request and
+  // a copy of its first word are registered apart from it, for the lane into the hub.
   always_ff @(posedge clk) begin
     w2_nonzero <= w1_nonzero;
     w2_equal <= w1_equal;
   end
 
+  always_ff @(posedge clk) begin
+    if (w1_valid) begin
+      w2_tag <= w1_tag;
+      w2_addr <= w1_addr;
+      w2_value <= w1_data[VALUE_W-1:0];
+    end
+  end
+
   zle_gated_reg #(
-    .WIDTH(REQUEST_W)
+    .WIDTH(DATA_W)
   ) u_w2 (
     .clk(clk),
     .enable(w1_valid),
     .test_enable(scan_en),
-    .d({w1_tag, w1_addr, w1_data}),
-    .q({w2_tag, w2_addr, w2_data})
+    .d(w1_data),
+    .q(w2_data)
   );
 
   // detection, second half
@@ -250,7 +261,7 @@ module zle_ingress
   assign wr_addr = w2_addr;
   assign wr_tag = w2_tag;
   assign wr_entry = free_index;
-  assign wr_value = w2_data[VALUE_W-1:0];
+  assign wr_value = w2_value;
 
   // idle status
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@ module zle_merge
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  east_rst_n,
   input  logic                                  scan_en,
 
   input  logic [PAGE_W-1:0]                     vt_base,
@@ -60,7 +61,8 @@ module zle_merge
   localparam int WORDS = DATA_W / VALUE_W;
   localparam int PORT_CREDIT_W = $clog2(MEDIA_CREDITS) + 1;
   localparam int BUFFER_DEPTH = 3;
-  localparam int ROUTE_DEPTH = 3;
+  localparam int ROUTE_DEPTH = 4;
+  localparam int HEAD_GROUPS = (MEDIA_TAG_W + DATA_W + VALUE_W - 1) / VALUE_W;
   localparam int SOURCES = 3;
   localparam int GRANT_SOURCE = 2;
   localparam int CLEAR_W = PAGE_W + 1;
@@ -93,7 +95,7 @@ module zle_merge
 
   // slice request queues
   request_t               request_queue [SLICES][MREQ_CREDITS];
-  logic [4:0]             request_flags [SLICES][MREQ_CREDITS];
+  logic [3:0]             request_flags [SLICES][MREQ_CREDITS];
   logic [SLICES-1:0][1:0] request_head;
   logic [SLICES-1:0][1:0] request_tail;
   logic [SLICES-1:0][2:0] request_count;
@@ -105,16 +107,14 @@ module zle_merge
   logic [SLICES-1:0]      port_select;
   logic [SLICES-1:0]      vector_write;
   logic [SLICES-1:0]      request_nonempty;
-  logic [SLICES-1:0]      head_vector;
   logic [SLICES-1:0]      granted;
 
-  // port arbitration and issue
+  // port arbitration and the lanes toward the east pins
   logic                          owner;
   logic [1:0][SLICES-1:0]        port_request;
   logic [1:0][SLICES-1:0]        port_grant;
   logic [1:0][PORT_CREDIT_W-1:0] port_credits;
   logic [1:0]                    port_open;
-  logic [1:0]                    credit_in_q;
   logic [1:0]                    issue;
   request_t [1:0]                pick_first;
   logic [1:0][SLICES-1:0]        port_take;
@@ -122,18 +122,29 @@ module zle_merge
   logic [1:0][SLICE_W-1:0]       gather_slice;
   logic [1:0]                    gathering;
   logic [1:0]                    gather_take;
-  logic [1:0]                    picked;
   logic [1:0]                    start_vector;
   logic [1:0][SLICE_W-1:0]       pick_slice;
   logic [1:0]                    pick_valid_q;
-  logic [1:0]                    pick_clear_q;
-  logic [1:0]                    pick_table_q;
-  logic [1:0]                    pick_vector;
+  logic [1:0][1:0]               pick_beat_q;
   logic [1:0][2:0]               pick_kind_q;
   logic [1:0][MREQ_ADDR_W-1:0]   pick_addr_q;
   logic [1:0][ID_W-1:0]          pick_id_q;
   logic [1:0][SLICE_W-1:0]       pick_slice_q;
-  logic [1:0][VECTOR_W-1:0]      pick_payload_q;
+  logic [1:0][VALUE_W-1:0]       pick_data_q;
+  logic [1:0]                    pick_line_write;
+
+  // landing, issue and request registers at the east pins
+  logic [1:0]                    land_valid;
+  logic [1:0][1:0]               land_beat;
+  logic [1:0][2:0]               land_kind;
+  logic [1:0][MREQ_ADDR_W-1:0]   land_addr;
+  logic [1:0][ID_W-1:0]          land_id;
+  logic [1:0][SLICE_W-1:0]       land_slice;
+  logic [1:0][VALUE_W-1:0]       land_data;
+  logic [1:0]                    land_line_write;
+  logic [PAGE_W-1:0]             issue_table_base;
+  logic [PAGE_W-1:0]             issue_chunk_base;
+  logic [1:0]                    issue_credit_q;
   logic [1:0]                    issue_valid;
   logic [1:0]                    issue_write;
   logic [1:0][LINE_ADDR_W-1:0]   issue_addr;
@@ -141,11 +152,11 @@ module zle_merge
   logic [1:0][1:0]               issue_source;
   logic [1:0][VECTOR_W-1:0]      issue_payload;
   logic [1:0][DATA_W-1:0]        port_data;
-  logic [1:0]                    pick_from_buffer;
   logic [1:0]                    request_valid;
   logic [1:0]                    response_ready;
 
   // clear engine
+  logic [PAGE_W-1:0]      clear_pages;
   logic [1:0][PAGE_W-1:0] clear_page;
   logic [1:0][PAGE_W-1:0] clear_left;
   logic [1:0]             clear_pending;
@@ -166,19 +177,39 @@ module zle_merge
   logic [1:0][2:0]                                      head_kind;
   logic [1:0]                                           head_clear;
   logic [1:0]                                           head_line_read;
+  logic [1:0]                                           head_fill;
   logic [1:0]                                           bus_request;
   logic [1:0]                                           bus_grant;
   logic                                                 bus_last;
   logic                                                 md_credit_q;
+  logic                                                 md_stage_valid;
+  logic                                                 md_stage_port;
+  logic [HOST_TAG_W-1:0]                                md_stage_tag;
+  logic [1:0][DATA_W-1:0]                               md_stage_line;
   logic [2:0]                                           read_credits;
 
-  // route queues toward the slices
+  // beats toward the hub, with one fill data bus for both ports
+  logic [1:0][2:0]          back_credits;
+  logic [1:0]               back_open;
+  logic [1:0][1:0]          fill_beat_out;
+  logic [1:0]               fill_request;
+  logic [1:0]               fill_grant;
+  logic [1:0]               fill_send;
+  logic                     fill_last;
+  logic [1:0]               back_send;
+  logic [1:0]               back_valid;
+  logic [1:0][2:0]          back_kind;
+  logic [1:0][SLICE_W-1:0]  back_slice;
+  logic [1:0][ID_W-1:0]     back_id;
+  logic [VALUE_W-1:0]       back_fill_data;
+
+  // route queues in the hub
   route_t          route_queue [PORTS][ROUTE_DEPTH];
   logic [1:0][1:0] route_head;
   logic [1:0][1:0] route_tail;
-  logic [1:0][1:0] route_count;
-  logic [1:0][1:0] route_credits;
-  logic [1:0]      route_open;
+  logic [1:0][2:0] route_count;
+  logic [1:0][1:0] route_fill_beat;
+  logic [1:0]      route_arrive;
   logic [1:0]      route_push;
   logic [1:0]      route_pop;
   logic [1:0]      route_return;
@@ -206,14 +237,14 @@ module zle_merge
   // Each entry keeps its kind decoded beside it, and the decode of the entry at the head is
   // registered, so that arbitration starts from flops.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_request
-    logic [4:0] incoming_flags;
-    logic [4:0] head_flags_q;
+    logic [3:0] incoming_flags;
+    logic [3:0] head_flags_q;
     logic       incoming_vector;
     logic [1:0] next_head;
     logic [2:0] count_in;
     logic [2:0] count_next;
-    logic [4:0] flags_after_pop;
-    logic [4:0] flags_kept;
+    logic [3:0] flags_after_pop;
+    logic [3:0] flags_kept;
     logic       has_head;
     logic       pop;
     logic [3:0] owed_total;
@@ -227,12 +258,10 @@ module zle_merge
     assign media_ready[slice] = has_head & ~head_flags_q[3];
     assign request_nonempty[slice] = has_head;
     assign incoming_vector = (mreq_kind[slice] == MREQ_VEC_READ) | (mreq_kind[slice] == MREQ_VEC_WRITE);
-    assign incoming_flags[4] = incoming_vector;
     assign incoming_flags[3] = mreq_kind[slice] == MREQ_CHUNK;
     assign incoming_flags[2] = mreq_kind[slice] == MREQ_LINE_WRITE;
     assign incoming_flags[1] = mreq_kind[slice] == MREQ_VEC_WRITE;
     assign incoming_flags[0] = incoming_vector ? 1'(slice % 2) : mreq_addr[slice][0];
-    assign head_vector[slice] = head_flags_q[4];
     assign granted[slice] = port_take[0][slice] | port_take[1][slice];
     assign pop = chunk_move[slice] | granted[slice];
     assign owed_total = {1'b0, request_owed[slice]} + 4'(pop);
@@ -275,16 +304,10 @@ module zle_merge
     end
   end
 
-  // port arbitration
+  // port arbitration in the hub
   // The write buffer has one read port, which the two media ports take in turn for line
   // writes, a cycle each.
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    logic                    vector;
-    logic                    line_read;
-    logic                    write;
-    logic [PAGE_W-1:0]       base;
-    logic [1:0]              source;
-
     assign port_open[port] = port_credits[port] != '0;
     assign gathering[port] = gather_beat[port] != '0;
     assign clear_go[port] = clear_busy & clear_pending[port] & port_open[port] & ~gathering[port];
@@ -293,7 +316,6 @@ module zle_merge
     assign gather_take[port] = gathering[port] & request_nonempty[gather_slice[port]];
     assign port_take[port] = gathering[port] ? (SLICES'(gather_take[port]) << gather_slice[port]) : port_grant[port];
     assign start_vector[port] = (port_grant[port] & vector_write) != '0;
-    assign picked[port] = (issue[port] & ~start_vector[port]) | (gather_take[port] & (gather_beat[port] == 2'(VEC_BEATS - 1)));
 
     zle_arbiter #(
       .WIDTH(SLICES)
@@ -307,63 +329,135 @@ module zle_merge
     always_comb begin
       pick_first[port] = '0;
       pick_slice[port] = '0;
-      pick_vector[port] = 1'b0;
       for (int slice = 0; slice < SLICES; slice++) begin
         if (port_take[port][slice]) begin
           pick_first[port] = pick_first[port] | first[slice];
           pick_slice[port] = pick_slice[port] | SLICE_W'(slice);
-          pick_vector[port] = pick_vector[port] | head_vector[slice];
         end
       end
     end
 
     // pick register in the hub
-    // A vector write takes its second and third beats from the same slice as they arrive,
-    // while the port's arbitration waits.
+    // Every beat leaves for the east pins on its own, a vector write's second and third beats
+    // in the cycles after its first, taken from the same slice while the port's arbitration
+    // waits. A clear carries kind 7 and its page in the address field.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pick_valid_q[port] <= 1'b0;
         gather_beat[port] <= '0;
         port_credits[port] <= PORT_CREDIT_W'(MEDIA_CREDITS);
-        credit_in_q[port] <= 1'b0;
       end else begin
-        pick_valid_q[port] <= picked[port];
+        pick_valid_q[port] <= issue[port] | gather_take[port];
         if (start_vector[port]) begin
           gather_beat[port] <= 2'd1;
         end else if (gather_take[port]) begin
           gather_beat[port] <= (gather_beat[port] == 2'(VEC_BEATS - 1)) ? '0 : gather_beat[port] + 2'd1;
         end
-        port_credits[port] <= port_credits[port] + PORT_CREDIT_W'(credit_in_q[port]) - PORT_CREDIT_W'(issue[port]);
-        credit_in_q[port] <= media_req_credit[port];
+        port_credits[port] <= port_credits[port] + PORT_CREDIT_W'(issue_credit_q[port]) - PORT_CREDIT_W'(issue[port]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (issue[port]) begin
-        pick_clear_q[port] <= clear_go[port];
-        pick_table_q[port] <= clear_go[port] | pick_vector[port];
-        pick_kind_q[port] <= pick_first[port].kind;
+        pick_beat_q[port] <= '0;
+        pick_kind_q[port] <= clear_go[port] ? TAG_CLEAR : pick_first[port].kind;
         pick_addr_q[port] <= clear_go[port] ? MREQ_ADDR_W'(clear_page[port]) : pick_first[port].addr;
         pick_id_q[port] <= pick_first[port].id;
         pick_slice_q[port] <= pick_slice[port];
         gather_slice[port] <= pick_slice[port];
+      end else if (gather_take[port]) begin
+        pick_beat_q[port] <= gather_beat[port];
       end
-      for (int beat = 0; beat < VEC_BEATS; beat++) begin
-        if ((issue[port] & (beat == 0)) | (gather_take[port] & (gather_beat[port] == 2'(beat)))) begin
-          pick_payload_q[port][VALUE_W*beat +: VALUE_W] <= pick_first[port].data;
-        end
+      if (issue[port] | gather_take[port]) begin
+        pick_data_q[port] <= pick_first[port].data;
       end
     end
 
-    // media address, from the vector table base or the chunk area base
-    assign vector = (pick_kind_q[port] == MREQ_VEC_READ) | (pick_kind_q[port] == MREQ_VEC_WRITE);
-    assign line_read = pick_kind_q[port] == MREQ_LINE_READ;
-    assign write = (pick_kind_q[port] == MREQ_LINE_WRITE) | (pick_kind_q[port] == MREQ_LINE_REPEAT) | (pick_kind_q[port] == MREQ_VEC_WRITE);
-    assign base = pick_table_q[port] ? vt_base : chunk_base;
-    assign pick_from_buffer[port] = pick_valid_q[port] & ~pick_clear_q[port] & (pick_kind_q[port] == MREQ_LINE_WRITE);
+    assign pick_line_write[port] = pick_valid_q[port] & (pick_kind_q[port] == MREQ_LINE_WRITE);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner <= 1'b0;
+    end else begin
+      owner <= ~owner;
+    end
+  end
+
+  // write buffer release
+  // At most one port picks a line write in a cycle. The entry is given back from the pick
+  // register, two cycles ahead of its read at the east pins. Ingress registers the release
+  // and writes the entry again at the edge that ends the read at the earliest, and the
+  // request register still captures the old data at that edge.
+  assign wbuf_free_valid = pick_line_write != '0;
+  assign wbuf_free_entry = pick_line_write[0] ? pick_data_q[0][WBUF_IDX_W-1:0] : pick_data_q[1][WBUF_IDX_W-1:0];
+
+  // landing registers
+  // Port 0's beats reach the east strip through the channel beside the east slot, and port
+  // 1's through the north strip, where its landing register sits.
+  for (genvar port = 0; port < PORTS; port++) begin : g_landing
+    logic                   valid_q;
+    logic [1:0]             beat_q;
+    logic [2:0]             kind_q;
+    logic [MREQ_ADDR_W-1:0] addr_q;
+    logic [ID_W-1:0]        id_q;
+    logic [SLICE_W-1:0]     slice_q;
+    logic [VALUE_W-1:0]     data_q;
+
+    always_ff @(posedge clk) begin
+      if (!east_rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= pick_valid_q[port];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pick_valid_q[port]) begin
+        beat_q <= pick_beat_q[port];
+        kind_q <= pick_kind_q[port];
+        addr_q <= pick_addr_q[port];
+        id_q <= pick_id_q[port];
+        slice_q <= pick_slice_q[port];
+        data_q <= pick_data_q[port];
+      end
+    end
+
+    assign land_valid[port] = valid_q;
+    assign land_beat[port] = beat_q;
+    assign land_kind[port] = kind_q;
+    assign land_addr[port] = addr_q;
+    assign land_id[port] = id_q;
+    assign land_slice[port] = slice_q;
+    assign land_data[port] = data_q;
+  end
+
+  // base registers, copied beside the issue registers
+  always_ff @(posedge clk) begin
+    issue_table_base <= vt_base;
+    issue_chunk_base <= chunk_base;
+  end
+
+  // issue registers at the east pins
+  for (genvar port = 0; port < PORTS; port++) begin : g_issue
+    logic              vector;
+    logic              clear;
+    logic              line_read;
+    logic              write;
+    logic              last_beat;
+    logic [PAGE_W-1:0] base;
+    logic [1:0]        source;
+
+    assign vector = (land_kind[port] == MREQ_VEC_READ) | (land_kind[port] == MREQ_VEC_WRITE);
+    assign clear = land_kind[port] == TAG_CLEAR;
+    assign line_read = land_kind[port] == MREQ_LINE_READ;
+    assign write = (land_kind[port] == MREQ_LINE_WRITE) | (land_kind[port] == MREQ_LINE_REPEAT) | (land_kind[port] == MREQ_VEC_WRITE);
+    assign last_beat = (land_kind[port] != MREQ_VEC_WRITE) | (land_beat[port] == 2'(VEC_BEATS - 1));
+    assign base = (vector | clear) ? issue_table_base : issue_chunk_base;
+    assign land_line_write[port] = land_valid[port] & (land_kind[port] == MREQ_LINE_WRITE);
 
     always_comb begin
-      case (pick_kind_q[port])
+      case (land_kind[port])
         MREQ_LINE_WRITE: source = SOURCE_BUFFER;
         MREQ_LINE_REPEAT: source = SOURCE_REPEAT;
         MREQ_VEC_WRITE: source = SOURCE_VECTOR;
@@ -371,25 +465,30 @@ module zle_merge
       endcase
     end
 
-    // issue register in the hub
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!east_rst_n) begin
         issue_valid[port] <= 1'b0;
+        issue_credit_q[port] <= 1'b0;
       end else begin
-        issue_valid[port] <= pick_valid_q[port];
+        issue_valid[port] <= land_valid[port] & last_beat;
+        issue_credit_q[port] <= media_req_credit[port];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pick_valid_q[port]) begin
-        issue_write[port] <= pick_clear_q[port] | write;
-        issue_addr[port] <= {base + PAGE_W'(pick_addr_q[port][MREQ_ADDR_W-1:LINE_W]), pick_addr_q[port][LINE_W-1:0]};
-        issue_source[port] <= pick_clear_q[port] ? SOURCE_ZERO : source;
-        issue_payload[port] <= vector ? pick_payload_q[port] : VECTOR_W'(pick_payload_q[port][VALUE_W-1:0]);
-        if (pick_clear_q[port]) begin
-          issue_tag[port] <= {SLICE_W'(0), TAG_CLEAR, pick_addr_q[port][TAG_KIND_LO-1:0]};
+      if (land_valid[port] & (land_beat[port] == '0)) begin
+        issue_write[port] <= clear | write;
+        issue_addr[port] <= {base + PAGE_W'(land_addr[port][MREQ_ADDR_W-1:LINE_W]), land_addr[port][LINE_W-1:0]};
+        issue_source[port] <= clear ? SOURCE_ZERO : source;
+        if (clear) begin
+          issue_tag[port] <= {SLICE_W'(0), TAG_CLEAR, land_addr[port][TAG_KIND_LO-1:0]};
         end else begin
-          issue_tag[port] <= {pick_slice_q[port], pick_kind_q[port], pick_id_q[port], line_read ? pick_payload_q[port][HOST_TAG_W-1:0] : HOST_TAG_W'(0)};
+          issue_tag[port] <= {land_slice[port], land_kind[port], land_id[port], line_read ? land_data[port][HOST_TAG_W-1:0] : HOST_TAG_W'(0)};
+        end
+      end
+      for (int beat = 0; beat < VEC_BEATS; beat++) begin
+        if (land_valid[port] & (land_beat[port] == 2'(beat))) begin
+          issue_payload[port][VALUE_W*beat +: VALUE_W] <= land_data[port];
         end
       end
     end
@@ -407,7 +506,7 @@ module zle_merge
     assign media_req_valid[port] = request_valid[port];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!east_rst_n) begin
         request_valid[port] <= 1'b0;
       end else begin
         request_valid[port] <= issue_valid[port];
@@ -433,30 +532,20 @@ module zle_merge
     );
   end
 
+  // write buffer read, by the port whose line write lands
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owner <= 1'b0;
-    end else begin
-      owner <= ~owner;
-    end
-  end
-
-  // write buffer read and release
-  // At most one port reads the buffer in a cycle. The entry is given back from the pick
-  // registers, a cycle ahead of its read, since ingress registers the release and writes
-  // the entry again no earlier than the edge after the read.
-  assign wbuf_free_valid = pick_from_buffer != '0;
-  assign wbuf_free_entry = pick_from_buffer[0] ? pick_payload_q[0][WBUF_IDX_W-1:0] : pick_payload_q[1][WBUF_IDX_W-1:0];
-
-  always_ff @(posedge clk) begin
-    if (wbuf_free_valid) begin
-      wbuf_read_entry <= wbuf_free_entry;
+    if (land_line_write != '0) begin
+      wbuf_read_entry <= land_line_write[0] ? land_data[0][WBUF_IDX_W-1:0] : land_data[1][WBUF_IDX_W-1:0];
     end
   end
 
   // clear engine
   // Even pages go to port 0 and odd pages to port 1, since the table base is a multiple of
   // 64 lines. Each port counts down the pages it has left.
+  always_ff @(posedge clk) begin
+    clear_pages <= vt_pages;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_busy <= 1'b0;
@@ -468,10 +557,10 @@ module zle_merge
       clear_outstanding <= '0;
     end else if (clear_start & ~clear_busy) begin
       clear_busy <= 1'b1;
-      clear_pending[0] <= vt_pages != '0;
-      clear_pending[1] <= vt_pages > PAGE_W'(1);
-      clear_left[0] <= PAGE_W'((CLEAR_W'(vt_pages) + CLEAR_W'(1)) >> 1);
-      clear_left[1] <= vt_pages >> 1;
+      clear_pending[0] <= clear_pages != '0;
+      clear_pending[1] <= clear_pages > PAGE_W'(1);
+      clear_left[0] <= PAGE_W'((CLEAR_W'(clear_pages) + CLEAR_W'(1)) >> 1);
+      clear_left[1] <= clear_pages >> 1;
       clear_page[0] <= PAGE_W'(0);
       clear_page[1] <= PAGE_W'(1);
       clear_outstanding <= '0;
@@ -490,11 +579,17 @@ module zle_merge
 
   // response buffers at the east pins
   // Ready is taken from the count before this edge's transfer, so the buffer keeps room
-  // for the response that the partner may send while ready is falling.
+  // for the response that the partner may send while ready is falling. The head leaves as
+  // one beat toward the hub, or three for a vector fill, which take the fill data bus.
   for (genvar port = 0; port < PORTS; port++) begin : g_buffer
     logic [1:0]              write_next;
     logic                    ready_next;
     logic [BUFFER_DEPTH-1:0] armed;
+    logic                    fill_active;
+    logic                    back_start;
+    logic [1:0]              read_next;
+    logic [HEAD_GROUPS-1:0][BUFFER_DEPTH-1:0] head_select;
+    logic [MEDIA_TAG_W+DATA_W-1:0]            head_line;
 
     // The entry that the next response will take is armed a cycle ahead, so the valid pin
     // reaches its clock gates through one gate.
@@ -514,44 +609,90 @@ module zle_merge
     assign buffer_push[port] = media_rsp_valid[port] & response_ready[port];
     assign head_valid[port] = buffer_count[port] != '0;
 
+    // The head is selected by one-hot copies of the read pointer, one for each 64 bits of the
+    // entry, so that no select fans out to the whole line.
     always_comb begin
-      {head_tag[port], head_data[port]} = '0;
-      for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-        if (buffer_read[port] == 2'(entry)) begin
-          {head_tag[port], head_data[port]} = buffer_entry[port][entry];
+      head_line = '0;
+      for (int index = 0; index < MEDIA_TAG_W + DATA_W; index++) begin
+        for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
+          head_line[index] = head_line[index] | (head_select[index / VALUE_W][entry] & buffer_entry[port][entry][index]);
         end
       end
     end
 
+    assign {head_tag[port], head_data[port]} = head_line;
+
     assign head_kind[port] = head_tag[port][TAG_KIND_LO +: 3];
     assign head_clear[port] = head_kind[port] == TAG_CLEAR;
     assign head_line_read[port] = head_kind[port] == MREQ_LINE_READ;
-    assign route_open[port] = route_credits[port] != '0;
-    assign bus_request[port] = head_valid[port] & head_line_read[port] & route_open[port] & (read_credits != '0);
-    assign buffer_pop[port] = head_valid[port] & (head_clear[port] | (head_line_read[port] ? bus_grant[port] : route_open[port]));
-    assign route_push[port] = buffer_pop[port] & ~head_clear[port];
-    assign clear_ack[port] = buffer_pop[port] & head_clear[port];
+    assign head_fill[port] = head_kind[port] == MREQ_VEC_READ;
+    assign back_open[port] = back_credits[port] != '0;
+    assign fill_active = fill_beat_out[port] != '0;
+    assign bus_request[port] = head_valid[port] & head_line_read[port] & back_open[port] & (read_credits != '0);
+    assign fill_request[port] = head_valid[port] & head_fill[port] & ~fill_active & back_open[port] & (fill_beat_out[1-port] == '0);
+    assign fill_send[port] = fill_grant[port] | fill_active;
+    assign back_start = head_valid[port] & ~head_clear[port] & (head_line_read[port] ? bus_grant[port] : (head_fill[port] ? fill_grant[port] : back_open[port]));
+    assign back_send[port] = back_start | fill_active | (head_valid[port] & head_clear[port]);
+    assign buffer_pop[port] = back_send[port] & (~head_fill[port] | (fill_beat_out[port] == 2'(VEC_BEATS - 1)));
 
     assign write_next = buffer_push[port] ? ((buffer_write[port] == 2'(BUFFER_DEPTH - 1)) ? '0 : buffer_write[port] + 2'd1) : buffer_write[port];
+    assign read_next = buffer_pop[port] ? ((buffer_read[port] == 2'(BUFFER_DEPTH - 1)) ? '0 : buffer_read[port] + 2'd1) : buffer_read[port];
     assign ready_next = buffer_count[port] <= 2'(BUFFER_DEPTH - 2);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!east_rst_n) begin
         buffer_write[port] <= '0;
         buffer_read[port] <= '0;
         buffer_count[port] <= '0;
         response_ready[port] <= 1'b0;
         armed <= '0;
+        head_select <= {HEAD_GROUPS{BUFFER_DEPTH'(1)}};
+        back_credits[port] <= 3'(ROUTE_DEPTH);
+        fill_beat_out[port] <= '0;
+        back_valid[port] <= 1'b0;
       end else begin
         buffer_write[port] <= write_next;
         for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
           armed[entry] <= ready_next & (write_next == 2'(entry));
         end
-        if (buffer_pop[port]) begin
-          buffer_read[port] <= (buffer_read[port] == 2'(BUFFER_DEPTH - 1)) ? '0 : buffer_read[port] + 2'd1;
-        end
+        buffer_read[port] <= read_next;
+        head_select <= {HEAD_GROUPS{BUFFER_DEPTH'(1) << read_next}};
         buffer_count[port] <= buffer_count[port] + 2'(buffer_push[port]) - 2'(buffer_pop[port]);
         response_ready[port] <= ready_next;
+        back_credits[port] <= back_credits[port] + 3'(route_return[port]) - 3'(back_start);
+        if (fill_send[port]) begin
+          fill_beat_out[port] <= (fill_beat_out[port] == 2'(VEC_BEATS - 1)) ? '0 : fill_beat_out[port] + 2'd1;
+        end
+        back_valid[port] <= back_send[port];
+      end
+    end
+
+    // beat register toward the hub
+    always_ff @(posedge clk) begin
+      if (back_send[port]) begin
+        back_kind[port] <= head_kind[port];
+        back_slice[port] <= head_tag[port][TAG_SLICE_LO +: SLICE_W];
+        back_id[port] <= head_tag[port][TAG_ID_LO +: ID_W];
+      end
+    end
+  end
+
+  // fill data bus, taken by one port for the three beats of a fill
+  assign fill_grant[0] = fill_request[0] & (~fill_request[1] | fill_last);
+  assign fill_grant[1] = fill_request[1] & (~fill_request[0] | ~fill_last);
+
+  always_ff @(posedge clk) begin
+    if (!east_rst_n) begin
+      fill_last <= 1'b0;
+    end else if (fill_grant != '0) begin
+      fill_last <= fill_grant[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (fill_send[port]) begin
+        back_fill_data <= head_data[port][VALUE_W*fill_beat_out[port] +: VALUE_W];
       end
     end
   end
@@ -560,9 +701,12 @@ module zle_merge
   assign bus_grant[0] = bus_request[0] & (~bus_request[1] | bus_last);
   assign bus_grant[1] = bus_request[1] & (~bus_request[0] | ~bus_last);
 
+  // The line is registered at the east pins and again in the north corridor, halfway to
+  // the expansion.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!east_rst_n) begin
       bus_last <= 1'b0;
+      md_stage_valid <= 1'b0;
       md_valid <= 1'b0;
       md_credit_q <= 1'b0;
       read_credits <= '0;
@@ -570,7 +714,8 @@ module zle_merge
       if (bus_grant != '0) begin
         bus_last <= bus_grant[1];
       end
-      md_valid <= bus_grant != '0;
+      md_stage_valid <= bus_grant != '0;
+      md_valid <= md_stage_valid;
       md_credit_q <= md_credit;
       read_credits <= read_credits + 3'(md_credit_q) - 3'(bus_grant != '0);
     end
@@ -578,22 +723,57 @@ module zle_merge
 
   always_ff @(posedge clk) begin
     if (bus_grant != '0) begin
-      md_tag <= bus_grant[0] ? head_tag[0][HOST_TAG_W-1:0] : head_tag[1][HOST_TAG_W-1:0];
+      md_stage_port <= bus_grant[1];
+      md_stage_tag <= bus_grant[0] ? head_tag[0][HOST_TAG_W-1:0] : head_tag[1][HOST_TAG_W-1:0];
     end
+    if (md_stage_valid) begin
+      md_tag <= md_stage_tag;
+    end
+  end
+
+  // Each port stages its own head, so that the grant reaches only clock gates, and a
+  // registered port bit picks the line that leaves for the corridor.
+  for (genvar port = 0; port < PORTS; port++) begin : g_md_stage
+    zle_gated_reg #(
+      .WIDTH(DATA_W)
+    ) u_stage (
+      .clk(clk),
+      .enable(bus_grant[port]),
+      .test_enable(scan_en),
+      .d(head_data[port]),
+      .q(md_stage_line[port])
+    );
   end
 
   zle_gated_reg #(
     .WIDTH(DATA_W)
   ) u_md_data (
     .clk(clk),
-    .enable(bus_grant != '0),
+    .enable(md_stage_valid),
     .test_enable(scan_en),
-    .d(bus_grant[0] ? head_data[0] : head_data[1]),
+    .d(md_stage_port ? md_stage_line[1] : md_stage_line[0]),
     .q(md_data)
   );
 
   // route queues in the hub
+  // A fill's three beats are written into the tail entry as they arrive, and the entry is
+  // pushed with the third. A clear's acknowledge only counts down the clear engine.
   for (genvar port = 0; port < PORTS; port++) begin : g_route
+    logic arrive_fill;
+
+    assign route_arrive[port] = back_valid[port] & (back_kind[port] != TAG_CLEAR);
+    assign arrive_fill = back_valid[port] & (back_kind[port] == MREQ_VEC_READ);
+    assign route_push[port] = route_arrive[port] & (~arrive_fill | (route_fill_beat[port] == 2'(VEC_BEATS - 1)));
+
+    // a clear's acknowledge is registered in the hub before it counts down the clear engine
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        clear_ack[port] <= 1'b0;
+      end else begin
+        clear_ack[port] <= back_valid[port] & (back_kind[port] == TAG_CLEAR);
+      end
+    end
+
     always_comb begin
       route_next[port] = '0;
       for (int entry = 0; entry < ROUTE_DEPTH; entry++) begin
@@ -604,8 +784,15 @@ module zle_merge
     end
 
     always_ff @(posedge clk) begin
-      if (route_push[port]) begin
-        route_queue[port][route_tail[port]] <= '{slice: head_tag[port][TAG_SLICE_LO +: SLICE_W], kind: head_kind[port], id: head_tag[port][TAG_ID_LO +: ID_W], data: head_data[port][VECTOR_W-1:0]};
+      if (route_arrive[port]) begin
+        route_queue[port][route_tail[port]].slice <= back_slice[port];
+        route_queue[port][route_tail[port]].kind <= back_kind[port];
+        route_queue[port][route_tail[port]].id <= back_id[port];
+      end
+      for (int beat = 0; beat < VEC_BEATS; beat++) begin
+        if (arrive_fill & (route_fill_beat[port] == 2'(beat))) begin
+          route_queue[port][route_tail[port]].data[VALUE_W*beat +: VALUE_W] <= back_fill_data;
+        end
       end
     end
 
@@ -614,7 +801,7 @@ module zle_merge
         route_head[port] <= '0;
         route_tail[port] <= '0;
         route_count[port] <= '0;
-        route_credits[port] <= 2'(ROUTE_DEPTH);
+        route_fill_beat[port] <= '0;
         route_return[port] <= 1'b0;
         route_beat[port] <= '0;
       end else begin
@@ -624,8 +811,10 @@ module zle_merge
         if (route_push[port]) begin
           route_tail[port] <= (route_tail[port] == 2'(ROUTE_DEPTH - 1)) ? '0 : route_tail[port] + 2'd1;
         end
-        route_count[port] <= route_count[port] + 2'(route_push[port]) - 2'(route_pop[port]);
-        route_credits[port] <= route_credits[port] + 2'(route_return[port]) - 2'(route_push[port]);
+        if (arrive_fill) begin
+          route_fill_beat[port] <= (route_fill_beat[port] == 2'(VEC_BEATS - 1)) ? '0 : route_fill_beat[port] + 2'd1;
+        end
+        route_count[port] <= route_count[port] + 3'(route_push[port]) - 3'(route_pop[port]);
         route_return[port] <= route_pop[port];
         if (source_win[port] & (route_next[port].kind == MREQ_VEC_READ)) begin
           route_beat[port] <= (route_beat[port] == 2'(VEC_BEATS - 1)) ? '0 : route_beat[port] + 2'd1;

@@ -1,5 +1,6 @@
 module zle_regs (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        fabric_rst_n,
   input  logic        cfg_rst_n,
   input  logic        ahb_hsel,
@@ -17,6 +18,7 @@ module zle_regs (
   input  logic        pll_lock,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        regs_rst_n,
   output logic        host_enable,
   output logic [27:0] vt_base,
   output logic [27:0] chunk_base,
@@ -96,6 +98,7 @@ module zle_regs (
   logic [3:0]  data_word;
   logic        fabric_write_pending;
   logic        lock_status;
+  logic [7:0]  pll_cfg_read;
   logic        core_alive;
   logic        core_alive_source_n;
   logic        fabric_cross_rst_n;
@@ -130,11 +133,15 @@ module zle_regs (
   logic [7:0]  dict_index;
   logic [31:0] dict_lo;
   logic [31:0] dict_hi;
+  logic [3:0]  state_q;
+  logic [6:0]  free_count_q;
 
   // reset and status synchronizers
-  // the lock term adds no condition in use, since the core leaves reset only with lock, but it
-  // closes the crossing before the core clock has started and its reset stages have seen an edge
-  assign core_alive_source_n = core_rst_n & pll_lock;
+  // The core half leaves reset with its own stage of the distributed reset, and the synchronizer
+  // root clears the crossing at once. The lock term adds no condition in use, since the core
+  // leaves reset only with lock, but it closes the crossing before the core clock has started
+  // and its reset stages have seen an edge.
+  assign core_alive_source_n = core_rst_n & regs_rst_n & pll_lock;
 
   zle_reset_sync u_core_alive_sync (
     .clk(hclk),
@@ -150,15 +157,18 @@ module zle_regs (
     .rst_n_sync(fabric_alive)
   );
 
+  // The lock status is cleared by the hresetn pin itself rather than its synchronized copy, so
+  // that it is settled by the time the slave leaves a fabric reset and a core reset leaves it
+  // standing.
   zle_sync u_lock_sync (
     .clk(hclk),
-    .rst_n(fabric_rst_n),
+    .rst_n(hresetn),
     .d(pll_lock),
     .q(lock_status)
   );
 
   assign fabric_cross_rst_n = fabric_rst_n & core_alive;
-  assign core_cross_rst_n = core_rst_n & fabric_alive;
+  assign core_cross_rst_n = regs_rst_n & fabric_alive;
 
   // address phase decode
   assign access = ahb_hsel & ahb_hready & ahb_htrans[1];
@@ -251,8 +261,10 @@ module zle_regs (
     end
   end
 
-  // forced while the fabric reset is asserted, ahead of the first hclk edge
-  assign ahb_hreadyout = (bus_state == BUS_IDLE) | (bus_state == BUS_ERROR_SECOND) | ~fabric_rst_n;
+  // Ready is high while hresetn is low. Once the pin rises, ready stays low until the
+  // synchronizer releases the slave, so that an access in the first cycle after a fabric reset
+  // waits instead of being dropped.
+  assign ahb_hreadyout = hresetn ? (fabric_rst_n & ((bus_state == BUS_IDLE) | (bus_state == BUS_ERROR_SECOND))) : 1'b1;
   assign ahb_hresp = ((bus_state == BUS_ERROR_FIRST) | (bus_state == BUS_ERROR_SECOND)) & fabric_rst_n;
 
   // fabric registers
@@ -264,11 +276,15 @@ module zle_regs (
     end
   end
 
+  // The PLL's copy sits beside the PLL and the read copy beside the read mux. Synthesis keeps
+  // both, although they are equal.
   always_ff @(posedge hclk) begin
     if (!cfg_rst_n) begin
       pll_cfg <= PLL_CFG_RESET;
+      pll_cfg_read <= PLL_CFG_RESET;
     end else if (fabric_write_pending & (data_word[1:0] == WORD_PLL_CFG)) begin
       pll_cfg <= ahb_hwdata[7:0];
+      pll_cfg_read <= ahb_hwdata[7:0];
     end
   end
 
@@ -281,7 +297,7 @@ module zle_regs (
       case (data_word[1:0])
         WORD_ID: ahb_hrdata = ID_VALUE;
         WORD_CORE_CTRL: ahb_hrdata[0] = core_hold;
-        WORD_PLL_CFG: ahb_hrdata[7:0] = pll_cfg;
+        WORD_PLL_CFG: ahb_hrdata[7:0] = pll_cfg_read;
         WORD_STATUS: ahb_hrdata[1:0] = {core_alive, lock_status};
       endcase
     end
@@ -342,9 +358,11 @@ module zle_regs (
   assign perform_write = (core_state == CORE_PERFORM) & core_write;
   assign dict_hi_write = perform_write & (core_word == WORD_DICT_HI);
   assign dict_launch = dict_hi_write & ~dict_load_valid;
-  assign push_full = free_count >= 7'(FREE_FIFO_DEPTH);
+  assign push_full = free_count_q >= 7'(FREE_FIFO_DEPTH);
 
-  assign complete = ((core_state == CORE_PERFORM) & ~dict_hi_write) | ((core_state == CORE_LOAD) & dict_load_ready);
+  // a dictionary load is complete once its valid has fallen, so that the hub's ready reaches
+  // only that one register
+  assign complete = ((core_state == CORE_PERFORM) & ~dict_hi_write) | ((core_state == CORE_LOAD) & ~dict_load_valid);
 
   always_ff @(posedge core_clk) begin
     if (!core_cross_rst_n) begin
@@ -355,8 +373,8 @@ module zle_regs (
       clear_start <= 1'b0;
       free_push_valid <= 1'b0;
     end else begin
-      flush_start <= perform_write & (core_word == WORD_CMD) & core_wdata[0] & ~flush_busy;
-      clear_start <= perform_write & (core_word == WORD_CMD) & core_wdata[1] & ~clear_busy;
+      flush_start <= perform_write & (core_word == WORD_CMD) & core_wdata[0] & ~state_q[1];
+      clear_start <= perform_write & (core_word == WORD_CMD) & core_wdata[1] & ~state_q[2];
       free_push_valid <= perform_write & (core_word == WORD_FREE_PUSH) & ~push_full;
       case (core_state)
         CORE_IDLE: begin
@@ -386,19 +404,27 @@ module zle_regs (
     end
   end
 
+  // status from the units, registered beside the read mux
+  // A count seen a few cycles late is safe, because the next push reaches the core half only
+  // after a round trip through the crossing.
+  always_ff @(posedge core_clk) begin
+    state_q <= {idle, clear_busy, flush_busy, sweep_busy};
+    free_count_q <= free_count;
+  end
+
   // read data and result
   always_comb begin
     read_value = '0;
     case (core_word)
       WORD_CTRL: read_value[0] = host_enable;
-      WORD_STATE: read_value[3:0] = {idle, clear_busy, flush_busy, sweep_busy};
+      WORD_STATE: read_value[3:0] = state_q;
       WORD_VT_BASE: read_value[27:0] = vt_base;
       WORD_CHUNK_BASE: read_value[27:0] = chunk_base;
       WORD_VT_PAGES: read_value[27:0] = vt_pages;
       WORD_DICT_INDEX: read_value[7:0] = dict_index;
       WORD_DICT_LO: read_value = dict_lo;
       WORD_DICT_HI: read_value = dict_hi;
-      WORD_FREE_COUNT: read_value[6:0] = free_count;
+      WORD_FREE_COUNT: read_value[6:0] = free_count_q;
       default: begin
       end
     endcase
@@ -419,7 +445,7 @@ module zle_regs (
 
   // core registers
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!regs_rst_n) begin
       host_enable <= 1'b0;
       vt_base <= '0;
       chunk_base <= '0;
@@ -451,7 +477,7 @@ module zle_regs (
   // only the core reset cancels an offered load, so a fabric reset never drops valid without
   // a transfer
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!regs_rst_n) begin
       dict_load_valid <= 1'b0;
     end else if (dict_launch) begin
       dict_load_valid <= 1'b1;

@@ -84,6 +84,14 @@ module zle_top
   logic alloc_rst_n;
   logic host_port_rst_n;
   logic media_port_rst_n;
+  logic reset_root_n;
+  logic hub_rst_n;
+  logic west_rst_n;
+  logic east_rst_n;
+  logic south_rst_n;
+  logic merge_east_rst_n;
+  logic wbuf_rst_n;
+  logic regs_rst_n;
 
   // registers
   logic host_enable;
@@ -204,36 +212,40 @@ module zle_top
   );
 
   // core reset distribution
-  // One register stage beside each unit, beside the hub for the slices and beside each pin
-  // edge for the handshakes. The stages are cleared at once with the core reset, so that the
-  // partners' reset and the handshakes fall together even while the core clock is gated.
-  // All of them leave reset on the same edge, because credits flow from that edge on.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slice_rst_n <= '0;
-      ingress_rst_n <= 1'b0;
-      dist_rst_n <= 1'b0;
-      merge_rst_n <= 1'b0;
-      expand_rst_n <= 1'b0;
-      alloc_rst_n <= 1'b0;
-      host_port_rst_n <= 1'b0;
-      media_port_rst_n <= 1'b0;
-      core_rst_n_out <= 1'b0;
-    end else begin
-      slice_rst_n <= '1;
-      ingress_rst_n <= 1'b1;
-      dist_rst_n <= 1'b1;
-      merge_rst_n <= 1'b1;
-      expand_rst_n <= 1'b1;
-      alloc_rst_n <= 1'b1;
-      host_port_rst_n <= 1'b1;
-      media_port_rst_n <= 1'b1;
-      core_rst_n_out <= 1'b1;
-    end
+  // The synchronizer in zle_clkgen asserts the core reset at once and releases it on the
+  // core clock. From there it travels as a synchronous reset through three register stages,
+  // the root beside the synchronizer, one stage for each region of the die and one beside
+  // each unit, each slice and each pin edge. Every path has the same depth, so all of them
+  // enter and leave reset on the same edge, and no credit reaches a unit still in reset.
+  always_ff @(posedge core_clk) begin
+    reset_root_n <= core_rst_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    hub_rst_n <= reset_root_n;
+    west_rst_n <= reset_root_n;
+    east_rst_n <= reset_root_n;
+    south_rst_n <= reset_root_n;
+  end
+
+  always_ff @(posedge core_clk) begin
+    slice_rst_n <= {SLICES{hub_rst_n}};
+    dist_rst_n <= hub_rst_n;
+    alloc_rst_n <= hub_rst_n;
+    merge_rst_n <= hub_rst_n;
+    ingress_rst_n <= west_rst_n;
+    expand_rst_n <= west_rst_n;
+    host_port_rst_n <= west_rst_n;
+    merge_east_rst_n <= east_rst_n;
+    wbuf_rst_n <= east_rst_n;
+    media_port_rst_n <= east_rst_n;
+    regs_rst_n <= south_rst_n;
+    core_rst_n_out <= south_rst_n;
   end
 
   zle_regs u_regs (
     .hclk(hclk),
+    .hresetn(hresetn),
     .fabric_rst_n(fabric_rst_n),
     .cfg_rst_n(cfg_rst_n),
     .ahb_hsel(ahb_hsel),
@@ -251,6 +263,7 @@ module zle_top
     .pll_lock(pll_lock),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .regs_rst_n(regs_rst_n),
     .host_enable(host_enable),
     .vt_base(vt_base),
     .chunk_base(chunk_base),
@@ -352,6 +365,7 @@ module zle_top
 
   zle_wbuf u_wbuf (
     .clk(core_clk),
+    .rst_n(wbuf_rst_n),
     .scan_en(scan_en),
     .write_valid(wbuf_write_valid),
     .write_entry(wbuf_write_entry),
@@ -363,6 +377,7 @@ module zle_top
   zle_merge u_merge (
     .clk(core_clk),
     .rst_n(merge_rst_n),
+    .east_rst_n(merge_east_rst_n),
     .scan_en(scan_en),
     .vt_base(vt_base),
     .chunk_base(chunk_base),

@@ -22,12 +22,15 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   if {$master eq "zle_slice"} {
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
     set y0 [expr {[$box yMin] / double($dbu)}]
     set y1 [expr {[$box yMax] / double($dbu)}]
     if {$grid_y0 eq ""} {
-      set grid_y0 $y0
-      set grid_y1 $y1
+      lassign [list $x0 $y0 $x1 $y1] grid_x0 grid_y0 grid_x1 grid_y1
     }
+    set grid_x0 [expr {min($grid_x0, $x0)}]
+    set grid_x1 [expr {max($grid_x1, $x1)}]
     set grid_y0 [expr {min($grid_y0, $y0)}]
     set grid_y1 [expr {max($grid_y1, $y1)}]
   } elseif {$master eq "clk_pll"} {
@@ -37,6 +40,8 @@ foreach inst [$block getInsts] {
 }
 set row_height [expr {($grid_y1 - $grid_y0 - 2 * $::env(CHANNEL)) / 3.0}]
 set hub_y0 [expr {$grid_y0 + $row_height + $::env(CHANNEL)}]
+set column_width [expr {($grid_x1 - $grid_x0 - 2 * $::env(CHANNEL)) / 3.0}]
+set hub_x1 [expr {$grid_x0 + 2 * $column_width + $::env(CHANNEL)}]
 
 # data bits
 # The host and media data bits sit at the north end of the west and east
@@ -81,5 +86,7 @@ set_io_pin_constraint -pin_names $media_control \
   -region right:[expr {$east_data_end - 40.0}]-[expr {$east_data_end - 1.0}]
 
 # register bus, test and partner clock and reset, south edge
+# They stay under the register block and the clock generation, which fill the
+# south strip from the ring to the east side of the hub.
 set south [port_names {ahb_* hclk hresetn rst_n scan_* core_clk_out core_rst_n_out}]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {$ring_x1 + 2.0}]-[expr {$die_x1 - 40.0}]
+set_io_pin_constraint -pin_names $south -region bottom:[expr {$ring_x1 + 2.0}]-[expr {$hub_x1 - 2.0}]

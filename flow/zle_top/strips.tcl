@@ -48,10 +48,13 @@ dict for {name box} $strips {
 }
 
 # Keeps the cells whose names match the patterns inside the box, and with
-# them every other cell of the same units, or of no unit, whose outputs reach
-# only cells kept there, the given ports or, with blocks set, the slices'
-# pins. Repair buffers join the group of their driver. The placer keeps all
-# other cells out of the box.
+# them every other logic cell of the same units, or of no unit, whose outputs
+# reach only cells kept there, the given ports or, with blocks set, the
+# slices' pins. Registers join only by name, so that a pipeline stage in
+# front of a fence stays where its own inputs pull it. Names are matched
+# without their escapes, so a bracket in a pattern is written as ?. Repair
+# buffers join the group of their driver. The placer keeps all other cells
+# out of the box.
 proc fence {name boxes patterns {ports {}} {blocks 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -69,8 +72,9 @@ proc fence {name boxes patterns {ports {}} {blocks 0}} {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
       continue
     }
+    set inst_name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern $inst_name]} {
         $group addInst $inst
         dict set members [$inst getName] 1
         dict set units [lindex [split [$inst getName] .] 0] 1
@@ -83,6 +87,9 @@ proc fence {name boxes patterns {ports {}} {blocks 0}} {
   set candidates {}
   foreach inst [$block getInsts] {
     set unit [expr {[string first . [$inst getName]] < 0 ? {} : [lindex [split [$inst getName] .] 0]}]
+    if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
     if {[dict exists $units $unit] && [$inst getGroup] eq "NULL" && ![$inst isFixed] && ![[$inst getMaster] isBlock]} {
       lappend candidates $inst
     }
@@ -137,20 +144,35 @@ proc fence {name boxes patterns {ports {}} {blocks 0}} {
 
 # fences
 # Fences hold the registers whose place the data flow fixes, with the logic
-# that feeds only them. The write buffer and the media port registers fill
-# the east strip beside the media data pins. The second stage of the host
-# write data and the media read data toward the host sit in the corridor
-# above the hub, halfway along their way. The host port registers stand in a
-# band along the west edge, beside the host pins, and the register block and
-# the clock generation take the west half of the south strip. The rest of the
-# logic (distribution, merge control, allocator, detection and expansion) is
-# placed freely and follows its nets into the hub, the north-west corner and
-# the rest of the strips.
-set host_band [list $core_x0 [expr {$hub_y0 - 50.0}] [expr {$core_x0 + 25.0}] $core_y1]
-fence east_units [list [dict get $strips east]] \
-  {u_wbuf.* u_merge.g_buffer* u_merge.g_port* u_merge.issue_* u_merge.media_req_* u_merge.wbuf_read_*} {media*}
-fence corridor_units [list [list $hub_x0 $grid_y1 $hub_x1 $core_y1]] {u_ingress.u_w2.* u_merge.u_md_data.*}
+# that feeds only them. The write buffer, the media port registers and the
+# landing, issue and response buffer stages of the media ports fill the east
+# strip beside the media data pins. Port 1's landing register sits at the
+# east end of the north strip, where its beats come from the hub northward.
+# The second stage of the host write data and the media read data toward
+# the host sit in the corridor above the hub, halfway along their way, and
+# the elided queue of the expansion sits in the north-west corner, beside
+# the host output registers. The host port registers stand in a band along
+# the west edge, beside the host pins, and the register block and the
+# clock generation take the west half of the south strip. The rest of the
+# logic (distribution, merge control, allocator, detection and the reset
+# stages) is placed freely and follows its nets into the hub and the strips.
+#
+# A fence keeps every other cell out, so each one leaves a lane free along
+# the die edge for the port buffers and along its inner side for the
+# repeaters of the nets that enter it. The two small fences leave the north
+# strip open for the data buses that run along it.
+set lane 2.0
+set host_band [list [expr {$core_x0 + $lane}] [expr {$hub_y0 - 50.0}] [expr {$core_x0 + $lane + 25.0}] $core_y1]
+fence east_units [list [list [expr {$grid_x1 + $lane}] $core_y0 [expr {$core_x1 - $lane}] $core_y1]] \
+  {u_wbuf.* u_merge.g_buffer* u_merge.g_issue* u_merge.g_landing?0?.* u_merge.issue_* u_merge.media_req_*
+   u_merge.wbuf_read_* u_merge.back_* u_merge.buffer_* u_merge.response_ready* u_merge.fill_beat_out*
+   u_merge.fill_last* u_merge.g_md_stage* u_merge.md_stage_*} {media*}
+fence north_east_units [list [list [expr {$grid_x1 - 30.0 - $lane}] [expr {$grid_y1 + $lane}] [expr {$grid_x1 - $lane}] [expr {$grid_y1 + $lane + 15.0}]]] \
+  {u_merge.g_landing?1?.*}
+fence corridor_units [list [list $hub_x0 [expr {$grid_y1 + $lane}] $hub_x1 [expr {$core_y1 - $lane}]]] {u_ingress.u_w2.* u_merge.u_md_data.*}
+fence north_west_units [list [list [expr {$core_x0 + 2 * $lane + 25.0}] [expr {$grid_y1 + $lane}] [expr {$core_x0 + 2 * $lane + 55.0}] [expr {$grid_y1 + $lane + 25.0}]]] \
+  {u_expand.el_*}
 fence host_port_units [list $host_band] \
-  {u_ingress.u_w1.* u_ingress.rd_addr* u_ingress.rd_tag* u_ingress.rd_valid* u_ingress.rd_ready_q* u_ingress.wr_ready_q*
-   u_expand.u_out.* u_expand.out_valid* u_dist.cmp_queue* u_dist.host_cmp_tag* u_dist.cmp_valid*} {host_*}
-fence south_units [list [list $ring_x1 $core_y0 $hub_x1 $grid_y0]] {u_regs.* u_clkgen.*} {ahb_* core_*}
+  {u_ingress.u_w1.* u_ingress.rd_addr* u_ingress.rd_tag* u_ingress.rd_valid* u_ingress.rd_ready_q*
+   u_ingress.wr_ready_q* u_expand.u_out.* u_expand.out_valid* u_dist.cmp_queue* u_dist.host_cmp_tag* u_dist.cmp_valid*} {host_*}
+fence south_units [list [list $ring_x1 [expr {$core_y0 + $lane}] $hub_x1 [expr {$grid_y0 - $lane}]]] {u_regs.* u_clkgen.*} {ahb_* core_*}
