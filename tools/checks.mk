@@ -27,12 +27,14 @@ equiv_job = sed -e 's|@LIBERTY@|$(EQUIV_LIBERTY)|' -e "s|@STAGES@|$$(realpath $(
 
 # proof: folder, exit code that passes, what it shows
 # Exit 0 is equivalent, 1 a difference. Anything else (no answer within the
-# budget, a refused input, a crash) fails whatever was expected.
+# budget, a refused input, a crash) fails whatever was expected. A failed
+# proof shows eqcheck's diagnosis and the reference's reads past the end of
+# an array (SV-276), whose x the netlist must match for every value.
 prove = cd $$(realpath $(1)) && start=$$(date +%s) && status=0 && \
   { $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; } && \
   echo "$(3): $$(grep -o 'Verdict: .*' run.log | tail -1)" && \
   echo "$(3): exit $$status after $$(( $$(date +%s) - start )) s, log in $(1)" && \
-  test $$status -eq $(2)
+  { test $$status -eq $(2) || { grep -o 'diagnosis: .*' run.log | head -8; grep -h 'SV-276' reference.log; false; }; }
 
 .PHONY: equiv equiv-synth equiv-stitched equiv-fails
 equiv: equiv-synth equiv-stitched
