@@ -62,7 +62,8 @@
       "+test=hazards",
       "+test=alloc_fill",
       "+test=random +seed=1",
-      "+test=models"
+      "+test=models",
+      "+test=first_access"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,12 +2,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 threads=${THREADS:-4}
 watchdog_s=${WATCHDOG_S:-120}
-kit=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog/stdcell
 
-# design files, bench files, runs and the first clock's period
+# design files, bench files, runs and the first clock's period, from the level's
+# design file (designs/zle_slice.json runs the same bench with the slice's clock)
 design=${DESIGN:-design.json}
 read_design() {
   python3 -c '
@@ -27,20 +27,22 @@ mapfile -t bench_files < <(read_design bench)
 mapfile -t runs < <(read_design runs)
 period=$(read_design period)
 
-# macro models and the kit cells that the RTL instantiates
-models=(views/clk_pll.sv views/fakeram_256x128.sv views/fakeram_256x64.sv)
-cells=()
-for file in "$kit"/asap7sc7p5t_{SEQ,AO,INVBUF,SIMPLE}_RVT_*.v; do
-  cells+=(-v "$file")
-done
+# macro models, and functional models of the kit cells that the RTL instantiates
+models=(views/clk_pll.sv views/fakeram_256x128.sv views/fakeram_256x64.sv tb/zle_kit_cells.sv)
 
+# variables without a reset start from unique values, which +verilator+seed fixes, and
+# -O1 with split functions keeps the build of the whole unit to a few minutes
 mkdir -p "$build/log"
 if [ -z "${OBJCACHE:-}" ] && command -v ccache > /dev/null; then
   export OBJCACHE=ccache
 fi
-if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-     -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-INITIALDLY --top-module zle_tb -Mdir "$build/obj" \
-     "${rtl[@]}" "${models[@]}" "${cells[@]}" "${bench_files[@]}" > "$build/log/build.log" 2>&1; then
+if [ -n "${REUSE:-}" ] && [ -x "$build/obj/Vzle_tb" ]; then
+  :
+elif ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+     -Wno-UNOPTFLAT -Wno-ZERODLY --x-initial unique --x-assign unique \
+     --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+     --top-module zle_tb -Mdir "$build/obj" \
+     "${models[@]}" "${rtl[@]}" "${bench_files[@]}" > "$build/log/build.log" 2>&1; then
   tail -30 "$build/log/build.log"
   echo "build failed"
   echo "0 passed, ${#runs[@]} failed"
@@ -64,7 +66,7 @@ for plusargs in "${runs[@]}"; do
   log="$build/log/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout "$watchdog_s" "$build/obj/Vzle_tb" $plusargs +period_ns="$period" > "$log" 2>&1
+  timeout "$watchdog_s" "$build/obj/Vzle_tb" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   cycles=$(grep -o '^FIGURE cycles [0-9]*' "$log" | awk '{print $3}')

@@ -22,6 +22,31 @@ module zle_host_agent (
   import zle_tb_pkg::*;
   import zle_ref_model::*;
 
+  // The unit's outputs are sampled at the falling edge and this model's outputs change a little
+  // after the rising edge, so that the order in which a simulator runs this model and the
+  // unit's registers at one edge cannot change what either sees.
+  localparam real OUTPUT_DELAY_NS = 0.1;
+
+  logic rst_n_s;
+  logic rd_ready_s;
+  logic wr_ready_s;
+  logic rsp_valid_s;
+  logic [11:0] rsp_tag_s;
+  logic [511:0] rsp_data_s;
+  logic cmp_valid_s;
+  logic [11:0] cmp_tag_s;
+
+  always @(negedge clk) begin
+    rst_n_s = rst_n;
+    rd_ready_s = rd_ready;
+    wr_ready_s = wr_ready;
+    rsp_valid_s = rsp_valid;
+    rsp_tag_s = rsp_tag;
+    rsp_data_s = rsp_data;
+    cmp_valid_s = cmp_valid;
+    cmp_tag_s = cmp_tag;
+  end
+
   bit read_tag_busy[4096];
   bit write_tag_busy[4096];
   int next_read_tag = 0;
@@ -54,39 +79,39 @@ module zle_host_agent (
   end
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0 && (rd_ready === 1'b1 || wr_ready === 1'b1)) begin
+    if (rst_n_s === 1'b0 && (rd_ready_s === 1'b1 || wr_ready_s === 1'b1)) begin
       fail("host request ready high in core reset");
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || rst_n_s !== 1'b1) begin
       drop_all();
-      rd_valid <= 1'b0;
-      wr_valid <= 1'b0;
-      rsp_ready <= 1'b0;
-      cmp_ready <= 1'b0;
-      rd_addr <= '0;
-      rd_tag <= '0;
-      wr_addr <= '0;
-      wr_tag <= '0;
-      wr_data <= '0;
+      rd_valid <= #(OUTPUT_DELAY_NS) 1'b0;
+      wr_valid <= #(OUTPUT_DELAY_NS) 1'b0;
+      rsp_ready <= #(OUTPUT_DELAY_NS) 1'b0;
+      cmp_ready <= #(OUTPUT_DELAY_NS) 1'b0;
+      rd_addr <= #(OUTPUT_DELAY_NS) '0;
+      rd_tag <= #(OUTPUT_DELAY_NS) '0;
+      wr_addr <= #(OUTPUT_DELAY_NS) '0;
+      wr_tag <= #(OUTPUT_DELAY_NS) '0;
+      wr_data <= #(OUTPUT_DELAY_NS) '0;
     end else begin
       int tag;
       bit read_free;
       bit write_free;
       request_t request;
 
-      if ($isunknown({rd_ready, wr_ready, rsp_valid, cmp_valid})) begin
+      if ($isunknown({rd_ready_s, wr_ready_s, rsp_valid_s, cmp_valid_s})) begin
         fail("host handshake output unknown after reset");
       end
-      if (!host_enabled && (rd_ready === 1'b1 || wr_ready === 1'b1)) begin
+      if (!host_enabled && (rd_ready_s === 1'b1 || wr_ready_s === 1'b1)) begin
         fail("host request ready high before HOST_ENABLE");
       end
 
       // read requests
       read_free = !rd_valid;
-      if (rd_valid && rd_ready) begin
+      if (rd_valid && rd_ready_s) begin
         read_accept(rd_tag, rd_addr);
         reads_accepted++;
         reads_outstanding++;
@@ -97,17 +122,17 @@ module zle_host_agent (
         if (tag >= 0) begin
           request = read_queue.pop_front();
           read_tag_busy[tag] = 1'b1;
-          rd_valid <= 1'b1;
-          rd_addr <= request.addr;
-          rd_tag <= 12'(tag);
+          rd_valid <= #(OUTPUT_DELAY_NS) 1'b1;
+          rd_addr <= #(OUTPUT_DELAY_NS) request.addr;
+          rd_tag <= #(OUTPUT_DELAY_NS) 12'(tag);
         end else begin
-          rd_valid <= 1'b0;
+          rd_valid <= #(OUTPUT_DELAY_NS) 1'b0;
         end
       end
 
       // write requests
       write_free = !wr_valid;
-      if (wr_valid && wr_ready) begin
+      if (wr_valid && wr_ready_s) begin
         write_accept(wr_tag, wr_addr, wr_data);
         writes_accepted++;
         writes_outstanding++;
@@ -118,42 +143,42 @@ module zle_host_agent (
         if (tag >= 0) begin
           request = write_queue.pop_front();
           write_tag_busy[tag] = 1'b1;
-          wr_valid <= 1'b1;
-          wr_addr <= request.addr;
-          wr_tag <= 12'(tag);
-          wr_data <= request.data;
+          wr_valid <= #(OUTPUT_DELAY_NS) 1'b1;
+          wr_addr <= #(OUTPUT_DELAY_NS) request.addr;
+          wr_tag <= #(OUTPUT_DELAY_NS) 12'(tag);
+          wr_data <= #(OUTPUT_DELAY_NS) request.data;
         end else begin
-          wr_valid <= 1'b0;
+          wr_valid <= #(OUTPUT_DELAY_NS) 1'b0;
         end
       end
 
       // read responses
-      if (rsp_valid && rsp_ready) begin
+      if (rsp_valid_s && rsp_ready) begin
         int latency;
-        if ($isunknown({rsp_tag, rsp_data})) begin
+        if ($isunknown({rsp_tag_s, rsp_data_s})) begin
           fail("read response with unknown tag or data");
         end
-        latency = read_response(rsp_tag, rsp_data);
+        latency = read_response(rsp_tag_s, rsp_data_s);
         if (latency > worst_read_latency) begin
           worst_read_latency = latency;
         end
-        read_tag_busy[rsp_tag] = 1'b0;
+        read_tag_busy[rsp_tag_s] = 1'b0;
         reads_answered++;
         reads_outstanding--;
       end
-      rsp_ready <= chance(rsp_ready_percent);
+      rsp_ready <= #(OUTPUT_DELAY_NS) chance(rsp_ready_percent, STREAM_HOST);
 
       // write completions
-      if (cmp_valid && cmp_ready) begin
-        if ($isunknown(cmp_tag)) begin
+      if (cmp_valid_s && cmp_ready) begin
+        if ($isunknown(cmp_tag_s)) begin
           fail("write completion with unknown tag");
         end
-        write_complete(cmp_tag);
-        write_tag_busy[cmp_tag] = 1'b0;
+        write_complete(cmp_tag_s);
+        write_tag_busy[cmp_tag_s] = 1'b0;
         writes_completed++;
         writes_outstanding--;
       end
-      cmp_ready <= chance(cmp_ready_percent);
+      cmp_ready <= #(OUTPUT_DELAY_NS) chance(cmp_ready_percent, STREAM_HOST);
     end
   end
 

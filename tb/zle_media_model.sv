@@ -18,7 +18,31 @@ module zle_media_model #(
   import zle_tb_pkg::*;
   import zle_ref_model::*;
 
+  // The unit's outputs are sampled at the falling edge and this model's outputs change a little
+  // after the rising edge, so that the order in which a simulator runs this model and the
+  // unit's registers at one edge cannot change what either sees.
+  localparam real OUTPUT_DELAY_NS = 0.1;
+
+  logic rst_n_s;
+  logic req_valid_s;
+  logic req_write_s;
+  logic [33:0] req_addr_s;
+  logic [23:0] req_tag_s;
+  logic [511:0] req_data_s;
+  logic rsp_ready_s;
+
+  always @(negedge clk) begin
+    rst_n_s = rst_n;
+    req_valid_s = req_valid;
+    req_write_s = req_write;
+    req_addr_s = req_addr;
+    req_tag_s = req_tag;
+    req_data_s = req_data;
+    rsp_ready_s = rsp_ready;
+  end
+
   localparam int SLOTS = 16;
+  localparam stream_e STREAM = PORT == 0 ? STREAM_MEDIA0 : STREAM_MEDIA1;
 
   typedef struct {
     logic write;
@@ -42,61 +66,61 @@ module zle_media_model #(
     logic [27:0] page;
     logic [23:0] chunk;
     logic [5:0] line;
-    entry.write = req_write;
-    entry.addr = req_addr;
-    entry.tag = req_tag;
-    entry.data = req_data;
+    entry.write = req_write_s;
+    entry.addr = req_addr_s;
+    entry.tag = req_tag_s;
+    entry.data = req_data_s;
     entry.due = 0;
     entry.held_until = 0;
     media_requests[PORT]++;
-    media_arrivals[req_addr].push_back(cycle);
-    if (hold_armed && req_write && req_addr == hold_address) begin
+    media_arrivals[req_addr_s].push_back(cycle);
+    if (hold_armed && req_write_s && req_addr_s == hold_address) begin
       entry.held_until = cycle + hold_cycles;
       hold_armed = 1'b0;
     end
-    if ($isunknown({req_write, req_addr, req_tag})) begin
+    if ($isunknown({req_write_s, req_addr_s, req_tag_s})) begin
       fail($sformatf("media%0d request with unknown fields", PORT));
       return;
     end
     if (waiting.size() >= SLOTS) begin
       fail($sformatf("media%0d request sent without a credit", PORT));
     end
-    if (req_addr[0] != 1'(PORT)) begin
-      fail($sformatf("media line %h sent to port %0d", req_addr, PORT));
+    if (req_addr_s[0] != 1'(PORT)) begin
+      fail($sformatf("media line %h sent to port %0d", req_addr_s, PORT));
     end
-    if (tags.exists(req_tag)) begin
-      fail($sformatf("media%0d tag %h reused while outstanding", PORT, req_tag));
+    if (tags.exists(req_tag_s)) begin
+      fail($sformatf("media%0d tag %h reused while outstanding", PORT, req_tag_s));
     end
-    if (inflight.exists(req_addr) && inflight[req_addr] > 0) begin
-      fail($sformatf("second media access to line %h while one is in flight", req_addr));
+    if (inflight.exists(req_addr_s) && inflight[req_addr_s] > 0) begin
+      fail($sformatf("second media access to line %h while one is in flight", req_addr_s));
     end
-    if (in_vector_table(req_addr, page)) begin
-      if (req_write) begin
+    if (in_vector_table(req_addr_s, page)) begin
+      if (req_write_s) begin
         media_vector_writes++;
-        media_vector_write(page, req_data);
+        media_vector_write(page, req_data_s);
       end else begin
         media_vector_reads++;
         trace(page, "media vector read");
       end
-    end else if (in_chunk_area(req_addr, chunk, line)) begin
-      if (req_write) begin
+    end else if (in_chunk_area(req_addr_s, chunk, line)) begin
+      if (req_write_s) begin
         media_line_writes++;
-        if ($isunknown(req_data)) begin
-          fail($sformatf("media write to line %h with unknown data", req_addr));
+        if ($isunknown(req_data_s)) begin
+          fail($sformatf("media write to line %h with unknown data", req_addr_s));
         end
-        media_line_write(chunk, line, req_data);
+        media_line_write(chunk, line, req_data_s);
       end else begin
         media_line_reads++;
-        media_line_read(req_addr, req_tag);
+        media_line_read(req_addr_s, req_tag_s);
       end
     end else begin
-      fail($sformatf("media access to line %h, outside the vector table and the chunk area", req_addr));
+      fail($sformatf("media access to line %h, outside the vector table and the chunk area", req_addr_s));
     end
-    tags[req_tag] = 1'b1;
-    if (inflight.exists(req_addr)) begin
-      inflight[req_addr]++;
+    tags[req_tag_s] = 1'b1;
+    if (inflight.exists(req_addr_s)) begin
+      inflight[req_addr_s]++;
     end else begin
-      inflight[req_addr] = 1;
+      inflight[req_addr_s] = 1;
     end
     waiting.push_back(entry);
   endfunction
@@ -136,7 +160,7 @@ module zle_media_model #(
         corrupted = 1'b1;
       end
     end
-    entry.due = cycle + media_delay_min + random_below(media_delay_max - media_delay_min + 1);
+    entry.due = cycle + media_delay_min + random_below(media_delay_max - media_delay_min + 1, STREAM);
     if (entry.write && media_reads_first) begin
       entry.due += media_delay_max;
     end
@@ -167,56 +191,56 @@ module zle_media_model #(
   endfunction
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0 && (req_valid === 1'b1 || rsp_ready === 1'b1)) begin
+    if (rst_n_s === 1'b0 && (req_valid_s === 1'b1 || rsp_ready_s === 1'b1)) begin
       fail($sformatf("media%0d request valid or response ready high in core reset", PORT));
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || rst_n_s !== 1'b1) begin
       waiting.delete();
       served.delete();
       inflight.delete();
       tags.delete();
       next_service = 0;
-      req_credit <= 1'b0;
-      rsp_valid <= 1'b0;
-      rsp_tag <= '0;
-      rsp_data <= '0;
+      req_credit <= #(OUTPUT_DELAY_NS) 1'b0;
+      rsp_valid <= #(OUTPUT_DELAY_NS) 1'b0;
+      rsp_tag <= #(OUTPUT_DELAY_NS) '0;
+      rsp_data <= #(OUTPUT_DELAY_NS) '0;
     end else begin
       int index;
 
       // response transfer
-      if (rsp_valid && rsp_ready === 1'b1) begin
+      if (rsp_valid && rsp_ready_s === 1'b1) begin
         retire(presented);
       end
 
       // request
-      if (req_valid === 1'b1) begin
+      if (req_valid_s === 1'b1) begin
         arrive();
-      end else if (req_valid !== 1'b0) begin
+      end else if (req_valid_s !== 1'b0) begin
         fail($sformatf("media%0d request valid unknown", PORT));
       end
 
       // service at the port's bandwidth
-      req_credit <= 1'b0;
+      req_credit <= #(OUTPUT_DELAY_NS) 1'b0;
       if (cycle >= next_service && pick_waiting() >= 0) begin
         serve();
-        req_credit <= 1'b1;
+        req_credit <= #(OUTPUT_DELAY_NS) 1'b1;
         next_service = cycle + media_interval;
       end
 
       // next response
-      if (!rsp_valid || rsp_ready === 1'b1) begin
+      if (!rsp_valid || rsp_ready_s === 1'b1) begin
         index = pick_served();
-        if (index >= 0 && chance(media_rsp_ready_percent)) begin
+        if (index >= 0 && chance(media_rsp_ready_percent, STREAM)) begin
           presented = served[index];
           served.delete(index);
-          rsp_valid <= 1'b1;
-          rsp_tag <= presented.tag;
-          rsp_data <= presented.write ? line_t'(random64()) : presented.data;
+          rsp_valid <= #(OUTPUT_DELAY_NS) 1'b1;
+          rsp_tag <= #(OUTPUT_DELAY_NS) presented.tag;
+          rsp_data <= #(OUTPUT_DELAY_NS) presented.write ? line_t'(random64(STREAM)) : presented.data;
         end else begin
-          rsp_valid <= 1'b0;
+          rsp_valid <= #(OUTPUT_DELAY_NS) 1'b0;
         end
       end
     end

@@ -13,7 +13,7 @@ package zle_ref_model;
 
   // a line may still look as it did this many cycles after a write to it is
   // accepted or acknowledged, so classification stays open for that long
-  localparam longint unsigned SETTLE_CYCLES = 256;
+  localparam longint unsigned SETTLE_CYCLES = 128;
   localparam longint unsigned FOREVER = 64'hFFFF_FFFF_FFFF_FFFF;
 
   // dictionary loads take effect within this many cycles of their AHB response

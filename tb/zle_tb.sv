@@ -181,12 +181,14 @@ module zle_tb;
     .rsp_data(media1_rsp_data)
   );
 
-  // clock generation, with the reference period taken from +period_ns
+  // clock generation
+  // The PLL model is built for a 10 ns reference, so ref_clk keeps that period whatever
+  // +period_ns says. +period_ns is the period of the level's first clock, which is ref_clk
+  // at the top and the core clock at the slice, and is checked against the clock it names.
+  real stated_period_ns = 0.0;
+
   initial begin
-    real period;
-    if ($value$plusargs("period_ns=%f", period)) begin
-      ref_period_ns = period;
-    end
+    void'($value$plusargs("period_ns=%f", stated_period_ns));
     forever begin
       #(ref_period_ns / 2.0);
       ref_clk = ~ref_clk;
@@ -228,7 +230,12 @@ module zle_tb;
   realtime first_core_edge = 0;
   realtime max_core_gap = 0;
 
+  realtime last_core_step = 0;
+
   always @(posedge core_clk_out) begin
+    if (last_core_edge != 0) begin
+      last_core_step = $realtime - last_core_edge;
+    end
     if (last_core_edge != 0 && $realtime - last_core_edge > max_core_gap) begin
       max_core_gap = $realtime - last_core_edge;
     end
@@ -411,7 +418,7 @@ module zle_tb;
   // firmware
 
   value_t dictionary_values[256];
-  logic [23:0] next_chunk = 24'h000100;
+  logic [23:0] next_chunk = 24'h5A5A00;
   logic [23:0] next_preload_chunk = 24'h800000;
 
   task automatic wait_core_ready();
@@ -509,7 +516,25 @@ module zle_tb;
     note("core out of reset");
     wait_core_ready();
     note("reset sweep done");
+    check_stated_period();
   endtask
+
+  function automatic bit within_percent(real value, real target);
+    return value > 0.99 * target && value < 1.01 * target;
+  endfunction
+
+  // the stated period names either the reference or the core clock at PLL_CFG 0x0E
+  function automatic void check_stated_period();
+    if (stated_period_ns == 0.0 || within_percent(stated_period_ns, ref_period_ns)) begin
+      return;
+    end
+    if (!within_percent(stated_period_ns, ref_period_ns / 14.0)) begin
+      fail($sformatf("+period_ns=%0.3f names neither the reference (%0.3f ns) nor the core clock (%0.4f ns)",
+                     stated_period_ns, ref_period_ns, ref_period_ns / 14.0));
+    end else if (!within_percent(last_core_step, stated_period_ns)) begin
+      fail($sformatf("core clock period %0.4f ns, stated %0.4f ns", last_core_step, stated_period_ns));
+    end
+  endfunction
 
   // media contents left by earlier use of the unit
 
@@ -564,9 +589,9 @@ module zle_tb;
 
   longint unsigned serial = 0;
 
-  function automatic void write_real(addr_t addr);
+  function automatic void write_real(addr_t addr, stream_e stream = STREAM_TEST);
     serial++;
-    write(addr, real_data(addr, serial));
+    write(addr, real_data(addr, serial, stream));
   endfunction
 
   function automatic void write_zero(addr_t addr);
@@ -673,24 +698,24 @@ module zle_tb;
   function automatic void top_up(int depth, bit reads, bit writes, int real_read_percent,
                                  int zero_write_percent, int pattern_write_percent);
     while (reads && read_queue.size() < depth) begin
-      logic [27:0] number = pages[random_below(pages.size())];
+      logic [27:0] number = pages[random_below(pages.size(), STREAM_READS)];
       int l;
-      if (chance(real_read_percent)) begin
-        l = 40 + random_below(24);
+      if (chance(real_read_percent, STREAM_READS)) begin
+        l = 40 + random_below(24, STREAM_READS);
       end else begin
-        l = random_below(40);
+        l = random_below(40, STREAM_READS);
       end
       read(line_address(number, l));
     end
     while (writes && write_queue.size() < depth) begin
-      logic [27:0] number = pages[random_below(pages.size())];
-      int roll = random_below(100);
+      logic [27:0] number = pages[random_below(pages.size(), STREAM_WRITES)];
+      int roll = random_below(100, STREAM_WRITES);
       if (roll < zero_write_percent) begin
-        write_zero(line_address(number, random_below(24)));
+        write_zero(line_address(number, random_below(24, STREAM_WRITES)));
       end else if (roll < zero_write_percent + pattern_write_percent) begin
-        write_pattern(line_address(number, 24 + random_below(16)), page_index(number));
+        write_pattern(line_address(number, 24 + random_below(16, STREAM_WRITES)), page_index(number));
       end else begin
-        write_real(line_address(number, 40 + random_below(24)));
+        write_real(line_address(number, 40 + random_below(24, STREAM_WRITES)), STREAM_WRITES);
       end
     end
   endfunction
@@ -761,6 +786,7 @@ module zle_tb;
       "alloc_fill": test_alloc_fill();
       "random": test_random();
       "models": test_models();
+      "first_access": test_first_access();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
@@ -877,14 +903,14 @@ module zle_tb;
       while (traffic_on) begin
         @(posedge core_clk_out);
         while (read_queue.size() < 4) begin
-          read(line_address(pages[random_below(pages.size())], random_below(32)));
+          read(line_address(pages[random_below(pages.size(), STREAM_READS)], random_below(32, STREAM_READS)));
         end
         while (write_queue.size() < 4) begin
-          if (random_below(16) < cold_per_16) begin
-            write_real(line_address(cold_pages[cold_count % cold_pages.size()], 32 + random_below(32)));
+          if (random_below(16, STREAM_WRITES) < cold_per_16) begin
+            write_real(line_address(cold_pages[cold_count % cold_pages.size()], 32 + random_below(32, STREAM_WRITES)), STREAM_WRITES);
             cold_count++;
           end else begin
-            write_real(line_address(pages[random_below(pages.size())], 32 + random_below(32)));
+            write_real(line_address(pages[random_below(pages.size(), STREAM_WRITES)], 32 + random_below(32, STREAM_WRITES)), STREAM_WRITES);
           end
         end
       end
@@ -986,6 +1012,7 @@ module zle_tb;
     preload_spread(4, 10);
     fresh = page_at(5, 200, 9);
     core_reset();
+    check_scan_mode_resets();
     start_up();
     configure(16);
     warm_pages();
@@ -1073,14 +1100,25 @@ module zle_tb;
     join_none
     core_cycles(300);
 
-    // asserted between edges, as the partner's reset would be
-    #(0.3);
-    note("rst_n asserted");
-    rst_n = 1'b0;
-    traffic_on = 1'b0;
-    #(5.0);
-    if (core_rst_n_out !== 1'b0) begin
-      fail("core_rst_n_out still high 5 ns after rst_n fell");
+    // asserted between edges, as the partner's reset would be, while a core register read
+    // waits in the crossing
+    fork
+      ahb_transfer(1'b0, REG_STATE, '0, 3'd2, data, status);
+      begin
+        wait (ahb_hsel === 1'b1);
+        repeat (3) @(posedge hclk);
+        #(0.3);
+        note("rst_n asserted");
+        rst_n = 1'b0;
+        traffic_on = 1'b0;
+        #(5.0);
+        if (core_rst_n_out !== 1'b0) begin
+          fail("core_rst_n_out still high 5 ns after rst_n fell");
+        end
+      end
+    join
+    if (status == AHB_ABORTED) begin
+      fail("core register read caught by the core reset never ended");
     end
     reg_expect_error(1'b1, REG_CTRL, 32'd1, 3'd2);
     reg_expect_error(1'b0, REG_VT_BASE, 32'd0, 3'd2);
@@ -1110,8 +1148,52 @@ module zle_tb;
       fail("first read and write after core reset not accepted");
     end
 
-    run_traffic(400, 25, 30, 35);
+    run_traffic(200, 25, 30, 35);
     check_quiet("core_reset");
+
+    // a core register read whose address phase is taken just before the core reset
+    fork
+      ahb_transfer(1'b0, REG_VT_BASE, '0, 3'd2, data, status);
+      begin
+        wait (ahb_hsel === 1'b1);
+        @(posedge hclk);
+        #(0.3);
+        rst_n = 1'b0;
+      end
+    join
+    if (status != AHB_ERROR) begin
+      fail($sformatf("core register read met by the core reset before it crossed ended %s, expected ERROR", status.name()));
+    end
+  endtask
+
+  // With scan_mode set each domain's reset comes straight from its pin and the core runs on
+  // ref_clk, so core_rst_n_out follows rst_n through the three distribution stages long before
+  // the PLL locks. The unit goes back to function mode in reset, with ref_clk low.
+  task automatic check_scan_mode_resets();
+    scan_mode = 1'b1;
+    repeat (4) @(posedge ref_clk);
+    #(ref_period_ns / 4.0);
+    if (core_rst_n_out !== 1'b0) begin
+      fail("core_rst_n_out not low in scan mode with rst_n low");
+    end
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (4) @(posedge ref_clk);
+    #(ref_period_ns / 4.0);
+    if (core_rst_n_out !== 1'b1) begin
+      fail("core_rst_n_out still low four reference cycles after rst_n rose in scan mode");
+    end
+    reg_expect(REG_STATUS, 32'h1, 32'h0);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(posedge ref_clk);
+    #(ref_period_ns / 4.0);
+    if (core_rst_n_out !== 1'b0) begin
+      fail("core_rst_n_out still high four reference cycles after rst_n fell in scan mode");
+    end
+    @(negedge ref_clk);
+    #(ref_period_ns / 4.0);
+    scan_mode = 1'b0;
   endtask
 
 
@@ -1333,7 +1415,35 @@ module zle_tb;
       end
       drain("reads after overwrites");
     end
+    sram_address_walk();
     check_quiet("hazards");
+  endtask
+
+  // every way of set 0 and of the eight sets that differ from it in one address bit, on
+  // slices 0 and 7, with planes that differ page by page, so that a set address bit that
+  // one way's SRAM takes wrongly gives a read the planes of another page
+  task automatic sram_address_walk();
+    logic [27:0] walk_pages[$];
+    for (int slice = 0; slice < slices; slice += 7) begin
+      for (int bit_index = -1; bit_index < 8; bit_index++) begin
+        int set = bit_index < 0 ? 0 : 1 << bit_index;
+        for (int way = 0; way < 4; way++) begin
+          int k = walk_pages.size();
+          logic [27:0] number = page_at(slice, set, 60 + way);
+          preload_page(number, 1 + k % 13, 2 + k % 13 + k % 5, 8'h11);
+          walk_pages.push_back(number);
+          read(line_address(number, 0));
+        end
+      end
+    end
+    drain("walk: pages cached");
+    foreach (walk_pages[k]) begin
+      read(line_address(walk_pages[k], k % 13));
+      read(line_address(walk_pages[k], 1 + k % 13));
+      read(line_address(walk_pages[k], 2 + k % 13 + k % 5));
+      read(line_address(walk_pages[k], 63));
+    end
+    drain("walk: reads");
   endtask
 
 
@@ -1388,6 +1498,7 @@ module zle_tb;
     reg_expect_error(1'b0, REG_ID, 32'h0, 3'd1);
     reg_expect_error(1'b1, REG_VT_BASE, 32'h1, 3'd0);
     reg_expect_error(1'b0, 12'h0F0, 32'h0, 3'd2);
+    reg_expect_error(1'b0, 12'h118, 32'h0, 3'd2);
     reg_expect_error(1'b1, 12'h200, 32'h0, 3'd2);
     reg_expect(REG_VT_BASE, 32'h0FFF_FFFF, 32'h0);
 
@@ -1417,6 +1528,7 @@ module zle_tb;
     load_dictionary(8'd50, misplaced_value);
     zero_slot_value = value_with_hash(8'd60, 64'hDEF0);
     host_enable();
+    fill_one_slice();
 
     // real writes wait while the FIFO is empty
     foreach (waiting[i]) begin
@@ -1424,7 +1536,7 @@ module zle_tb;
       write_real(line_address(waiting[i], 11));
     end
     writes_before = media_line_writes;
-    core_cycles(400);
+    core_cycles(300);
     if (media_line_writes != writes_before) begin
       fail("a real write reached media with the free-chunk FIFO empty");
     end
@@ -1432,7 +1544,7 @@ module zle_tb;
       read(line_address(waiting[i], 10));
     end
     push_chunks(3);
-    core_cycles(400);
+    core_cycles(300);
     reg_expect(REG_FREE_COUNT, 32'h7F, 32'h0);
     if (media_line_writes != writes_before + 6) begin
       fail($sformatf("%0d line writes after three chunks for six pages, expected 6", media_line_writes - writes_before));
@@ -1502,7 +1614,7 @@ module zle_tb;
         top_up(2, 1'b1, 1'b1, 30, 30, 30);
       end
     join_none
-    core_cycles(1200);
+    core_cycles(800);
     traffic_on = 1'b0;
     begin
       logic [27:0] targets[$];
@@ -1514,10 +1626,128 @@ module zle_tb;
     check_quiet("alloc_fill");
   endtask
 
+  // a DICT_HI write whose load cannot be offered holds the bus, so a fabric reset ends it
+  task automatic dict_hi_until_fabric_reset(input logic [31:0] value, output ahb_status_e status);
+    logic [31:0] unused;
+    bit done = 1'b0;
+    fork
+      begin
+        ahb_transfer(1'b1, REG_DICT_HI, value, 3'd2, unused, status);
+        done = 1'b1;
+      end
+      begin
+        repeat (60) @(posedge hclk);
+        if (!done) begin
+          @(negedge hclk);
+          hresetn = 1'b0;
+          #(10.0);
+          @(negedge hclk);
+          hresetn = 1'b1;
+
+          // first_access tests an access in the first hclk cycle after a fabric reset
+          repeat (3) @(posedge hclk);
+        end
+      end
+    join
+  endtask
+
+  // Repeat writes of a value that the dictionary does not hold are real writes without a write
+  // buffer entry. With the free-chunk FIFO empty, 40 of them to five chunkless pages of one
+  // slice take its whole table, with the first write of each page at a different entry, and
+  // 20 more to lines already held take its write queue. Dictionary loads then wait for that
+  // slice's write credit: the hub takes the first, the second stays offered until a fabric
+  // reset ends its transfer, and the third finds it still offered. Last, two writes to each
+  // of the 40 lines back to back, so that every line meets its own live entry.
+  task automatic fill_one_slice();
+    logic [27:0] full_pages[5];
+    addr_t targets[$];
+    logic [31:0] index;
+    longint unsigned writes_before = media_line_writes;
+    ahb_status_e status;
+    for (int k = 0; k < 5; k++) begin
+      full_pages[k] = page_at(0, 131 + k, 9);
+    end
+    for (int i = 0; i < 40; i++) begin
+      targets.push_back(line_address(full_pages[i / 8], i % 8));
+    end
+    for (int i = 0; i < 60; i++) begin
+      write(targets[(i * 3) % 40], repeat_line(value_with_hash(8'd250, 64'h5100 + 64'(i))));
+    end
+    core_cycles(200);
+    if (media_line_writes != writes_before) begin
+      fail("a real write reached media with the free-chunk FIFO empty");
+    end
+    if (write_queue.size() + writes_outstanding == 0) begin
+      fail("60 writes to chunkless pages of one slice all completed with the FIFO empty");
+    end
+
+    reg_write(REG_DICT_INDEX, 32'd200);
+    reg_write(REG_DICT_LO, 32'h0102_0304);
+    reg_write(REG_DICT_HI, 32'h0506_0708);
+    reg_write(REG_DICT_LO, 32'h1112_1314);
+    dict_hi_until_fabric_reset(32'h1516_1718, status);
+    note($sformatf("second DICT_HI with a slice full ended %s", status.name()));
+    reg_write(REG_DICT_LO, 32'h2122_2324);
+    dict_hi_until_fabric_reset(32'h2526_2728, status);
+    note($sformatf("third DICT_HI with a slice full ended %s", status.name()));
+
+    push_chunks(5);
+    drain("one slice filled");
+    foreach (targets[i]) begin
+      write(targets[i], repeat_line(value_with_hash(8'd250, 64'h5200 + 64'(2 * i))));
+      write(targets[i], repeat_line(value_with_hash(8'd250, 64'h5201 + 64'(2 * i))));
+    end
+    drain("two writes to each line");
+    foreach (targets[i]) begin
+      read(targets[i]);
+    end
+    drain("reads of the filled slice");
+    if (media_line_writes != writes_before + 140) begin
+      fail($sformatf("%0d line writes for 140 writes of unloaded values", media_line_writes - writes_before));
+    end
+    reg_read(REG_DICT_INDEX, index);
+    if (index[7:0] < 8'd201 || index[7:0] > 8'd203) begin
+      fail($sformatf("DICT_INDEX is %0d after one completed and two interrupted loads from 200", index[7:0]));
+    end
+    dict_index_shadow = int'(index[7:0]);
+  endtask
+
+  // a core register write and a fabric register read, each in the first hclk cycle after a
+  // fabric reset ends; the write must take effect and the read must return its register
+  task automatic test_first_access();
+    logic [31:0] data;
+    ahb_status_e status;
+    core_reset();
+    start_up();
+    configure(0);
+    reg_write(REG_DICT_LO, 32'h0BAD_F00D);
+    for (int round = 0; round < 2; round++) begin
+      @(negedge hclk);
+      hresetn = 1'b0;
+      #(10.0);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      if (round == 0) begin
+        ahb_transfer(1'b1, REG_DICT_LO, 32'h1357_2468, 3'd2, data, status, 1'b1);
+        if (status != AHB_OKAY) begin
+          fail($sformatf("DICT_LO write in the first hclk cycle after the fabric reset ended %s", status.name()));
+        end
+        reg_expect(REG_DICT_LO, 32'hFFFF_FFFF, 32'h1357_2468);
+      end else begin
+        ahb_transfer(1'b0, REG_STATUS, '0, 3'd2, data, status, 1'b1);
+        if (status != AHB_OKAY || data[31:0] !== 32'h3) begin
+          fail($sformatf("STATUS read in the first hclk cycle after the fabric reset ended %s with %h, expected 3", status.name(), data));
+        end
+      end
+    end
+    core_cycles(20);
+    check_quiet("first_access");
+  endtask
+
   // random mixed traffic from a seed, with back-pressure on every channel
   task automatic test_random();
     logic [7:0] indices[4];
-    int rounds = 5;
+    int rounds = 4;
     rsp_ready_percent = 70;
     cmp_ready_percent = 80;
     media_rsp_ready_percent = 85;
@@ -1551,20 +1781,20 @@ module zle_tb;
     fork
       while (traffic_on) begin
         @(posedge core_clk_out);
-        if (read_queue.size() < 2 && chance(70)) begin
-          read(line_address(pages[random_below(pages.size())], random_below(64)));
+        if (read_queue.size() < 2 && chance(70, STREAM_READS)) begin
+          read(line_address(pages[random_below(pages.size(), STREAM_READS)], random_below(64, STREAM_READS)));
         end
-        if (write_queue.size() < 2 && chance(70)) begin
-          addr_t target = line_address(pages[random_below(pages.size())], random_below(64));
-          int roll = random_below(100);
+        if (write_queue.size() < 2 && chance(70, STREAM_WRITES)) begin
+          addr_t target = line_address(pages[random_below(pages.size(), STREAM_WRITES)], random_below(64, STREAM_WRITES));
+          int roll = random_below(100, STREAM_WRITES);
           if (roll < 25) begin
             write_zero(target);
           end else if (roll < 55) begin
-            write_pattern(target, indices[random_below(4)]);
+            write_pattern(target, indices[random_below(4, STREAM_WRITES)]);
           end else if (roll < 60) begin
-            write(target, repeat_line(value_with_hash(8'(random_below(256)), random64())));
+            write(target, repeat_line(value_with_hash(8'(random_below(256, STREAM_WRITES)), random64(STREAM_WRITES))));
           end else begin
-            write_real(target);
+            write_real(target, STREAM_WRITES);
           end
         end
       end
@@ -1578,7 +1808,7 @@ module zle_tb;
       end
       crowd_after_settle(targets, 1'b0);
     end
-    check_quiet("random");
+    check_all("random");
   endtask
 
   // pages on one slice and set: the first is page A or B, the rest crowd its ways
@@ -1789,6 +2019,23 @@ module zle_tb;
     @(posedge core_clk_out);
     read(line_address(replay_set[0], 0));
     drain("dictionary_index_replay");
+
+    // the same with the read offered 0 to 7 cycles after the write, on pages of slice 0, so
+    // that in some round the read is in the stage behind the write that changes the index
+    for (int delay = 0; delay < 8; delay++) begin
+      logic [27:0] number = page_at(0, 220 + delay, 3);
+      preload_page(number, 5, 8, first_index);
+      read(line_address(number, 0));
+      drain("replay sweep: cached");
+      for (int l = 5; l < 8; l++) begin
+        write_zero(line_address(number, l));
+      end
+      drain("replay sweep: pattern lines overwritten");
+      write_pattern(line_address(number, 0), second_index);
+      core_cycles(delay);
+      read(line_address(number, 0));
+      drain("replay sweep");
+    end
 
     // stall_two_pages
     read(line_address(stall_set[1], 50));

@@ -92,32 +92,49 @@ package zle_tb_pkg;
     end
   endfunction
 
-  // xorshift generator, seeded by the run so that every simulator repeats it
-  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+  // xorshift generators seeded by the run, so that every simulator repeats it
+  // Reads, writes, the host's ready and each media port draw from streams of their own,
+  // so that the requests a run offers stay the same when another build starts the core
+  // clock a cycle earlier or later.
+  typedef enum int {
+    STREAM_TEST,
+    STREAM_READS,
+    STREAM_WRITES,
+    STREAM_HOST,
+    STREAM_MEDIA0,
+    STREAM_MEDIA1
+  } stream_e;
+
+  localparam int STREAMS = 6;
+  longint unsigned random_state[STREAMS];
 
   function automatic void seed_random(longint unsigned seed);
-    random_state = seed ^ 64'h9E37_79B9_7F4A_7C15;
-    if (random_state == 0) begin
-      random_state = 1;
+    for (int i = 0; i < STREAMS; i++) begin
+      random_state[i] = (seed + 64'(i) * 64'hD1B5_4A32_D192_ED03) ^ 64'h9E37_79B9_7F4A_7C15;
+      if (random_state[i] == 0) begin
+        random_state[i] = 1;
+      end
     end
   endfunction
 
-  function automatic longint unsigned random64();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state;
+  function automatic longint unsigned random64(stream_e stream = STREAM_TEST);
+    longint unsigned state = random_state[stream];
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    random_state[stream] = state;
+    return state;
   endfunction
 
-  function automatic int unsigned random_below(int unsigned bound);
+  function automatic int unsigned random_below(int unsigned bound, stream_e stream = STREAM_TEST);
     if (bound == 0) begin
       return 0;
     end
-    return int'(random64() % longint'(bound));
+    return int'(random64(stream) % longint'(bound));
   endfunction
 
-  function automatic bit chance(int unsigned percent);
-    return random_below(100) < percent;
+  function automatic bit chance(int unsigned percent, stream_e stream = STREAM_TEST);
+    return random_below(100, stream) < percent;
   endfunction
 
   // address fields
@@ -172,11 +189,11 @@ package zle_tb_pkg;
   endfunction
 
   // line data that no repeat or zero test matches, tagged for tracing
-  function automatic line_t real_data(addr_t addr, longint unsigned serial);
+  function automatic line_t real_data(addr_t addr, longint unsigned serial, stream_e stream = STREAM_TEST);
     line_t data;
     data[63:0] = {serial[29:0], addr};
     for (int i = 1; i < line_words; i++) begin
-      data[64*i +: 64] = random64();
+      data[64*i +: 64] = random64(stream);
     end
     data[127:64] = ~data[63:0];
     return data;

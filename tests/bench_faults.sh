@@ -2,7 +2,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-binary=build/bench/obj/Vzle_tb
+build=${BENCH_BUILD:-build/bench}
+binary=$build/obj/Vzle_tb
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 if [ ! -x "$binary" ]; then
   echo "no testbench binary at $binary"
@@ -10,23 +11,25 @@ if [ ! -x "$binary" ]; then
   exit 1
 fi
 
-# each case must end in BENCH FAIL with this reason
-# plusargs, then a piece of the expected BENCH FAIL line
+# plusargs, then a piece of the BENCH FAIL line that each case must end in
 cases=(
   "+test=hazards +fault=media_corrupt|read of line"
   "+test=hazards +fault=inverted_rule|never reached media"
+  "+test=latency +period_ns=5|names neither"
 )
 
 passed=0
 failed=0
-mkdir -p build/bench/log
+mkdir -p "$build/log"
 for entry in "${cases[@]}"; do
   plusargs=${entry%%|*}
   reason=${entry#*|}
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
-  log=build/bench/log/fault-$name.log
+  log=$build/log/fault-$name.log
+  stated=+period_ns=$period
+  case "$plusargs" in *+period_ns=*) stated= ;; esac
   # shellcheck disable=SC2086
-  timeout 120 "$binary" $plusargs +period_ns="$period" > "$log" 2>&1
+  timeout 120 "$binary" +verilator+seed+1 $plusargs $stated > "$log" 2>&1
   first=$(grep -m1 'BENCH FAIL' "$log")
   if [ -n "$first" ] && ! grep -q '^BENCH PASS' "$log" && echo "$first" | grep -q "$reason"; then
     passed=$((passed + 1))
