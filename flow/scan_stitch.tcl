@@ -1,7 +1,6 @@
 set block [ord::get_db_block]
-set chains $::env(SCAN_CHAINS)
 
-# scan flops and their clock
+# scan flops
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -9,12 +8,68 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every clock must reach all scan flops or none, so that one domain holds them.
-foreach clock [all_clocks] {
-  set reached [llength [get_cells -quiet -filter "ref_name =~ SDF*" [all_registers -clock $clock -cells]]]
-  if {$reached != 0 && $reached != [llength $flops]} {
-    error "scan stitch: [get_full_name $clock] reaches $reached of [llength $flops] scan flops, and chains may not cross clock domains"
+# domains
+# SCAN_CHAINS is either a number of chains on scan ports 0 and up, for a level
+# whose scan flops all take one clock, or a list of domains, each
+# CLOCK,...:FIRST-LAST with the scan ports of its chains. A flop belongs to
+# the first clock named that reaches it. The flops of a domain's later clocks
+# shift on the same port clock as the first one's, but nearer the port, so
+# they close the domain's last chain. In shift they then take data only from
+# flops clocked later than themselves, which holds.
+set domains {}
+if {[string is integer -strict $::env(SCAN_CHAINS)]} {
+  lappend domains [list {} 0 [expr {$::env(SCAN_CHAINS) - 1}]]
+  foreach clock [all_clocks] {
+    set reached [llength [get_cells -quiet -filter "ref_name =~ SDF*" [all_registers -clock $clock -cells]]]
+    if {$reached != 0 && $reached != [llength $flops]} {
+      error "scan stitch: [get_full_name $clock] reaches $reached of [llength $flops] scan flops, and chains may not cross clock domains"
+    }
   }
+} else {
+  foreach entry $::env(SCAN_CHAINS) {
+    if {![regexp {^([^:]+):(\d+)(?:-(\d+))?$} $entry -> clocks first last]} {
+      error "scan stitch: '$entry' is not CLOCK,...:FIRST-LAST"
+    }
+    if {$last eq ""} {
+      set last $first
+    }
+    lappend domains [list [split $clocks ,] $first $last]
+  }
+}
+
+set owner [dict create]
+if {[llength [lindex $domains 0 0]] == 0} {
+  foreach inst $flops {
+    dict set owner [$inst getName] [list 0 0]
+  }
+} else {
+  set index 0
+  foreach domain $domains {
+    set rank 0
+    foreach clock_name [lindex $domain 0] {
+      set clock [get_clocks -quiet $clock_name]
+      if {[llength $clock] == 0} {
+        error "scan stitch: no clock $clock_name"
+      }
+      foreach cell [get_cells -quiet -filter "ref_name =~ SDF*" [all_registers -clock $clock -cells]] {
+        set name [[sta::sta_to_db_inst $cell] getName]
+        if {![dict exists $owner $name]} {
+          dict set owner $name [list $index $rank]
+        } elseif {[lindex [dict get $owner $name] 0] != $index} {
+          error "scan stitch: $name is reached by [get_full_name $clock] and by a clock of another domain"
+        }
+      }
+      incr rank
+    }
+    incr index
+  }
+}
+set unowned [lmap inst $flops {
+  if {[dict exists $owner [$inst getName]]} continue
+  $inst getName
+}]
+if {[llength $unowned]} {
+  error "scan stitch: [llength $unowned] scan flops take no clock of a domain, such as [lindex $unowned 0]"
 }
 
 # serpentine order
@@ -39,38 +94,40 @@ proc located {iterms} {
   }]
 }
 
-# chain order
-# The scan outputs are timed in function, so every chain ends beside them.
-# The flops are cut into equal sectors by their angle seen from the scan
-# ports, and each sector is walked from its far end toward the ports in
-# bands 10 um deep, back and forth across the sector.
-set origin_x 0
-set origin_y 0
-for {set chain 0} {$chain < $chains} {incr chain} {
-  lassign [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] found x y
-  incr origin_x [expr {$x / $chains}]
-  incr origin_y [expr {$y / $chains}]
-}
-set band [expr {10 * [$block getDbUnitsPerMicron]}]
-set by_angle {}
-foreach inst $flops {
-  lassign [$inst getLocation] x y
-  set angle [expr {atan2($y - $origin_y, $x - $origin_x)}]
-  set depth [expr {(abs($x - $origin_x) + abs($y - $origin_y)) / $band}]
-  lappend by_angle [list $angle $depth $inst]
-}
-set by_angle [lsort -real -index 0 $by_angle]
-set count [llength $by_angle]
-set ordered {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set sector [lrange $by_angle [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-  set keyed [lmap item $sector {
-    lassign $item angle depth inst
-    list $depth [expr {$depth % 2 ? -$angle : $angle}] $inst
-  }]
-  foreach item [lsort -integer -decreasing -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+# Orders flops for the chains on the given ports. The scan outputs are timed
+# in function, so every chain ends beside them. The flops are cut into equal
+# sectors by their angle seen from the ports, and each sector is walked from
+# its far end toward the ports in bands 10 um deep, back and forth across
+# the sector. Returns one list of flops a chain.
+proc sector_order {block flops ports} {
+  set origin_x 0
+  set origin_y 0
+  foreach port $ports {
+    lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+    incr origin_x [expr {$x / [llength $ports]}]
+    incr origin_y [expr {$y / [llength $ports]}]
   }
+  set band [expr {10 * [$block getDbUnitsPerMicron]}]
+  set by_angle {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set angle [expr {atan2($y - $origin_y, $x - $origin_x)}]
+    set depth [expr {(abs($x - $origin_x) + abs($y - $origin_y)) / $band}]
+    lappend by_angle [list $angle $depth $inst]
+  }
+  set by_angle [lsort -real -index 0 $by_angle]
+  set count [llength $by_angle]
+  set chains [llength $ports]
+  set sectors {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set sector [lrange $by_angle [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+    set keyed [lmap item $sector {
+      lassign $item angle depth inst
+      list $depth [expr {$depth % 2 ? -$angle : $angle}] $inst
+    }]
+    lappend sectors [lmap item [lsort -integer -decreasing -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
+  }
+  return $sectors
 }
 
 proc port_net {block name} {
@@ -83,15 +140,54 @@ proc port_net {block name} {
   return $net
 }
 
+# chain order by domain
+set chain_flops [dict create]
+set index -1
+foreach domain $domains {
+  incr index
+  lassign $domain clocks first last
+  set ports {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    if {[$block findBTerm "scan_out\[$chain\]"] eq "NULL"} {
+      error "scan stitch: no port scan_out\[$chain\]"
+    }
+    lappend ports "scan_out\[$chain\]"
+  }
+  set leading {}
+  set closing {}
+  foreach inst $flops {
+    lassign [dict get $owner [$inst getName]] flop_domain rank
+    if {$flop_domain != $index} {
+      continue
+    }
+    if {$rank == 0} {
+      lappend leading $inst
+    } else {
+      lappend closing $inst
+    }
+  }
+  if {[llength $leading] < $last - $first + 1} {
+    error "scan stitch: [llength $leading] flops of [lindex $clocks 0] for [expr {$last - $first + 1}] chains"
+  }
+  set sectors [sector_order $block $leading $ports]
+  lset sectors end [concat [lindex $sectors end] $closing]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    dict set chain_flops $chain [lindex $sectors [expr {$chain - $first}]]
+  }
+  set clock_name [expr {[llength $clocks] ? [lindex $clocks 0] : "its clock"}]
+  set closing_note [expr {[llength $closing] ? " and [llength $closing] of [join [lrange $clocks 1 end] ,]" : ""}]
+  puts "scan stitch: [llength $leading] flops of $clock_name$closing_note on scan ports $first to $last"
+}
+
 # chains
 # A scan output that the netlist ties low is taken off its tie cell and put
 # on the last flop's QN net.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
+set count 0
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+  set members [dict get $chain_flops $chain]
   set previous [port_net $block "scan_in\[$chain\]"]
-  foreach inst [lrange $ordered $first $last] {
+  foreach inst $members {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
@@ -112,13 +208,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
-  puts $report "chain $chain length [expr {$last - $first + 1}]"
-  foreach inst [lrange $ordered $first $last] {
+  puts $report "chain $chain length [llength $members]"
+  foreach inst $members {
     puts $report "  [$inst getName]"
   }
+  incr count [llength $members]
 }
 close $report
-puts "scan stitch: $count flops in $chains chains"
+puts "scan stitch: $count flops in [dict size $chain_flops] chains"
 
 # scan enable tree
 # Repair may leave the net of a port under case analysis alone, and the

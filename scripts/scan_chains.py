@@ -44,7 +44,7 @@ def parse(body):
             continue
         alias = re.match(r"^assign\s+(\S+)\s*=\s*(\S+)$", statement)
         if alias:
-            aliases[alias.group(1)] = alias.group(2)
+            aliases[plain(alias.group(1))] = plain(alias.group(2))
             continue
         instance = re.match(r"^(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
         if not instance:

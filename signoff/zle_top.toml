@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/zle_top/synth/zle_top.v"
+synth = "build/zle_top/synth.v"
 def = "build/zle_top/final.def"
 gds = "build/zle_top/final.gds"
 

@@ -29,12 +29,15 @@ export ADDITIONAL_LIBS += $(PROJECT_ROOT)/views/clk_pll_ss.lib $(SLICE_VIEWS)/zl
 # die
 # Three slots of a slice's side and two channels across, between the west and
 # east strips. The die is square, and the north strip takes what is left
-# above the grid (50 um). The strip widths are derived in the plan
-# (Floorplan, Strips). The west strip is 0.1 um over the plan's 52 um,
-# because the PLL's x is rounded up to the M5 pitch and its ring must end
-# short of the south-west slot.
+# above the grid. The strip widths are derived in the plan (Floorplan,
+# Strips). The west strip is 0.1 um over the plan's 52 um, because the PLL's
+# x is rounded up to the M5 pitch and its ring must end short of the
+# south-west slot. The east strip is 8 um over the plan's 32 um: its cells
+# (write buffer, response buffers, media registers) came to about 7,200 um2
+# at placement, which at 60% beside the 295 um of media data pins needs
+# 40 um.
 export WEST_STRIP = 52.1
-export EAST_STRIP = 32
+export EAST_STRIP = 40
 export SOUTH_STRIP = 34
 export CHANNEL = 12
 export CORE_MARGIN = 1.08
@@ -62,9 +65,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # scan
-# Reset synchronizer stages and the registers that take the core reset
-# asynchronously have no scan twin.
-export SCAN_EXCLUDE = u_clkgen.u_* u_regs.u_*_sync.* *rst_n* core_rst_n_out*
+# The stages of the reset and data synchronizers take their resets
+# asynchronously and have no scan twin. The core reset's distribution stages
+# are ordinary scan flops.
+export SCAN_EXCLUDE = u_clkgen.u_* u_regs.u_*_sync.*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # pins
@@ -88,3 +92,20 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 export SKIP_REPORT_METRICS ?= 0
+
+# scan chains
+# The top's own chains follow the slices' 32 on the scan ports: three in the
+# core domain and one in the fabric domain. The lock counter takes ref_clk in
+# function and closes the last core chain, since both shift on ref_clk.
+export SCAN_CHAINS = core_clk,ref_clk:32-34 hclk:35
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/zle_top/final_pre.tcl
+
+# GDS merge
+# The PLL is delivered as an abstract with no layout of its own. The slices'
+# layout is the slice's final GDS, which its views folder carries.
+export GDS_ALLOW_EMPTY = clk_pll
+export SLICE_GDS ?= $(SLICE_VIEWS)/zle_slice.gds
+export ADDITIONAL_GDS += $(SLICE_GDS)

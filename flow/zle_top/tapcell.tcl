@@ -38,6 +38,21 @@ foreach blockage [$block getBlockages] {
   cut_rows_under [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# rows beside the ring's rail obstructions
+# The grid leaves out a rail that comes within spacing of a routing
+# obstruction on its layer, so a row whose edge lies on the ring's edge would
+# keep its cells but lose one supply. Rows within 0.05 um of an obstruction on
+# the rail layers are cut as well.
+set rail_clearance [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ni {M1 M2}} {
+    continue
+  }
+  cut_rows_under [$box xMin] [expr {[$box yMin] - $rail_clearance}] \
+    [$box xMax] [expr {[$box yMax] + $rail_clearance}]
+}
+
 # taps and end caps
 # Row pieces narrower than 14 um beside a macro would get no tap, so they are
 # dropped and stay free of cells.

@@ -1,0 +1,5 @@
+# upper supply layers
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the straps there. They take 8.4 and 8.9 mohm per micron.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
