@@ -26,6 +26,10 @@ write_def $::env(DEF)
 # in one cycle of five, and the rails take the platform's wire resistance.
 set_power_activity -input -activity 0.2
 report_power
+# The platform gives M8 and M9 no resistance, which stops the analysis of
+# the top's straps there.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 foreach {net volts} {VDD 0.63 VSS 0.0} {
   set_pdnsim_net_voltage -net $net -voltage $volts
   analyze_power_grid -net $net
