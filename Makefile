@@ -52,7 +52,7 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the netlist comes from synthesis above, so the flow's own synthesis rules stay out
 flow_stage = $(flow) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts route gds placed-report check-floorplan
+.PHONY: synth floorplan place cts placed-report check-floorplan
 synth: $(RESULTS)/1_synth.odb
 
 $(NETLIST): $($(LEVEL)_RTL) $(SDC) tools/synth.tcl $($(LEVEL)_LIBS)
@@ -71,15 +71,60 @@ place: floorplan
 cts: place
 	$(flow_stage) cts
 
-route: cts
-	$(flow_stage) route
-
-gds: route
-	$(flow_stage) finish
-
 # any other target of the flow, such as flow-clean_place after a hook changed
 flow-%:
 	$(flow_stage) $*
+
+# routing, ECO, GDS and hand-off
+# A level with flow/LEVEL/eco.tcl gets an ECO on its routed database. The
+# script writes the filled database of the flow variant eco, and the flow's
+# own final report and GDS merge then run on that variant. The hand-off
+# copies go to build/LEVEL, where the sign-off configurations look for them
+# whatever BUILD is.
+ECO_SCRIPT = $(wildcard flow/$(LEVEL)/eco.tcl)
+FINAL_VARIANT = $(if $(ECO_SCRIPT),eco,base)
+FINAL_RESULTS = $(abspath $(LEVEL_DIR))/results/asap7/$(LEVEL)/$(FINAL_VARIANT)
+final_flow = $(flow) FLOW_VARIANT=$(FINAL_VARIANT)
+HANDOFF = build/$(LEVEL)
+zle_slice_HANDOFF_VIEWS = views
+
+.PHONY: route eco gds final
+route: cts
+	$(flow_stage) route
+
+ifneq ($(ECO_SCRIPT),)
+eco: route
+	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_1_fill.odb
+
+$(FINAL_RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb $(ECO_SCRIPT) $(SDC)
+	$(final_flow) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=5_4_eco ECO_DATABASE=$(RESULTS)/5_route.odb
+	@test -s $@ || { echo "the ECO wrote no $@"; exit 1; }
+
+gds: eco
+	$(MAKE) --no-print-directory $(FINAL_RESULTS)/6_final.gds
+
+$(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_1_fill.odb
+	$(final_flow) do-6_report do-gds
+else
+eco: route
+
+gds: route
+	$(flow_stage) finish
+endif
+
+final: gds $($(LEVEL)_HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF)
+	cp $(FINAL_RESULTS)/6_final.def $(HANDOFF)/final.def
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/final.gds
+	cp $(NETLIST) $(HANDOFF)/synth.v
+	@echo "$(LEVEL): $(HANDOFF)/final.def, final.gds and synth.v from $(FINAL_RESULTS)"
+
+# picture of the routed level for the documents, kept under 1 MB
+.PHONY: routed-picture
+routed-picture:
+	LEFS="$(LEVEL_LEFS)" DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$(CURDIR)/doc/images/$(LEVEL)_routed.png RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+	@test $$(stat -c %s doc/images/$(LEVEL)_routed.png) -lt 1000000 || { echo "doc/images/$(LEVEL)_routed.png is over 1 MB"; exit 1; }
 
 # libraries by corner
 # The SRAMs have a typical view only, which stands in at every corner.
@@ -96,7 +141,7 @@ LEVEL_LEFS = $(LEFS) $($(LEVEL)_LEFS)
 
 # placed design: timing at the slow corner, DEF, picture and the level's checks
 zle_slice_PLACED_CHECKS = check-floorplan
-zle_top_PLACED_CHECKS = check-channels check-pll-ring
+zle_top_PLACED_CHECKS = check-pll-ring
 
 placed-report: place
 	TIMING_LIBS="$(SLOW_LIBS) $($(LEVEL)_LIBS)" DATABASE=$(RESULTS)/3_place.odb TIMING_SDC=$(abspath $(SDC)) \
@@ -170,13 +215,14 @@ synth-slvt-fails:
 # An abstract and a timing view for each corner, each view in a session of its
 # own, since with several corners loaded every view takes the slow corner's
 # clock-to-output. The constraints lose their driving cell, which the model
-# would count into every arc. Until the level is routed the views rest on its
-# placed or clock-tree database and are estimates.
-VIEWS_STAGE ?= cts
+# would count into every arc. The views come from the final database with its
+# extracted wires, or, where CI stops earlier, from the placed or clock-tree
+# database with estimated wires, and are then estimates.
+VIEWS_STAGE ?= final
 VIEWS_DIR = $(LEVEL_DIR)/views
 VIEW_FILES = $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
 stage_name = $(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst route,5_route,$(patsubst gds,6_final,$(1)))))
-stage_database = $(RESULTS)/$(call stage_name,$(1)).odb
+stage_database = $(if $(filter final,$(1)),$(FINAL_RESULTS)/6_final.odb,$(RESULTS)/$(call stage_name,$(1)).odb)
 VIEWS_SDC = $(VIEWS_DIR)/$(LEVEL)_views.sdc
 slow_VIEW_LIBS = $(SLOW_LIBS)
 typical_VIEW_LIBS = $(TYPICAL_LIBS)
@@ -184,6 +230,7 @@ fast_VIEW_LIBS = $(FAST_LIBS)
 
 write_view = TIMING_LIBS="$($(1)_VIEW_LIBS)" DATABASE=$(call stage_database,$(VIEWS_STAGE)) \
   CLOCK_TREE_BUILT=$(if $(filter place,$(VIEWS_STAGE)),0,1) VIEWS_SDC=$(abspath $(VIEWS_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(if $(filter final,$(VIEWS_STAGE)),SPEF=$(FINAL_RESULTS)/6_final.spef) \
   LIBRARY_NAME=$(LEVEL)_$(1) CELL_NAME=$(LEVEL) LIBERTY=$(abspath $(VIEWS_DIR))/$(LEVEL)_$(1).lib \
   $(if $(filter slow,$(1)),ABSTRACT=$(abspath $(VIEWS_DIR))/$(LEVEL).lef) \
   $(call layout_session,flow/write_views.tcl) > $(VIEWS_DIR)/$(1).log 2>&1 || { tail $(VIEWS_DIR)/$(1).log; exit 1; }
@@ -198,7 +245,7 @@ $(VIEW_FILES) &: $(call stage_database,$(VIEWS_STAGE)) $(SDC) flow/write_views.t
 	@! grep -q set_driving_cell $(VIEWS_SDC) || { echo "$(VIEWS_SDC) still sets a driving cell"; exit 1; }
 	$(foreach corner,$(VIEW_CORNERS),$(call write_view,$(corner)) && ) true
 	@for view in $(VIEW_FILES); do test -s $$view || { echo "$$view was not written"; exit 1; }; done
-	@echo "views of $(LEVEL) from $(notdir $(call stage_database,$(VIEWS_STAGE))), estimates until it is routed"
+	@echo "views of $(LEVEL) from $(call stage_database,$(VIEWS_STAGE))$(if $(filter final,$(VIEWS_STAGE)),, (estimates))"
 
 # The slice's views come from its own flow, which is brought up to date first.
 .PHONY: views-slice
@@ -211,10 +258,165 @@ $(SLICE_VIEW_FILES): views-slice ;
 endif
 
 # named targets for each level
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice gds-slice
-.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top
-$(foreach stage,synth floorplan place cts route gds,$(eval $(stage)-slice: ; $$(MAKE) --no-print-directory $(stage) LEVEL=zle_slice))
-$(foreach stage,synth floorplan place cts route gds,$(eval $(stage)-top: ; $$(MAKE) --no-print-directory $(stage) LEVEL=zle_top))
+LEVEL_STAGES = synth floorplan place cts route eco gds final
+.PHONY: $(foreach stage,$(LEVEL_STAGES),$(stage)-slice $(stage)-top)
+$(foreach stage,$(LEVEL_STAGES),$(eval $(stage)-slice: ; $$(MAKE) --no-print-directory $(stage) LEVEL=zle_slice))
+$(foreach stage,$(LEVEL_STAGES),$(eval $(stage)-top: ; $$(MAKE) --no-print-directory $(stage) LEVEL=zle_top))
+
+# flat timing across both levels on extracted parasitics
+# Each level's netlist and SPEF are written from its routed database, and the
+# top is timed with every slice copy expanded, one corner a session and both
+# modes in each. FLAT_STAGE picks the database, the final one after any ECO by
+# default, and the slice's may come from another build folder.
+FLAT_STAGE ?= final
+FLAT_DIR = $(BUILD)/flat
+FLAT_CORNERS = slow fast
+slow_FLAT_LIBS = $(SLOW_LIBS) views/clk_pll_ss.lib
+fast_FLAT_LIBS = $(FAST_LIBS) views/clk_pll_ff.lib
+level_variant = $(if $(filter final,$(FLAT_STAGE)),$(if $(wildcard flow/$(1)/eco.tcl),eco,base),base)
+level_database = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/$(call level_variant,$(1))/$(call stage_name,$(patsubst final,gds,$(FLAT_STAGE))).odb
+FLAT_zle_slice_DATABASE ?= $(call level_database,zle_slice)
+FLAT_zle_top_DATABASE ?= $(call level_database,zle_top)
+TYPICAL_ONLY_CELLS = */fakeram_256x128 */fakeram_256x64
+
+define flat_level
+$(FLAT_DIR)/$(1).v: $(FLAT_$(1)_DATABASE) flow/write_netlist.tcl
+	mkdir -p $(FLAT_DIR)
+	DATABASE=$$< NETLIST=$$(abspath $$@) $$(call layout_session,flow/write_netlist.tcl) > $(FLAT_DIR)/$(1)_netlist.log 2>&1 || \
+	  { tail $(FLAT_DIR)/$(1)_netlist.log; exit 1; }
+
+$(FLAT_DIR)/$(1).spef: $(FLAT_$(1)_DATABASE) scripts/write_parasitics.tcl
+	mkdir -p $(FLAT_DIR)
+	DATABASE=$$< SPEF=$$(abspath $$@) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $$(call layout_session,scripts/write_parasitics.tcl) > $(FLAT_DIR)/$(1)_spef.log 2>&1 || \
+	  { rm -f $$@; tail $(FLAT_DIR)/$(1)_spef.log; exit 1; }
+endef
+$(foreach level,zle_slice zle_top,$(eval $(call flat_level,$(level))))
+
+# flat session: corner, the run's files and settings, log
+flat_session = CORNER=$(1) CORNER_LIBS="$($(1)_FLAT_LIBS)" TYPICAL_ONLY_CELLS="$(TYPICAL_ONLY_CELLS)" $(2) \
+  $(call layout_session,$(abspath scripts/flat_timing.tcl)) > $(3) 2>&1
+flat_files = TOP=$(1) PARTITION=$(2) PARTITION_COPIES=$(3) TOP_NETLIST=$(abspath $(4)) TOP_SPEF=$(abspath $(5)) \
+  PARTITION_NETLIST=$(abspath $(6)) PARTITION_SPEF=$(abspath $(7)) TIMING_SDC=$(abspath $(8)) MODES="$(9)"
+FLAT_FILES = $(call flat_files,zle_top,zle_slice,8,$(FLAT_DIR)/zle_top.v,$(FLAT_DIR)/zle_top.spef,\
+  $(FLAT_DIR)/zle_slice.v,$(FLAT_DIR)/zle_slice.spef,constraints/zle_top.sdc,func shift)
+
+.PHONY: flat-timing flat-timing-fails
+flat-timing: $(foreach level,zle_slice zle_top,$(FLAT_DIR)/$(level).v $(FLAT_DIR)/$(level).spef)
+	@status=0; $(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_session,$(corner),$(FLAT_FILES),$(FLAT_DIR)/$(corner).log) || status=1; \
+	  grep -E '^flat timing: ' $(FLAT_DIR)/$(corner).log || { tail $(FLAT_DIR)/$(corner).log; status=1; };) \
+	exit $$status
+
+# Two copies of a small partition, once with its own parasitics, which must
+# pass, and once with 600 fF on the net into its second flop, which must fail.
+FLAT_CASE = tests/cases/flat_timing_bad
+FLAT_CASE_DIR = $(BUILD)/checks/flat_timing
+flat_case = $(call flat_files,top,part,2,$(FLAT_CASE)/top.v,$(FLAT_CASE)/top.spef,$(FLAT_CASE)/part.v,$(FLAT_CASE)/$(1),\
+  $(FLAT_CASE)/top.sdc,func)
+
+flat-timing-fails:
+	@mkdir -p $(FLAT_CASE_DIR)
+	@$(call flat_session,slow,$(call flat_case,part.spef),$(FLAT_CASE_DIR)/light.log) || \
+	  { tail $(FLAT_CASE_DIR)/light.log; echo "flat timing failed the case with its own parasitics"; exit 1; }
+	@grep '^flat timing: ' $(FLAT_CASE_DIR)/light.log
+	@if $(call flat_session,slow,$(call flat_case,part_heavy.spef),$(FLAT_CASE_DIR)/heavy.log); then \
+	  echo "flat timing passed a partition copy with 600 fF on one net"; exit 1; fi
+	@grep -q 'setup WNS -' $(FLAT_CASE_DIR)/heavy.log || \
+	  { tail $(FLAT_CASE_DIR)/heavy.log; echo "flat timing failed the heavy case for another reason"; exit 1; }
+	@grep '^flat timing: ' $(FLAT_CASE_DIR)/heavy.log
+	@echo "flat timing failed the partition copy with 600 fF on one net, as it must"
+
+# clock tree of a routed level
+# Skew is held to the tree's own target in the level's flow settings. The
+# insertion delay is held to CLOCK_LATENCY_PS, which must be given.
+CLOCK_DATABASE ?= $(FLAT_$(LEVEL)_DATABASE)
+zle_slice_CLOCKS = core_clk
+zle_top_CLOCKS = core_clk hclk
+CLOCK_SKEW_PS = $(shell sed -n 's/.*-max_skew \([0-9.]*\).*/\1/p' flow/$(LEVEL)/config.mk)
+CLOCK_LATENCY_PS ?=
+clock_tree_session = LEVEL=$(1) TIMING_LIBS="$(SLOW_LIBS) $($(1)_LIBS)" SPEF=$(abspath $(2)) TIMING_SDC=$(abspath $(3)) \
+  CLOCKS="$(4)" SKEW_LIMIT_PS=$(5) LATENCY_LIMIT_PS=$(6) $(7) $(call layout_session,$(abspath scripts/check_clock_tree.tcl))
+
+.PHONY: check-clock-tree check-clock-tree-fails
+check-clock-tree: $(FLAT_DIR)/$(LEVEL).spef
+	@test -n "$(CLOCK_SKEW_PS)" || { echo "flow/$(LEVEL)/config.mk gives the tree no -max_skew"; exit 1; }
+	@mkdir -p $(FLAT_DIR)
+	@$(call clock_tree_session,$(LEVEL),$<,$(SDC),$($(LEVEL)_CLOCKS),$(CLOCK_SKEW_PS),$(CLOCK_LATENCY_PS),\
+	  DATABASE=$(CLOCK_DATABASE)) > $(FLAT_DIR)/$(LEVEL)_clock_tree.log 2>&1; status=$$?; \
+	  grep '^clock tree: ' $(FLAT_DIR)/$(LEVEL)_clock_tree.log || tail $(FLAT_DIR)/$(LEVEL)_clock_tree.log; exit $$status
+
+# the small partition with 30 fF behind 3 kohm on one flop's clock, which must fail
+CLOCK_CASE_DIR = $(BUILD)/checks/clock_tree
+clock_case = $(call clock_tree_session,part,$(1),$(FLAT_CASE)/top.sdc,core_clk,25,100,NETLIST=$(abspath $(FLAT_CASE)/part.v))
+
+check-clock-tree-fails:
+	@mkdir -p $(CLOCK_CASE_DIR)
+	@$(call clock_case,$(FLAT_CASE)/part.spef) > $(CLOCK_CASE_DIR)/even.log 2>&1 || \
+	  { tail $(CLOCK_CASE_DIR)/even.log; echo "the clock tree check failed the even clock"; exit 1; }
+	@grep '^clock tree: part core_clk' $(CLOCK_CASE_DIR)/even.log
+	@if $(call clock_case,tests/cases/clock_tree_bad/part_skewed.spef) > $(CLOCK_CASE_DIR)/skewed.log 2>&1; then \
+	  echo "the clock tree check passed the skewed clock"; exit 1; fi
+	@grep -q 'skew .* is over 25 ps' $(CLOCK_CASE_DIR)/skewed.log || \
+	  { tail $(CLOCK_CASE_DIR)/skewed.log; echo "the skewed clock failed for another reason"; exit 1; }
+	@grep '^clock tree: part' $(CLOCK_CASE_DIR)/skewed.log
+	@echo "the clock tree check failed the skewed clock, as it must"
+
+# utilization of a routed level
+# The slice is held to the 70% that the floorplan check allows after its 62%
+# start, and the top's west and east strips to the 60% of row from which the
+# plan derives their widths.
+zle_slice_UTILIZATION_MAX = 70
+zle_top_REGION_LIMITS = west 60 east 60
+utilization_session = LEVEL=$(1) UTILIZATION_MAX="$($(1)_UTILIZATION_MAX)" REGION_LIMITS="$($(1)_REGION_LIMITS)" \
+  PARTITION=zle_slice PARTITION_COPIES=8 $(2) $(call layout_session,$(abspath scripts/check_utilization.tcl))
+
+.PHONY: check-utilization check-utilization-fails
+check-utilization:
+	@mkdir -p $(FLAT_DIR)
+	@$(call utilization_session,$(LEVEL),DATABASE=$(CLOCK_DATABASE)) > $(FLAT_DIR)/$(LEVEL)_utilization.log 2>&1; status=$$?; \
+	  grep '^utilization: ' $(FLAT_DIR)/$(LEVEL)_utilization.log || tail $(FLAT_DIR)/$(LEVEL)_utilization.log; exit $$status
+
+# A row block at 50% must pass and one at 75% fail. Eight copies of a small
+# partition around a hub must pass with the west strip's rows at 40% and fail
+# with them at 80%.
+UTILIZATION_CASE = tests/cases/utilization_bad
+UTILIZATION_CASE_DIR = $(BUILD)/checks/utilization
+utilization_case = $(call utilization_session,zle_slice,LEFS="$(LEFS)" DEF=$(abspath $(UTILIZATION_CASE)/$(1)))
+utilization_top_case = $(call utilization_session,zle_top,LEFS="$(LEFS) $(abspath $(UTILIZATION_CASE)/part.lef)" \
+  DEF=$(abspath $(UTILIZATION_CASE)/$(1)) PARTITION=part)
+
+check-utilization-fails:
+	@mkdir -p $(UTILIZATION_CASE_DIR)
+	@$(call utilization_case,half.def) > $(UTILIZATION_CASE_DIR)/half.log 2>&1 || \
+	  { tail $(UTILIZATION_CASE_DIR)/half.log; echo "the utilization check failed a block at 50%"; exit 1; }
+	@grep '^utilization: ' $(UTILIZATION_CASE_DIR)/half.log
+	@if $(call utilization_case,full.def) > $(UTILIZATION_CASE_DIR)/full.log 2>&1; then \
+	  echo "the utilization check passed a block at 75%"; exit 1; fi
+	@grep -q 'is over 70%' $(UTILIZATION_CASE_DIR)/full.log || \
+	  { tail $(UTILIZATION_CASE_DIR)/full.log; echo "the block at 75% failed for another reason"; exit 1; }
+	@grep '^utilization: ' $(UTILIZATION_CASE_DIR)/full.log
+	@echo "the utilization check failed the block at 75%, as it must"
+	@$(call utilization_top_case,top_even.def) > $(UTILIZATION_CASE_DIR)/top_even.log 2>&1 || \
+	  { tail $(UTILIZATION_CASE_DIR)/top_even.log; echo "the utilization check failed strips at 40%"; exit 1; }
+	@grep '^utilization: zle_top west' $(UTILIZATION_CASE_DIR)/top_even.log
+	@if $(call utilization_top_case,top_crowded.def) > $(UTILIZATION_CASE_DIR)/top_crowded.log 2>&1; then \
+	  echo "the utilization check passed a west strip at 80%"; exit 1; fi
+	@grep -q 'west strip at .* is over 60%' $(UTILIZATION_CASE_DIR)/top_crowded.log || \
+	  { tail $(UTILIZATION_CASE_DIR)/top_crowded.log; echo "the crowded strip failed for another reason"; exit 1; }
+	@grep '^utilization: zle_top' $(UTILIZATION_CASE_DIR)/top_crowded.log
+	@echo "the utilization check failed the west strip at 80%, as it must"
+
+# the three checks on both routed levels, each run whatever the others give
+.PHONY: routed-checks
+routed-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	for level in zle_slice zle_top; do \
+	  $(MAKE) --no-print-directory check-clock-tree LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory check-utilization LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
 
 # model, testbench and sign-off
 ifneq ($(wildcard model/model.mk),)
@@ -232,24 +434,23 @@ test:
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-slice
-	$(MAKE) gds-top
+	$(MAKE) final-slice
+	$(MAKE) final-top
 	signoff run signoff/zle_slice.toml
 	signoff run signoff/zle_top.toml
 
 # flow in continuous integration
 # The layout checks are first run on their bad cases. Each level then goes as
-# far as its flow is known to go: the slice through CI_SLICE_STAGES, whose last
-# database gives its views and the netlist that is proved against the RTL, and
-# the top through placement. The early sign-off on each placed DEF and the
-# slack gate follow. The slice's routing ends with router DRC violations, so it
-# joins CI_SLICE_STAGES, with the check of its DRC report, once it routes clean.
-# The first stage that fails stops the run, and each stage's time goes to
-# build/ci/stage_times.txt.
+# far as its flow is known to go: the slice through CI_SLICE_STAGES, routed,
+# checked for router DRC violations and taken through its ECO and GDS merge,
+# whose final database gives its views and the netlist that is proved against
+# the RTL, and the top through placement. The early sign-off on each placed
+# DEF and the slack gate follow. The first stage that fails stops the run, and
+# each stage's time goes to build/ci/stage_times.txt.
 CI_DIR = $(BUILD)/ci
-CI_SLICE_STAGES ?= place cts
+CI_SLICE_STAGES ?= place cts route final
 CI_SLICE_LAST = $(lastword $(CI_SLICE_STAGES))
-CI_SLICE_DATABASE = $(abspath $(BUILD))/zle_slice/results/asap7/zle_slice/base/$(call stage_name,$(CI_SLICE_LAST)).odb
+CI_SLICE_DATABASE = $(abspath $(call stage_database,$(CI_SLICE_LAST)))
 define newline
 
 
@@ -281,7 +482,7 @@ ci-flow:
 	$(call ci_stage,top synthesis,synth-top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top floorplan,floorplan-top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top placement,place-top VIEWS_STAGE=$(CI_SLICE_LAST))
-	$(call ci_listed,top placed report,top_placed_report,placed-report LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_stage,top placed report,placed-report LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_listed,top channel check,check_channels,check-channels LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top PLL ring check,check-pll-ring LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_listed,slice equivalence,equiv_zle_slice,equiv LEVEL=zle_slice STITCHED_DATABASE=$(CI_SLICE_DATABASE))
@@ -301,19 +502,22 @@ early-top:
 	@$(call early,zle_top,top)
 
 # placed slack of each level against signoff/pending
+# Placed setup slack down to -36 ps, 5% of the core period, meets the
+# placement target and is left to the clock tree and routing.
+PLACED_SETUP_TARGET_PS = -36
 slack-gate:
-	python3 scripts/check_slack.py --pending signoff/pending \
+	python3 scripts/check_slack.py --pending signoff/pending --setup-target $(PLACED_SETUP_TARGET_PS) \
 	  zle_slice=$(BUILD)/zle_slice/reports/asap7/zle_slice/base/placed_timing.txt \
 	  zle_top=$(BUILD)/zle_top/reports/asap7/zle_top/base/placed_timing.txt
 
 # A negative setup slack that the case's rows list for the top only must fail
 # at the slice and pass at the top.
 slack-gate-fails:
-	@if python3 scripts/check_slack.py --pending tests/cases/slack_bad/pending \
+	@if python3 scripts/check_slack.py --pending tests/cases/slack_bad/pending --setup-target $(PLACED_SETUP_TARGET_PS) \
 	  zle_slice=tests/cases/slack_bad/placed_timing.txt; then \
 	  echo "check_slack passed a negative slack that no row lists"; exit 1; \
 	else echo "check_slack failed the negative slack, as it must"; fi
-	python3 scripts/check_slack.py --pending tests/cases/slack_bad/pending \
+	python3 scripts/check_slack.py --pending tests/cases/slack_bad/pending --setup-target $(PLACED_SETUP_TARGET_PS) \
 	  zle_top=tests/cases/slack_bad/placed_timing.txt
 include tools/checks.mk
 

@@ -138,9 +138,8 @@ if {$mode eq "func"} {
 # while it is low and lets it fall when it rises, which the bus sees at its
 # next edge, as it sees the pin itself. The release is timed from the last
 # stage, as an ordinary path on its clock to the core reset's root stage and
-# to the fabric registers. In shift and
-# capture the pins drive the resets through the bypass and are held steady
-# while the clocks run.
+# to the fabric registers. In shift and capture the pins drive the resets
+# through the bypass and are held steady while the clocks run.
 set_input_delay 0 -clock $core_clock [get_ports rst_n]
 set_false_path -from [get_ports rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
@@ -169,6 +168,14 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks $core_clock]
 # fabric's own two stages, so no path from ref_clk to hclk is timed.
 if {$mode eq "func"} {
   set_false_path -from [get_clocks ref_clk] -to [get_clocks hclk]
+}
+
+# The lock counter's flops close the last core scan chain, so in function
+# the core clock reaches their scan inputs, which is its only path to
+# ref_clk. scan_en holds those flops on their data inputs in function, so the
+# path is not timed.
+if {$mode eq "func"} {
+  set_false_path -from [get_clocks $core_clock] -to [get_clocks ref_clk]
 }
 
 # on-chip variation

@@ -3,7 +3,11 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE)

@@ -8,7 +8,11 @@ read_db $::env(DATABASE)
 set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 read_sdc $::env(VIEWS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # timing view of one corner
 write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $::env(CELL_NAME) $::env(LIBERTY)

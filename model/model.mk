@@ -9,7 +9,6 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16
 # and the error that the run must report, or nothing when it must pass
 define model_run
 	@echo "model: $(1)"
-	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt package rumur)"; exit 1; }
 	@test -f $(2) || { echo "model: $(2) is missing, so $(1) cannot run"; exit 1; }
 	@mkdir -p $(MODEL_BUILD)
 	@cp $(2) $(MODEL_BUILD)/$(1).m
@@ -48,14 +47,20 @@ MODEL_TRACE_OPTIONS := --threads 1
 MODEL_PIPELINE_OPTIONS := $(MODEL_RUN_OPTIONS) --deadlock-detection off
 MODEL_PIPELINE_TRACE := $(MODEL_TRACE_OPTIONS) --deadlock-detection off
 
-.PHONY: model model-messages model-pipeline
+.PHONY: model model-messages model-pipeline model-tools
+
+# The checker comes from the Debian package rumur, which a new build machine
+# lacks.
+model-tools:
+	@command -v rumur > /dev/null || { echo "model: rumur is missing; install the Debian package rumur (apt-get install rumur)"; exit 1; }
+	@command -v $(MODEL_CC) > /dev/null || { echo "model: the C compiler $(MODEL_CC) is missing"; exit 1; }
 
 # one run at a time, so that the thread count holds under make -j
 model:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory model-messages
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory model-pipeline
 
-model-messages:
+model-messages: model-tools
 	$(call model_run,messages,$(MODEL_MESSAGES),,$(MODEL_RUN_OPTIONS),)
 	$(call model_run,messages_flush,$(MODEL_MESSAGES),FLUSH=true PROGRESS=false,$(MODEL_RUN_OPTIONS),)
 	$(call model_run,messages_flush_one_slot,$(MODEL_MESSAGES),FLUSH=true HOST_SLOTS=1,$(MODEL_RUN_OPTIONS),)
@@ -70,7 +75,7 @@ model-messages:
 	$(call model_run,messages_one_chunk_deadlock,$(MODEL_MESSAGES),CHUNKS=1,$(MODEL_TRACE_OPTIONS),deadlock)
 	$(call model_run,messages_one_chunk_progress,$(MODEL_MESSAGES),CHUNKS=1 HOST_SLOTS=1,$(MODEL_RUN_OPTIONS) --deadlock-detection off,every outstanding request can complete)
 
-model-pipeline:
+model-pipeline: model-tools
 	$(call model_run,pipeline,$(MODEL_PIPELINE),,$(MODEL_PIPELINE_OPTIONS),)
 	$(call model_run,pipeline_without_whole_vector_bypass,$(MODEL_PIPELINE),WHOLE_VECTOR_BYPASS=false,$(MODEL_PIPELINE_TRACE),pattern read returns a stale value)
 	$(call model_run,pipeline_without_whole_vector_bypass_writes,$(MODEL_PIPELINE),WHOLE_VECTOR_BYPASS=false HOST_READS=false,$(MODEL_PIPELINE_TRACE),every line reads as the reference memory)

@@ -254,9 +254,13 @@ def check(level, config_path, def_path, lef_paths):
     if len(planes) != 4 or len(metas) != 4 or len(dictionary) != 1:
         misses.append("found %d plane, %d meta and %d dictionary SRAMs, not 4, 4 and 1" % (len(planes), len(metas), len(dictionary)))
     else:
+        # A column's two SRAMs share their x and stand at most two row halos
+        # apart, which leaves a strip free of rows between them.
+        column_gap = 2 * halo_y + 0.01
         columns = []
         for (plane_box, plane_orient, plane), (meta_box, meta_orient, meta) in zip(planes, metas):
-            stacked = abs(plane_box[0] - meta_box[0]) < 0.01 and (abs(plane_box[1] - meta_box[3]) < 0.01 or abs(meta_box[1] - plane_box[3]) < 0.01)
+            gap = max(plane_box[1] - meta_box[3], meta_box[1] - plane_box[3])
+            stacked = abs(plane_box[0] - meta_box[0]) < 0.01 and -0.01 < gap < column_gap
             if not stacked or PIN_EDGE.get(plane_orient) != PIN_EDGE.get(meta_orient):
                 misses.append("%s and %s do not stand in one column facing one way" % (plane, meta))
             columns.append((plane_box[0], PIN_EDGE.get(plane_orient), plane))

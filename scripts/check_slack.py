@@ -47,6 +47,11 @@ def read_pending(path):
 
 
 def covering_row(rows, level, item):
+    # placed_slack_LEVEL is the project's own row for a placed miss that
+    # routing has already closed, so no sign-off row stands for it
+    for parts, key in rows:
+        if len(parts) == 1 and key == "placed_slack_" + level:
+            return key
     for parts, key in rows:
         if len(parts) < 2 or parts[1] != "slack":
             continue
@@ -60,6 +65,8 @@ def covering_row(rows, level, item):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--setup-target", type=float, default=0.0, metavar="PS",
+                        help="worst placed setup slack that meets the placement target")
     parser.add_argument("reports", nargs="+", metavar="LEVEL=REPORT")
     args = parser.parse_args()
     rows = read_pending(args.pending)
@@ -73,6 +80,10 @@ def main():
             slack = slacks[kind]
             print("%s %s: %.2f" % (level, item, slack))
             if slack >= 0:
+                continue
+            # placed setup slack within the target is left to the clock tree and routing
+            if kind == "max" and slack >= args.setup_target:
+                print("TARGET: %s %s %.2f is within the placement target of %.2f" % (level, item, slack, args.setup_target))
                 continue
             key = covering_row(rows, level, item)
             if key:

@@ -2,7 +2,7 @@ include = "signoff/zle_slice.limits.toml"
 design = "designs/zle_slice.json"
 
 [files]
-synth = "build/zle_slice/synth/zle_slice.v"
+synth = "build/zle_slice/synth.v"
 def = "build/zle_slice/final.def"
 gds = "build/zle_slice/final.gds"
 
@@ -73,6 +73,8 @@ model = ["views/fakeram_256x64.sv"]
 
 [[macro]]
 name = "clk_pll"
+lef = "views/clk_pll.lef"
+lib = { slow = "views/clk_pll_ss.lib", typical = "views/clk_pll_tt.lib", fast = "views/clk_pll_ff.lib" }
 model = ["views/clk_pll.sv"]
 
 [[inserted]]

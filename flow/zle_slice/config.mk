@@ -63,4 +63,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -buf_l
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/zle_slice/route_pre.tcl
+
 export SKIP_REPORT_METRICS ?= 0

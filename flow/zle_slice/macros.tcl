@@ -47,7 +47,15 @@ set column_x [list \
   [expr {$core_x1 - $width}]]
 set column_orient {R180 MX R180 MX}
 set plane_y [expr {$core_y1 - $plane_height}]
-set meta_y [expr {$plane_y - $meta_height}]
+
+# The meta and plane SRAMs of a column stand two row halos apart, which
+# leaves a strip free of rows between them. Over the SRAMs M6 is the only
+# horizontal layer, and the strip lets M2 and M4 carry the read data and tag
+# nets of the inner columns across the pair of backs. Abutted, the meta
+# SRAM's first read data pin, 48 nm under its top edge, would also sit
+# closer to the plane SRAM's obstruction than the 72 nm of wide M4.
+set column_gap [expr {2 * $::env(MACRO_ROWS_HALO_Y)}]
+set meta_y [expr {$plane_y - $column_gap - $meta_height}]
 foreach plane $planes meta $metas x $column_x orient $column_orient {
   place_macro -macro_name $plane -location [list $x $plane_y] -orientation $orient
   place_macro -macro_name $meta -location [list $x $meta_y] -orientation $orient

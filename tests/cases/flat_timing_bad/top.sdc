@@ -1,0 +1,8 @@
+create_clock -name core_clk -period 714 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_input_delay -clock core_clk 100 [get_ports d]
+set_output_delay -clock core_clk 100 [get_ports q]
+set_load 4 [all_outputs]
