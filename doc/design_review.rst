@@ -31,12 +31,12 @@ Plan
      - After reset the meta SRAMs hold random valid and dirty bits. The first miss writes back a garbage victim over another page's vector, and a four-state simulation shows unknown response valids. Unloaded dictionary entries compare as unknown.
      - high
      - After every core reset each slice sweeps its 256 sets, writing invalid meta words and a zero dictionary, and returns no credit until the sweep ends.
-     - ``make sim-unknowns`` found no unknown control output in 54,941 samples, on the 32-entry RTL. The testbench run ``resets`` passes an access in the first cycle after the reset.
+     - ``make sim-unknowns`` found no unknown control output in 54,941 samples, on the RTL of commit b508959. The testbench runs ``resets`` and ``first_access`` pass an access in the first cycle after each reset.
    * - DR-4
      - In shift the second stage of the ``hresetn`` synchronizer sits on a chain, and a shifted 0 resets the fabric domain. The core reset also depends on the PLL lock, which is unknown with the PLL bypassed.
      - high
      - With ``scan_mode`` set each reset comes straight from its pin and the lock term is ignored. Synchronizer stages are kept off the chains.
-     - ``make scan-shift`` passes on the slice (four chains, zeros and ones, one capture). The top's chains are not stitched yet, so its synchronizer stages are not yet shown to stay off them.
+     - Open. ``make scan-shift`` passes on the slice (four chains, zeros and ones, one capture). The top's four chains are stitched per domain with every synchronizer stage off them (run top-07), but no shift simulation runs through them yet.
    * - DR-5
      - While the core is in reset, an AHB write to a core register waits for an acknowledge that never comes, and the bus hangs. After ``hresetn`` alone, a toggle handshake replays a phantom write or loses the first one.
      - high
@@ -51,17 +51,17 @@ Plan
      - Two slices' port corners meet at each hub corner. With the first slice interface one channel arm took about 760 nets against 770 tracks, 578 after the router's adjustment, and a detour through the strips would add 400 to 600 um to latency stages.
      - high
      - The slice interface is cut to 384 signal pins, 192 on each port edge, by narrow separate lanes, 64-bit vector beats, grants and completions on the response lanes, and bases added in the top. No arm carries more than 384 slice nets, within the cap of 450.
-     - Open. ``scripts/check_channels.py`` on the placed top (run ci-01) finds 190 to 194 pins on every slice edge and 345 to 385 nets on the arms between slices, but 787 to 1,910 nets on the four lane arms between the hub and the strips, which is listed in ``signoff/pending``. Global routing has not been run.
+     - Open. ``scripts/check_channels.py`` on the placed top (run top-06) finds 190 to 194 nets on the arms between slices and 409 on the east lane arm, but 499, 936 and 525 on the west, north and south lane arms, which is listed in ``signoff/pending``. A first global route, on the RTL before top-06 (7,524 nets on the east arm), overflowed by 1.6 million tracks in a band from the hub to the east strip (run top-07).
    * - DR-8
      - With one request lane per slice, a read and a write to the same slice in one cycle (1 in 8 under spread traffic) lose a slot that is never made up, so each acceptance rate settles near 0.94.
      - medium
      - Separate read and write lanes, which can both enqueue in one cycle.
-     - Open. The testbench run ``workload`` gives a read acceptance of 1.000 and a write acceptance of 0.839, listed in ``signoff/pending``.
+     - The testbench run ``workload`` gives a read and a write acceptance of 1.000 (run slice-06), where completions had waited behind read responses in the top's response queue until the slice held them apart.
    * - DR-9
      - Every write took a write buffer entry at ingress, zero and pattern writes too. Misses hold entries for about 40 cycles, so at 30% write misses write acceptance falls to about 0.91.
      - medium
      - Only a write whose eight words differ takes an entry, and a pattern write that turns real is rebuilt from its value. The specification states the miss rate that 16 entries carry (under a fifth of real writes).
-     - Open. The testbench run ``wbuf_miss`` gives a write acceptance of 0.596 with 16% of real writes missing, listed in ``signoff/pending``. Write buffer entries live about 21 cycles, longer than the plan assumed.
+     - Open. The testbench run ``wbuf_miss`` gives a write acceptance of 0.608 with 16.6% of real writes missing, and 0.8175 with none missing, listed in ``signoff/pending``. An entry lives 21.1 cycles on average, about 11.7 of them in the top, and each miss adds about 40, where 16 entries carry a write a cycle only under 16.3 (run slice-06). About 24 entries would be needed, which changes the plan's write buffer and east strip.
    * - DR-10
      - A core reset with ten media requests outstanding leaves them at the controller. A stale response with a reused tag is installed as a fill, and stale credit returns let the unit send more requests than the controller can hold.
      - medium
@@ -71,7 +71,7 @@ Plan
      - Counted bottom-up, the top holds about 12,500 flops and 40,000 cells against the target of 32,000, and the write buffer does not fit an 18 um east strip with its nets.
      - medium
      - The specification carries the bottom-up count. The buffer is bit-sliced along the east edge beside the media data pins, the east strip is 32 um, and the die is derived again at about 565 um.
-     - Open. The first synthesis (run ci-01) gives the top 82,555 cells and 31,062 flops of its own, twice the bottom-up estimate. The east strip was 39.5% used when placed on estimated slice views (run top-04).
+     - Open. The top synthesizes to 89,989 cells and 33,281 flops of its own (run top-06), more than twice the bottom-up estimate. The east strip is 40 um, since its cells came to about 7,200 um2 beside 295 um of media data pins, and the die is 587.8 um.
 
 Later changes
 -------------
@@ -104,7 +104,7 @@ Later changes
      - The partners on the core clock had neither the core clock nor the core reset, so their port registers could not be timed against the unit's and the reset shared for DR-10 had no source.
      - high
      - The outputs ``core_clk_out`` and ``core_rst_n_out``. Balancing ``core_clk_out`` to the port registers' mean arrival is a clock tree step that is not done yet.
-     - Open. Every testbench run clocks and resets its partners from these outputs and passes. The clock tree does not balance ``core_clk_out`` yet, and the placed top times it with a hold miss of 8 ps, listed in ``signoff/pending``.
+     - Open. Every testbench run clocks and resets its partners from these outputs and passes. After the clock tree, which taps ``core_clk_out`` near the port registers' mean arrival, hold holds with +65.6 ps slow and +49.8 ps fast, and setup misses by 62 ps at the slow corner, where the output delay compares the forwarded clock's falling edge with the next rising edge (run top-07). The placed top, with ideal clocks, still shows the 8 ps hold miss listed in ``signoff/pending``.
    * - DR-16
      - After a core reset the host ports reopened when the sweep ended, before firmware had reloaded the dictionary. A read of a pattern line then met a zero entry and returned the wrong data.
      - high

@@ -285,7 +285,7 @@ Floorplan
 Slice
 ~~~~~
 
-Each way's plane SRAM (16.72 x 84 um) and meta SRAM (16.72 x 42 um) form one column 126 um tall. The four columns stand in two mirrored pairs, with their pins facing across a logic channel, and the dictionary SRAM sits beside the port corner because it is the last read on the elided read path. The slice's 384 signal pins and its clock pin sit at one corner, 192 on each of the two edges that meet there. The utilization counts the SRAMs' area, as the floorplan step does.
+Each way's plane SRAM (16.72 x 84 um) and meta SRAM (16.72 x 42 um) form one column 128.16 um tall, with a strip of 2.16 um (two row halos) between them. The strip lets M2 and M4 carry the inner columns' read data and tag nets across the backs of a pair, since M6 is the only horizontal layer over the SRAMs, and keeps the meta SRAM's first read data pin clear of the plane SRAM's M4 obstruction. The four columns stand in two mirrored pairs, with their pins facing across a logic channel, and the dictionary SRAM sits beside the port corner because it is the last read on the elided read path. The slice's 384 signal pins and its clock pin sit at one corner, 192 on each of the two edges that meet there. The utilization counts the SRAMs' area, as the floorplan step does.
 
 .. list-table:: Slice side (estimate)
    :header-rows: 1
@@ -308,7 +308,7 @@ Each way's plane SRAM (16.72 x 84 um) and meta SRAM (16.72 x 42 um) form one col
    * - side
      - 564 rows of 0.27 um = 152.28 um, at 62.0% utilization
    * - column fit
-     - 152.28 - 126 = 26.3 um of height left for the rows above and below the columns and their halos
+     - 152.28 - 128.16 = 24.1 um of height left for the rows above and below the columns and their halos
    * - width fit
      - 5 x 16.72 = 83.6 um of SRAM width, leaving 68.7 um for the logic channels
 
@@ -385,6 +385,8 @@ Pins on the west and east edges use M4 and M6, and pins on the south edge use M5
      - 34 um
      - The rest of the square outline, 52 + 32 - 50 = 34 um. It holds the register block and 165 pins (86 AHB-Lite, ``hclk``, ``hresetn``, ``rst_n``, ``scan_mode``, ``scan_en``, 72 scan pins, ``core_clk_out`` and ``core_rst_n_out``), which need 165 / 18.2 = 9 um of edge.
 
+The east strip is built 40 um wide. At placement its cells (write buffer, response buffers and media port registers) came to about 7,200 um2, which at 60% beside the 295 um of media data pins needs 40 um (run top-06). With the slice's abstract of 157.3 um and the west strip at 52.1 um, the die is 587.8 um square.
+
 The data bits of the host and media ports are placed toward the north end of their edges, beside the corridor.
 
 Channels
@@ -413,7 +415,7 @@ A channel arm is the part of a channel between two slots. An arm between two sli
 
 No arm may carry more than 450 nets, 78% of its adjusted tracks, to leave room for the detours of the router and for the clock and scan nets to the slices.
 
-The lanes between the hub and the strips take the single-edge arms: the host lanes the arm between the west and south-west slots, the expansion lanes the arm between the north-west and north slots, the media lanes the arm between the north-east and east slots, and the register lanes the arm between the south-east and south slots.
+The lanes between the hub and the strips take the single-edge arms: the host lanes the arm between the west and south-west slots, the expansion lanes the arm between the north-west and north slots, the media lanes the arm between the north-east and east slots, and the register lanes the arm between the south-east and south slots. Media port 1's request lane is the exception: it leaves the hub through the arm between the north-west and north slots and runs along the north strip to a landing register at its east end, since the media arm could not carry both ports' lanes (run top-06).
 
 PLL
 ~~~

@@ -145,7 +145,7 @@ The channel check at first stopped on the slots, which it could not put into thr
    * - east lane, slots (2, 1) to (2, 2)
      - 1,910
 
-The equivalence proof of the synthesized slice gave no answer within its 1,200 s budget, and eqcheck asked for the reset to be named. The netlist written from the clock-tree database was therefore not compared. A second try with ``rst_n`` named as the reset, held for 3 cycles, also ended without an answer after 1,009 s, with 354 registers of the reference unknown and 60 compared points resting on registers without a partner. The reference was written with warnings of reads past the end of ``wr_issued_q`` and ``wr_done`` in the request queue. On the earlier sources of a trial build (26,721 cells, 9,275 flops) both proofs passed, in 16 s and 19 s.
+The equivalence proof of the synthesized slice gave no answer within its 1,200 s budget, and the equivalence checker asked for the reset to be named. The netlist written from the clock-tree database was therefore not compared. A second try with ``rst_n`` named as the reset, held for 3 cycles, also ended without an answer after 1,009 s, with 354 registers of the reference unknown and 60 compared points resting on registers without a partner. The reference was written with warnings of reads past the end of ``wr_issued_q`` and ``wr_done`` in the request queue. On the earlier sources of a trial build (26,721 cells, 9,275 flops) both proofs passed, in 16 s and 19 s.
 
 The slice's early sign-off failed on ``sdc``. Its configuration gives no port budget for ``scan_out`` in the function mode, nor for ``scan_in`` and ``scan_out`` in the shift mode, and the stitched chains now drive these ports. The top's early sign-off passed all five of its checks (SIGNOFF PARTIAL), with 31,022 scan pins not yet driven, since the top's chains are not stitched.
 
