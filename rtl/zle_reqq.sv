@@ -439,7 +439,7 @@ module zle_reqq
       .clk(clk),
       .enable(alloc_here),
       .test_enable(scan_en),
-      .d({wr_in_op_q, wr_in_payload_q[46:0]}),
+      .d({wr_in_op_q, wr_in_payload_q[WBUF_IDX_W + HOST_TAG_W + SLICE_ADDR_W - 1:0]}),
       .q(wr_fixed_q[i])
     );
 
