@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a stage that a run of the partition ``zle_slice`` reached in the flow, at the slow corner (SS, 0.63 V, 100 C) with the constraints of the function mode, 5% derates on cells and nets and the setup and hold uncertainty included. Slack before the clock tree is taken with ideal clocks, and after it with the tree's own delays. Paths that start or end at an SRAM rest on its typical-only Liberty with a 10% derate, so every slack figure here is an estimate. Routing has not been run yet, so overflow and DRC count are not measured. Area is the placed standard-cell area, taps and repair buffers included, and leaves out the nine SRAMs (9,129 um2).
+Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of the top (top-NN) reached in the flow, at the slow corner (SS, 0.63 V, 100 C) with the constraints of the function mode, 5% derates on cells and nets and the setup and hold uncertainty included. Slack before the clock tree is taken with ideal clocks, after it with the tree's own delays, after routing with the flow's extraction, and in a sign-off row as the sign-off command measured it. Paths that start or end at an SRAM rest on its typical-only Liberty with a 10% derate, and the top's rest on the slice's views, so every slack figure here is an estimate. Overflow is the global route's, at the first routes and after repair, and DRC is the detailed router's count. Area is the placed standard-cell area, taps and repair buffers included, and leaves out the nine SRAMs (9,129 um2) unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,66 @@ Each row is a stage that a run of the partition ``zle_slice`` reached in the flo
      - not run
      - as ci-01
      - `ci-02 <ci-02-ci-rehearsal.rst>`_
+   * - slice-06
+     - placed
+     - -22.1
+     - -0.04
+     - not given
+     - not routed
+     - not run
+     - 16,906 (with SRAMs)
+     - `slice-06 <slice-06-pipelined-tables.rst>`_
+   * - slice-07 (I)
+     - sign-off
+     - +33.1
+     - 0.0
+     - +10.2
+     - 49, 42 gcell edges
+     - 0
+     - 8,355
+     - `slice-07 <slice-07-route-signoff.rst>`_
+   * - slice-07 (J)
+     - GDS, views
+     - +18.8
+     - 0.0
+     - +10.1
+     - 353, 315 gcell edges
+     - 0
+     - about 8,466
+     - `slice-07 <slice-07-route-signoff.rst>`_
+   * - top-06
+     - placed
+     - -945.1
+     - -909.9
+     - -8.0
+     - not routed
+     - not run
+     - not given
+     - `top-06 <top-06-reset-tree-east-pins.rst>`_
+   * - top-07
+     - GDS (routing failed)
+     - -2,132.7
+     - -10,893
+     - -20.3
+     - 1,602,257 tracks
+     - 1,104,599
+     - not given
+     - `top-07 <top-07-first-route.rst>`_
+   * - top-08
+     - global route (stopped on congestion)
+     - -2,670.7 (clock tree)
+     - -5,380.7
+     - not given
+     - 101,667 tracks
+     - not run
+     - not given
+     - `top-08 <top-08-tree-global-route.rst>`_
+   * - top-09
+     - testbench only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not given
+     - `top-09 <top-09-write-buffer-depth.rst>`_

@@ -1,0 +1,38 @@
+top-09: write buffer depth against write acceptance with misses
+===============================================================
+
+slice-06 measured a mean write buffer entry life of 21.1 cycles in the testbench run ``wbuf_miss``, where 16 entries carry a write a cycle only under 16.3, and estimated that about 24 entries would be needed. The estimate was tested by building the unit with other values of ``zle_pkg::WBUF_ENTRIES`` in a copy of commit d0d056c's sources (before that commit, the request queue took its entries' fixed field at the width of a 16-entry index, which d0d056c corrects). Each size ran ``tb/run.sh`` with seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - ``wbuf_miss`` write acceptance (miss rate)
+     - ``workload`` write acceptance
+     - ten runs
+   * - 16
+     - 0.6080 (0.166)
+     - 1.0000
+     - 9 pass, ``wbuf_miss`` fails
+   * - 20
+     - 0.7010 (0.153)
+     - 1.0000
+     - 8 pass, ``wbuf_miss`` and ``random`` fail
+   * - 24
+     - 0.7440 (0.154)
+     - 1.0000
+     - 9 pass, ``wbuf_miss`` fails
+   * - 32
+     - 0.7735 (0.159)
+     - 1.0000
+     - 9 pass, ``wbuf_miss`` fails
+   * - 64
+     - 0.7930 (0.160)
+     - not run
+     - not run
+
+More entries do not bring the rate near 0.98. Counters added to a copy of ``zle_ingress`` showed every cycle in which the host write port was held off waiting for a write buffer credit, none for a lane credit, and an entry life that grows with the buffer (about 28.7 cycles at 24 entries and 70.9 at 64, with 58 of 64 entries busy on average). The entries queue behind a slower drain further on. With no vector misses at all the rate is 0.892 at 24 entries and 0.921 at 64. The drain has not been found yet. The write buffer's single read port, which the two media ports take in turn a cycle each, is the first suspect.
+
+An entry costs 513 flops (512 data flops and a busy bit) and 8 clock gates. ``zle_wbuf`` alone, synthesized at the slow corner with RVT cells only, grew from 14,562 cells at 16 entries to 21,340 at 24, so that figure is an estimate.
+
+Extra seeds of the ``random`` run also failed at every size, 16 included (seed 23 of 22 seeds at 16 entries), each on a written-back vector that differs from the reference model's. In the traced case a pattern write to a line is accepted, the page's vector is written back without it, and the write completes after the page has been filled again, so the next writeback carries it. The reference model applies a zero or pattern write at once when nothing else is outstanding on its line, and the RTL lets such a write wait through an eviction. The Interface document (Ordering and collisions) does not yet say which is right.
