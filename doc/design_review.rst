@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of the unit was reviewed against its targets before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries, clocks, resets, power and the design's own hazards. A finding was kept only when its failing case could be shown. Later changes to the architecture were reviewed the same way, and their findings follow as DR-12 to DR-19. The fixes are part of the specification. A finding stays open until the test or run that covers it exists and passes. The testbench runs named below are those of ``design.json``, as run by the function checks of CI.
+The plan of the unit was reviewed against its targets before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries, clocks, resets, power and the design's own hazards. A finding was kept only when its failing case could be shown. Later changes to the architecture were reviewed the same way, and their findings follow as DR-12 to DR-20. The fixes are part of the specification. A finding stays open until the test or run that covers it exists and passes. The testbench runs named below are those of ``design.json``, as run by the function checks of CI.
 
 Severity is high where data, a transfer or a whole test mode is lost, and medium where a target or a margin is missed.
 
@@ -125,3 +125,8 @@ Later changes
      - low
      - None. The hash is fixed by the specification, and firmware chooses which value holds slot 0. Such writes are stored as real.
      - Not covered by a test. The limitation is stated in the plan.
+   * - DR-20
+     - At power-on the core reset's three distribution stages (root, region, unit) start in any state and keep it while the core clock is gated for lock. Units, the slices and ``core_rst_n_out`` leave reset at random until three core clock edges after the gate opens, so the partners are not held in reset and ``host_req_ready`` and media requests can be high during the core reset. After a loss of lock the stages keep their last state until the clock restarts. Found by the gate-level runs of sign-off.
+     - high
+     - Not built yet: the distribution stages take an asynchronous clear from the synchronizer's output and release through the pipeline, with their data input low at the release. They then need their own place off the scan chains, and the clear's recovery to the far stages its timing.
+     - Open. Every gate-level run of the slice's sign-off fails at power-on (``gatesim``, listed in ``signoff/pending``). The RTL runs start from zeros and do not show it.
