@@ -87,7 +87,7 @@ Sign-off of run I (``signoff run signoff/zle_slice.toml -j 4``) took 108 minutes
    * - coverage, mutants
      - not run, since a bench run fails
    * - gatesim
-     - none of 20 runs passed: each stopped at an assertion in ``zle_alloc.sv`` line 139, with the synthesized netlist as well as the final one. The slice netlist was built at 20:15 from RTL that the top's RTL and the bench no longer matched by the time of the run, which is the likely cause, not yet shown.
+     - none of 20 runs passed: each stopped at an assertion in ``zle_alloc.sv`` line 139, with the synthesized netlist as well as the final one. A second run of the check alone, on run J's netlists with matching sources, failed every run of both netlists at power-on the same way, with ``host_req_ready`` high and media requests during the core reset, which comes from the core reset's distribution stages starting in any state (DR-20).
    * - record
      - no row of ``zle_slice`` in ``runs/signoff.csv``, which a ``--record`` run writes
 
