@@ -132,18 +132,20 @@ if {$mode eq "func"} {
 # resets
 # Each reset pin reaches the asynchronous clears of its synchronizers (core,
 # configuration and fabric), whose last stage releases the reset on its own
-# clock. An assertion takes effect whenever it arrives and a release is seen
-# only through the two stages, so no path from the pins is timed. hresetn
-# also clears the lock status synchronizer, and holds ahb_hreadyout high
-# while it is low and lets it fall when it rises, which the bus sees at its
-# next edge, as it sees the pin itself. The release is timed from the last
-# stage, as an ordinary path on its clock to the core reset's root stage and
-# to the fabric registers. In shift and capture the pins drive the resets
-# through the bypass and are held steady while the clocks run.
+# clock. hresetn also clears the lock status synchronizer, and holds
+# ahb_hreadyout high while it is low. An assertion takes effect whenever it
+# arrives and a release is seen only through the two stages, so each pin is
+# bounded by its domain's period and has no hold check. The zero input delay
+# only gives the bound its start. The release is timed from the last stage,
+# as an ordinary path on its clock to the core reset's root stage and to the
+# fabric registers. In shift and capture the pins drive the resets through
+# the bypass and are held steady while the clocks run.
 set_input_delay 0 -clock $core_clock [get_ports rst_n]
-set_false_path -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 set_input_delay 0 -clock hclk [get_ports hresetn]
-set_false_path -from [get_ports hresetn]
+set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
+set_false_path -hold -from [get_ports hresetn]
 
 # pll lock
 # Lock comes from the PLL's own detector and has no timing arc. It is
@@ -165,9 +167,11 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks $core_clock]
 # The lock counter reaches the fabric side only through the asynchronous
 # clears of the core reset synchronizer and of the fabric's copy of the core
 # reset, where it can only assert them. Their release is taken again by the
-# fabric's own two stages, so no path from ref_clk to hclk is timed.
+# fabric's own two stages, so the paths are bounded like the crossing above
+# and have no hold check.
 if {$mode eq "func"} {
-  set_false_path -from [get_clocks ref_clk] -to [get_clocks hclk]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks ref_clk] -to [get_clocks hclk]
+  set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks hclk]
 }
 
 # The lock counter's flops close the last core scan chain, so in function
