@@ -214,3 +214,12 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not run
      - not given
      - `top-09 <top-09-write-buffer-depth.rst>`_
+   * - ci-03
+     - slice final, top placed
+     - +18.8 (slice), -789.6 (top placed)
+     - 0.0, not given
+     - +10.1, -8.0
+     - not given
+     - 0 (slice)
+     - not given
+     - `ci-03 <ci-03-ci-rehearsal.rst>`_
