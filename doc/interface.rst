@@ -173,6 +173,8 @@ Ordering and collisions
      - A fill of a page whose writeback has not been acknowledged waits for that acknowledge.
    * - one page, two writebacks
      - A writeback of a page, from an eviction or from ``CMD.FLUSH``, waits until that page's earlier writeback is acknowledged.
+   * - one page, write and writeback
+     - A writeback carries every write to the page whose completion was returned before it. A write still outstanding, such as one waiting in the request queue behind a media access to its line, may or may not be in it, and a later writeback carries it.
    * - one set, four ways in use
      - A way with a live pending-update entry or a fill pending is not evicted. When every way of the set is held, the miss waits in the request queue and is replayed.
    * - write buffer entry

@@ -44,6 +44,7 @@ package zle_ref_model;
     logic [23:0] chunk;
     bit needs_chunk;
     longint unsigned last_write;
+    int open_writes;
   endclass
 
   typedef struct {
@@ -309,6 +310,7 @@ package zle_ref_model;
     end
     set_kind(state, l, kind);
     state.last_write = cycle;
+    state.open_writes++;
     if (kind == KIND_REAL || kind == KIND_EITHER) begin
       expected.data = data;
       expected.optional = kind == KIND_EITHER;
@@ -333,6 +335,7 @@ package zle_ref_model;
     end
     target = line(writes[tag].addr);
     trace(page_of(writes[tag].addr), $sformatf("completion tag %h", tag));
+    page(page_of(writes[tag].addr)).open_writes--;
     if (writes[tag].seq > target.committed) begin
       target.committed = writes[tag].seq;
     end
@@ -612,7 +615,9 @@ package zle_ref_model;
 
   // a page that no write has touched for a while has one possible vector
   function automatic bit page_quiet(page_state state);
-    if (state.uncertain || cycle < state.last_write + SETTLE_CYCLES) begin
+    // a write is ordered in its slice only when it completes, so a writeback
+    // may come before an older accepted write
+    if (state.uncertain || state.open_writes > 0 || cycle < state.last_write + SETTLE_CYCLES) begin
       return 1'b0;
     end
     for (int l = 0; l < page_lines; l++) begin
