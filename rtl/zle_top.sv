@@ -213,34 +213,63 @@ module zle_top
 
   // core reset distribution
   // The synchronizer in zle_clkgen asserts the core reset at once and releases it on the
-  // core clock. From there it travels as a synchronous reset through three register stages,
-  // the root beside the synchronizer, one stage for each region of the die and one beside
-  // each unit, each slice and each pin edge. Every path has the same depth, so all of them
-  // enter and leave reset on the same edge, and no credit reaches a unit still in reset.
-  always_ff @(posedge core_clk) begin
-    reset_root_n <= core_rst_n;
+  // core clock. Three register stages carry it: the root beside the synchronizer, one stage
+  // for each region of the die and one beside each unit, each slice and each pin edge.
+  // Every stage is cleared at once by the synchronizer's output, so all of them hold reset
+  // from power-on while the core clock is still gated. On release every path has the same
+  // depth, so all units leave reset on the same edge and no credit reaches a unit still in
+  // reset. Below the root each stage takes a cleared stage's output, which is low at the
+  // first edge after release.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_root_n <= 1'b0;
+    end else begin
+      reset_root_n <= 1'b1;
+    end
   end
 
-  always_ff @(posedge core_clk) begin
-    hub_rst_n <= reset_root_n;
-    west_rst_n <= reset_root_n;
-    east_rst_n <= reset_root_n;
-    south_rst_n <= reset_root_n;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hub_rst_n <= 1'b0;
+      west_rst_n <= 1'b0;
+      east_rst_n <= 1'b0;
+      south_rst_n <= 1'b0;
+    end else begin
+      hub_rst_n <= reset_root_n;
+      west_rst_n <= reset_root_n;
+      east_rst_n <= reset_root_n;
+      south_rst_n <= reset_root_n;
+    end
   end
 
-  always_ff @(posedge core_clk) begin
-    slice_rst_n <= {SLICES{hub_rst_n}};
-    dist_rst_n <= hub_rst_n;
-    alloc_rst_n <= hub_rst_n;
-    merge_rst_n <= hub_rst_n;
-    ingress_rst_n <= west_rst_n;
-    expand_rst_n <= west_rst_n;
-    host_port_rst_n <= west_rst_n;
-    merge_east_rst_n <= east_rst_n;
-    wbuf_rst_n <= east_rst_n;
-    media_port_rst_n <= east_rst_n;
-    regs_rst_n <= south_rst_n;
-    core_rst_n_out <= south_rst_n;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slice_rst_n <= '0;
+      dist_rst_n <= 1'b0;
+      alloc_rst_n <= 1'b0;
+      merge_rst_n <= 1'b0;
+      ingress_rst_n <= 1'b0;
+      expand_rst_n <= 1'b0;
+      host_port_rst_n <= 1'b0;
+      merge_east_rst_n <= 1'b0;
+      wbuf_rst_n <= 1'b0;
+      media_port_rst_n <= 1'b0;
+      regs_rst_n <= 1'b0;
+      core_rst_n_out <= 1'b0;
+    end else begin
+      slice_rst_n <= {SLICES{hub_rst_n}};
+      dist_rst_n <= hub_rst_n;
+      alloc_rst_n <= hub_rst_n;
+      merge_rst_n <= hub_rst_n;
+      ingress_rst_n <= west_rst_n;
+      expand_rst_n <= west_rst_n;
+      host_port_rst_n <= west_rst_n;
+      merge_east_rst_n <= east_rst_n;
+      wbuf_rst_n <= east_rst_n;
+      media_port_rst_n <= east_rst_n;
+      regs_rst_n <= south_rst_n;
+      core_rst_n_out <= south_rst_n;
+    end
   end
 
   zle_regs u_regs (

@@ -65,10 +65,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # scan
-# The stages of the reset and data synchronizers take their resets
-# asynchronously and have no scan twin. The core reset's distribution stages
-# are ordinary scan flops.
-export SCAN_EXCLUDE = u_clkgen.u_* u_regs.u_*_sync.*
+# The stages of the reset and data synchronizers and the core reset's
+# distribution stages take their resets asynchronously and have no scan twin.
+export SCAN_EXCLUDE = u_clkgen.u_* u_regs.u_*_sync.* reset_root_n* hub_rst_n* \
+  west_rst_n* east_rst_n* south_rst_n* slice_rst_n* dist_rst_n* alloc_rst_n* \
+  merge_rst_n* ingress_rst_n* expand_rst_n* host_port_rst_n* merge_east_rst_n* \
+  wbuf_rst_n* media_port_rst_n* regs_rst_n* core_rst_n_out*
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # pins
