@@ -396,7 +396,7 @@ The register slave is AHB-Lite on ``hclk``. Only 32-bit accesses (``ahb_hsize`` 
      - core
      - RW
      - 0
-     - [31:0] high half. Writing it loads ``{DICT_HI, DICT_LO}`` into entry ``DICT_INDEX`` of every slice and then increments ``DICT_INDEX``. The write completes once every slice has taken the load, so it holds the bus while a slice has no write credit. A slice whose table waits for chunks holds its credits until firmware pushes more, so firmware keeps the free-chunk FIFO filled before it loads the dictionary in traffic.
+     - [31:0] high half. Writing it loads ``{DICT_HI, DICT_LO}`` into entry ``DICT_INDEX`` of every slice and then increments ``DICT_INDEX``. The write completes once every slice has taken the load, so it holds the bus while a slice has no write credit. A slice whose table waits for chunks holds its credits until firmware pushes more, and firmware cannot push while the bus is held, so only a fabric reset ends such a write. Firmware keeps the free-chunk FIFO filled before it loads the dictionary in traffic.
    * - 0x130
      - ``FREE_PUSH``
      - core
@@ -417,7 +417,7 @@ Fabric registers answer with no wait state. An access to a core register crosses
 Resets
 ------
 
-A core reset, from ``rst_n``, ``CORE_HOLD`` or loss of PLL lock, clears every queue, the pending-update tables, the write buffer, the free-chunk FIFO, the core registers and the media credits. Cached vectors are lost, dirty ones too, so firmware flushes before a planned reset. ``core_rst_n_out`` is low for the whole reset, and the partners drop their transfers in flight with it. It falls three core clock edges after the reset synchronizer, with the port handshakes, and after a loss of lock three edges after the core clock restarts. After the release each slice sweeps its 256 sets for 256 cycles, writing invalid meta words and a zero dictionary, and ``STATE`` shows the sweep busy. Firmware then loads the dictionary, the bases and the free-chunk FIFO, and sets ``HOST_ENABLE``, after which the host ports accept requests.
+A core reset, from ``rst_n``, ``CORE_HOLD`` or loss of PLL lock, clears every queue, the pending-update tables, the write buffer, the free-chunk FIFO, the core registers and the media credits. Cached vectors are lost, dirty ones too, so firmware flushes before a planned reset. ``core_rst_n_out`` is low for the whole reset, and the partners drop their transfers in flight with it. It falls with the reset synchronizer's output, without waiting for a core clock edge, as do the port handshakes, so it is low from power-on and at once after a loss of lock. It rises three core clock edges after the synchronizer releases. After the release each slice sweeps its 256 sets for 256 cycles, writing invalid meta words and a zero dictionary, and ``STATE`` shows the sweep busy. Firmware then loads the dictionary, the bases and the free-chunk FIFO, and sets ``HOST_ENABLE``, after which the host ports accept requests.
 
 A fabric reset alone resets the AHB slave, ``CORE_CTRL`` and the fabric half of the register crossing, and through a synchronizer the core half as well. It does not touch ``PLL_CFG``, the core registers or host and media traffic. An access caught in the crossing by either reset takes effect at most once and is never repeated. While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. It holds ``ahb_hreadyout`` low for two ``hclk`` edges after ``hresetn`` rises, until its synchronizer releases it, so the first access after the reset waits and is not lost.
 

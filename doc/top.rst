@@ -216,7 +216,7 @@ Arbitration
 Resets
 ------
 
-The core reset is asserted at once by its synchronizer in ``zle_clkgen`` and released there on the core clock. From there it is a synchronous reset that passes through three register stages: a root beside the synchronizer, one stage for each region (hub, west, east and south) and one beside each unit, each slice, each pin edge and the ``core_rst_n_out`` register. Every path has the same depth, so every unit, the slices, the stages that hold the host and media handshakes low and ``core_rst_n_out`` enter reset on the same edge, three edges after the synchronizer, and leave it together. A unit starts to return credits at the next edge, so every receiver is out of reset when the first credit arrives. The stages are ordinary scan flops, and synthesis keeps them apart although they are equal.
+The core reset is asserted at once by its synchronizer in ``zle_clkgen`` and released there on the core clock. Three register stages carry it: a root beside the synchronizer, one stage for each region (hub, west, east and south) and one beside each unit, each slice, each pin edge and the ``core_rst_n_out`` register. Every stage is cleared asynchronously by the synchronizer's output, so the whole unit is held in reset from power-on, while the core clock is still gated, and at once on a later reset or a loss of lock. On release the root takes a constant high and every other stage takes the stage above it, so every path has the same depth: every unit, the slices, the stages that hold the host and media handshakes low and ``core_rst_n_out`` leave reset together, three edges after the synchronizer. A unit starts to return credits at the next edge, so every receiver is out of reset when the first credit arrives. Below the root each stage's data input is a cleared stage's output, which is still low at the first edge after the release, so a stage cannot leave reset early whatever the arrival of its clear. The clear's recovery and removal to every stage are timed as ordinary paths of the core clock. The stages have no scan twin and stay off the scan chains, like the synchronizers' stages, and synthesis keeps them apart although they are equal.
 
 While the lock is awaited the core clock is stopped, and the stages hold. A reset that begins with a loss of lock therefore reaches the units and ``core_rst_n_out`` on the third edge after the clock restarts, while the synchronizer holds the reset for at least three more edges. The partners run on ``core_clk_out`` and see no edge in between.
 

@@ -223,3 +223,12 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - 0 (slice)
      - not given
      - `ci-03 <ci-03-ci-rehearsal.rst>`_
+   * - ci-04
+     - slice final, top placed
+     - +18.8 (slice), -1,003.0 (top placed)
+     - 0.0, -608.5
+     - +10.1, -8.0
+     - not given
+     - 0 (slice)
+     - not given
+     - `ci-04 <ci-04-ci-rehearsal.rst>`_
