@@ -36,6 +36,15 @@ module zle_host_agent (
   logic cmp_valid_s;
   logic [11:0] cmp_tag_s;
 
+  // reset and idle until the first falling edge is sampled
+  initial begin
+    rst_n_s = 1'b0;
+    rd_ready_s = 1'b0;
+    wr_ready_s = 1'b0;
+    rsp_valid_s = 1'b0;
+    cmp_valid_s = 1'b0;
+  end
+
   always @(negedge clk) begin
     rst_n_s = rst_n;
     rd_ready_s = rd_ready;

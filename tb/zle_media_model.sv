@@ -31,6 +31,13 @@ module zle_media_model #(
   logic [511:0] req_data_s;
   logic rsp_ready_s;
 
+  // reset and idle until the first falling edge is sampled
+  initial begin
+    rst_n_s = 1'b0;
+    req_valid_s = 1'b0;
+    rsp_ready_s = 1'b0;
+  end
+
   always @(negedge clk) begin
     rst_n_s = rst_n;
     req_valid_s = req_valid;
