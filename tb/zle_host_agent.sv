@@ -36,7 +36,8 @@ module zle_host_agent (
   logic cmp_valid_s;
   logic [11:0] cmp_tag_s;
 
-  // reset and idle until the first falling edge is sampled
+  // reset and idle until the first falling edge after time zero, where the
+  // unit's asynchronous clears may not have settled yet
   initial begin
     rst_n_s = 1'b0;
     rd_ready_s = 1'b0;
@@ -45,7 +46,7 @@ module zle_host_agent (
     cmp_valid_s = 1'b0;
   end
 
-  always @(negedge clk) begin
+  always @(negedge clk) if ($time > 0) begin
     rst_n_s = rst_n;
     rd_ready_s = rd_ready;
     wr_ready_s = wr_ready;

@@ -31,14 +31,15 @@ module zle_media_model #(
   logic [511:0] req_data_s;
   logic rsp_ready_s;
 
-  // reset and idle until the first falling edge is sampled
+  // reset and idle until the first falling edge after time zero, where the
+  // unit's asynchronous clears may not have settled yet
   initial begin
     rst_n_s = 1'b0;
     req_valid_s = 1'b0;
     rsp_ready_s = 1'b0;
   end
 
-  always @(negedge clk) begin
+  always @(negedge clk) if ($time > 0) begin
     rst_n_s = rst_n;
     req_valid_s = req_valid;
     req_write_s = req_write;
@@ -161,7 +162,13 @@ module zle_media_model #(
     if (entry.write) begin
       media_memory[entry.addr] = entry.data;
     end else begin
-      entry.data = media_memory.exists(entry.addr) ? media_memory[entry.addr] : '0;
+      // a line never written reads as zero; an if, since a conditional operator on this
+      // width reads the array first, which adds the key with the array's random default
+      if (media_memory.exists(entry.addr)) begin
+        entry.data = media_memory[entry.addr];
+      end else begin
+        entry.data = '0;
+      end
       if (fault == 1 && !corrupted && in_chunk_area(entry.addr, chunk, line)) begin
         entry.data[0] = ~entry.data[0];
         corrupted = 1'b1;
