@@ -81,7 +81,7 @@ A line is zero when no word is nonzero and is real when any pair of neighbouring
      - landing register, for port 0 in the east strip, for port 1 at the east end of the north strip
    * - 4
      - ``zle_merge``
-     - issue register at the east pins, with the media address, tag and data source. A vector write gathers its three beats here. A line write reads its write buffer entry in this cycle.
+     - issue register at the east pins, with the media address, tag and data source. A vector write gathers its three beats here. A line write reads its write buffer entry in this cycle, through its port's own read port.
    * - 5
      - ``zle_merge``
      - media request register at the east pins
@@ -144,7 +144,7 @@ Every buffer is written only while its sender holds a credit for it, so none can
      - credits held by the completion merge, loop of 4 cycles
    * - write buffer
      - ``zle_wbuf``
-     - 16 x 512 bits
+     - 32 x 512 bits, one read port for each media port
      - credits held by ``zle_ingress``
    * - request queue, per slice
      - ``zle_merge``
@@ -176,7 +176,9 @@ Write buffer
 
 ``zle_ingress`` reserves a write buffer entry for every write it accepts, because its class is known only in the corridor register, an edge later. A zero or repeat write gives its reservation back from the corridor register. A real write takes the lowest free entry there, and its line reaches the entry two edges later, through the write buffer's input register. ``host_wr_ready`` stays high only while at least one reservation is free, so a real write never waits for an entry after it is accepted.
 
-An entry is given back when ``zle_merge`` picks its line write, two cycles before the read at the east pins, and ``zle_ingress`` registers the release. A new line for the entry reaches the write buffer's input register at the edge that ends the read at the earliest, and the entry itself an edge later. The top's own share of an entry's life is about six cycles: two edges from the corridor register to the slice's pins, and four from the slice's request pins to the release.
+Each media port has a read port of its own, a 32-to-1 multiplexer in every bit slice, so line writes leave on both ports in the same cycle. An entry is given back when a port picks its line write, two cycles before that port's read at the east pins, and ``zle_ingress`` registers the release. Both ports may give an entry back in one cycle. A new line for the entry reaches the write buffer's input register at the edge that ends the read at the earliest, and the entry itself an edge later.
+
+In the testbench run ``wbuf_miss`` about 11 cycles of a reservation's life are spent in the top (run top-10). A write takes three cycles from the corridor register to the slice's write input register, and its line write about four from the slice's request pins to the pick. Two more cycles pass from the host transfer to the corridor register, and two from the release to ``host_wr_ready``. The slice holds the entry for the rest, about 10 cycles when the write's vector is cached and about 72 when it misses.
 
 Arbitration
 -----------
@@ -199,7 +201,7 @@ Arbitration
      - round robin among slices whose head is a write completion. A flush completion is taken at once.
    * - media port
      - the eight slices' request queues, and the clear engine
-     - round robin, one request a cycle on each port, with a port credit. The clear engine goes first. Line writes use the write buffer's one read port, which the ports take in turn a cycle each.
+     - round robin, one request a cycle on each port, with a port credit. The clear engine goes first. Each port reads the write buffer on its own read port, so a line write never waits for the other port.
    * - read data toward the host
      - the two response buffers
      - alternating between the ports when both hold a line read

@@ -33,8 +33,8 @@ module zle_ingress
   output logic                   wbuf_write_valid,
   output logic [WBUF_IDX_W-1:0]  wbuf_write_entry,
   output logic [DATA_W-1:0]      wbuf_write_data,
-  input  logic                   wbuf_free_valid,
-  input  logic [WBUF_IDX_W-1:0]  wbuf_free_entry,
+  input  logic [1:0]             wbuf_free_valid,
+  input  logic [1:0][WBUF_IDX_W-1:0] wbuf_free_entry,
 
   input  logic                   rsp_done,
   input  logic                   cmp_done,
@@ -92,8 +92,8 @@ module zle_ingress
   logic [WBUF_ENTRIES-1:0] busy_next;
   logic [WBUF_IDX_W-1:0]   free_index;
   logic [WBUF_IDX_W-1:0]   next_index;
-  logic                    free_q;
-  logic [WBUF_IDX_W-1:0]   free_entry_q;
+  logic [1:0]              free_q;
+  logic [1:0][WBUF_IDX_W-1:0] free_entry_q;
 
   // outstanding host requests
   logic [OUTSTANDING_W-1:0] reads_outstanding;
@@ -134,7 +134,7 @@ module zle_ingress
   // two stages later. Zero and repeat writes give the reservation back at stage 2.
   assign wr_push = host_wr_valid & wr_ready_q;
   assign lane_credits_base = lane_credits + CREDIT_W'(wr_credit);
-  assign wbuf_credits_base = wbuf_credits + WBUF_CREDIT_W'(given_back_q) + WBUF_CREDIT_W'(free_q);
+  assign wbuf_credits_base = wbuf_credits + WBUF_CREDIT_W'(given_back_q) + WBUF_CREDIT_W'(free_q[0]) + WBUF_CREDIT_W'(free_q[1]);
   assign wr_room_after_push = (lane_credits_base > CREDIT_W'(1)) & (wbuf_credits_base > WBUF_CREDIT_W'(1));
   assign wr_room_idle = (lane_credits_base != '0) & (wbuf_credits_base != '0);
 
@@ -223,8 +223,10 @@ module zle_ingress
     if (take) begin
       busy_next[free_index] = 1'b1;
     end
-    if (free_q) begin
-      busy_next[free_entry_q] = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      if (free_q[port]) begin
+        busy_next[free_entry_q[port]] = 1'b0;
+      end
     end
   end
 
@@ -241,7 +243,7 @@ module zle_ingress
     if (!rst_n) begin
       busy <= '0;
       free_index <= '0;
-      free_q <= 1'b0;
+      free_q <= '0;
       given_back_q <= 1'b0;
     end else begin
       busy <= busy_next;

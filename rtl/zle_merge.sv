@@ -32,10 +32,10 @@ module zle_merge
   input  logic [CHUNK_W-1:0]                    chunk_grant_chunk,
   output logic                                  chunk_grant_ready,
 
-  output logic [WBUF_IDX_W-1:0]                 wbuf_read_entry,
-  input  logic [DATA_W-1:0]                     wbuf_read_data,
-  output logic                                  wbuf_free_valid,
-  output logic [WBUF_IDX_W-1:0]                 wbuf_free_entry,
+  output logic [1:0][WBUF_IDX_W-1:0]            wbuf_read_entry,
+  input  logic [1:0][DATA_W-1:0]                wbuf_read_data,
+  output logic [1:0]                            wbuf_free_valid,
+  output logic [1:0][WBUF_IDX_W-1:0]            wbuf_free_entry,
 
   output logic                                  md_valid,
   output logic [HOST_TAG_W-1:0]                 md_tag,
@@ -95,7 +95,7 @@ module zle_merge
 
   // slice request queues
   request_t               request_queue [SLICES][MREQ_CREDITS];
-  logic [3:0]             request_flags [SLICES][MREQ_CREDITS];
+  logic [2:0]             request_flags [SLICES][MREQ_CREDITS];
   logic [SLICES-1:0][1:0] request_head;
   logic [SLICES-1:0][1:0] request_tail;
   logic [SLICES-1:0][2:0] request_count;
@@ -103,14 +103,12 @@ module zle_merge
   request_t [SLICES-1:0]  first;
   logic [SLICES-1:0]      chunk_move;
   logic [SLICES-1:0]      media_ready;
-  logic [SLICES-1:0]      line_write;
   logic [SLICES-1:0]      port_select;
   logic [SLICES-1:0]      vector_write;
   logic [SLICES-1:0]      request_nonempty;
   logic [SLICES-1:0]      granted;
 
   // port arbitration and the lanes toward the east pins
-  logic                          owner;
   logic [1:0][SLICES-1:0]        port_request;
   logic [1:0][SLICES-1:0]        port_grant;
   logic [1:0][PORT_CREDIT_W-1:0] port_credits;
@@ -237,29 +235,27 @@ module zle_merge
   // Each entry keeps its kind decoded beside it, and the decode of the entry at the head is
   // registered, so that arbitration starts from flops.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_request
-    logic [3:0] incoming_flags;
-    logic [3:0] head_flags_q;
+    logic [2:0] incoming_flags;
+    logic [2:0] head_flags_q;
     logic       incoming_vector;
     logic [1:0] next_head;
     logic [2:0] count_in;
     logic [2:0] count_next;
-    logic [3:0] flags_after_pop;
-    logic [3:0] flags_kept;
+    logic [2:0] flags_after_pop;
+    logic [2:0] flags_kept;
     logic       has_head;
     logic       pop;
     logic [3:0] owed_total;
 
     assign first[slice] = request_queue[slice][request_head[slice]];
     assign has_head = request_count[slice] != '0;
-    assign chunk_move[slice] = has_head & head_flags_q[3];
-    assign line_write[slice] = head_flags_q[2];
+    assign chunk_move[slice] = has_head & head_flags_q[2];
     assign vector_write[slice] = head_flags_q[1];
     assign port_select[slice] = head_flags_q[0];
-    assign media_ready[slice] = has_head & ~head_flags_q[3];
+    assign media_ready[slice] = has_head & ~head_flags_q[2];
     assign request_nonempty[slice] = has_head;
     assign incoming_vector = (mreq_kind[slice] == MREQ_VEC_READ) | (mreq_kind[slice] == MREQ_VEC_WRITE);
-    assign incoming_flags[3] = mreq_kind[slice] == MREQ_CHUNK;
-    assign incoming_flags[2] = mreq_kind[slice] == MREQ_LINE_WRITE;
+    assign incoming_flags[2] = mreq_kind[slice] == MREQ_CHUNK;
     assign incoming_flags[1] = mreq_kind[slice] == MREQ_VEC_WRITE;
     assign incoming_flags[0] = incoming_vector ? 1'(slice % 2) : mreq_addr[slice][0];
     assign granted[slice] = port_take[0][slice] | port_take[1][slice];
@@ -305,13 +301,11 @@ module zle_merge
   end
 
   // port arbitration in the hub
-  // The write buffer has one read port, which the two media ports take in turn for line
-  // writes, a cycle each.
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     assign port_open[port] = port_credits[port] != '0;
     assign gathering[port] = gather_beat[port] != '0;
     assign clear_go[port] = clear_busy & clear_pending[port] & port_open[port] & ~gathering[port];
-    assign port_request[port] = media_ready & (port ? port_select : ~port_select) & ~(line_write & {SLICES{owner != 1'(port)}}) & {SLICES{port_open[port] & ~clear_go[port] & ~gathering[port]}};
+    assign port_request[port] = media_ready & (port ? port_select : ~port_select) & {SLICES{port_open[port] & ~clear_go[port] & ~gathering[port]}};
     assign issue[port] = clear_go[port] | (port_grant[port] != '0);
     assign gather_take[port] = gathering[port] & request_nonempty[gather_slice[port]];
     assign port_take[port] = gathering[port] ? (SLICES'(gather_take[port]) << gather_slice[port]) : port_grant[port];
@@ -376,21 +370,16 @@ module zle_merge
     assign pick_line_write[port] = pick_valid_q[port] & (pick_kind_q[port] == MREQ_LINE_WRITE);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owner <= 1'b0;
-    end else begin
-      owner <= ~owner;
-    end
-  end
-
   // write buffer release
-  // At most one port picks a line write in a cycle. The entry is given back from the pick
-  // register, two cycles ahead of its read at the east pins. Ingress registers the release
-  // and writes the entry again at the edge that ends the read at the earliest, and the
-  // request register still captures the old data at that edge.
-  assign wbuf_free_valid = pick_line_write != '0;
-  assign wbuf_free_entry = pick_line_write[0] ? pick_data_q[0][WBUF_IDX_W-1:0] : pick_data_q[1][WBUF_IDX_W-1:0];
+  // Each port gives its line write's entry back from the pick register, two cycles ahead
+  // of its read at the east pins. Ingress registers the release and writes the entry again
+  // at the edge that ends the read at the earliest, and the request register still captures
+  // the old data at that edge.
+  assign wbuf_free_valid = pick_line_write;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_release
+    assign wbuf_free_entry[port] = pick_data_q[port][WBUF_IDX_W-1:0];
+  end
 
   // landing registers
   // Port 0's beats reach the east strip through the channel beside the east slot, and port
@@ -496,7 +485,7 @@ module zle_merge
     // request register at the east pins
     always_comb begin
       case (issue_source[port])
-        SOURCE_BUFFER: port_data[port] = wbuf_read_data;
+        SOURCE_BUFFER: port_data[port] = wbuf_read_data[port];
         SOURCE_REPEAT: port_data[port] = {WORDS{issue_payload[port][VALUE_W-1:0]}};
         SOURCE_VECTOR: port_data[port] = DATA_W'(issue_payload[port]);
         default: port_data[port] = '0;
@@ -532,10 +521,12 @@ module zle_merge
     );
   end
 
-  // write buffer read, by the port whose line write lands
+  // write buffer reads, each port on its own read port
   always_ff @(posedge clk) begin
-    if (land_line_write != '0) begin
-      wbuf_read_entry <= land_line_write[0] ? land_data[0][WBUF_IDX_W-1:0] : land_data[1][WBUF_IDX_W-1:0];
+    for (int port = 0; port < PORTS; port++) begin
+      if (land_line_write[port]) begin
+        wbuf_read_entry[port] <= land_data[port][WBUF_IDX_W-1:0];
+      end
     end
   end
 

@@ -131,10 +131,10 @@ module zle_top
   logic wbuf_write_valid;
   logic [WBUF_IDX_W-1:0] wbuf_write_entry;
   logic [DATA_W-1:0] wbuf_write_data;
-  logic [WBUF_IDX_W-1:0] wbuf_read_entry;
-  logic [DATA_W-1:0] wbuf_read_data;
-  logic wbuf_free_valid;
-  logic [WBUF_IDX_W-1:0] wbuf_free_entry;
+  logic [1:0][WBUF_IDX_W-1:0] wbuf_read_entry;
+  logic [1:0][DATA_W-1:0] wbuf_read_data;
+  logic [1:0] wbuf_free_valid;
+  logic [1:0][WBUF_IDX_W-1:0] wbuf_free_entry;
 
   // responses toward the host
   logic el_valid;

@@ -9,8 +9,8 @@ module zle_wbuf
   input  logic [WBUF_IDX_W-1:0] write_entry,
   input  logic [DATA_W-1:0]     write_data,
 
-  input  logic [WBUF_IDX_W-1:0] read_entry,
-  output logic [DATA_W-1:0]     read_data
+  input  logic [1:0][WBUF_IDX_W-1:0] read_entry,
+  output logic [1:0][DATA_W-1:0]     read_data
 );
 
   logic                                stage_valid;
@@ -59,7 +59,9 @@ module zle_wbuf
     );
   end
 
-  // read port, shared by both media ports
-  assign read_data = entry_data[read_entry];
+  // read ports, one for each media port
+  for (genvar port = 0; port < 2; port++) begin : g_read
+    assign read_data[port] = entry_data[read_entry[port]];
+  end
 
 endmodule
