@@ -74,7 +74,7 @@ model = ["views/clk_pll.sv"]
 [[macro]]
 name = "zle_slice"
 lef = "build/zle_slice/views/zle_slice.lef"
-gds = "build/zle_slice/views/zle_slice.gds"
+gds = "build/zle_slice/final.gds"
 lib = { slow = "build/zle_slice/views/zle_slice_slow.lib", typical = "build/zle_slice/views/zle_slice_typical.lib", fast = "build/zle_slice/views/zle_slice_fast.lib" }
 
 [[inserted]]

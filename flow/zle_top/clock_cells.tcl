@@ -108,3 +108,21 @@ foreach inst [$block getInsts] {
 set root [driver_of [[$slice findITerm clk] getNet]]
 fix_cell_near $root [expr {($grid_x0 + $grid_x1) / 2.0 / $dbu}] [expr {($grid_y0 + $grid_y1) / 2.0 / $dbu}]
 puts "clock cells: clock root [$root getName] ([[$root getMaster] getName]) at [$root getLocation]"
+
+# synchronizers on the gate's input
+# The lock synchronizer, which drives the gate's enable, and the core reset's
+# stages take the ungated clock. They are fixed beside the gate, so that the
+# gate's input net ends in one short branch at the hub's centre, clear of the
+# tree behind the gate.
+set gate_input [$root findITerm CLK]
+lassign [$root getLocation] root_x root_y
+set placed_syncs 0
+foreach iterm [[$gate_input getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $root || ![$iterm isInputSignal] || ![regexp {^(DFF|SDF|ASYNC)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  fix_cell_near $inst [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]
+  incr placed_syncs
+}
+puts "clock cells: $placed_syncs synchronizer flops on [[$gate_input getNet] getName] fixed beside the clock root"

@@ -30,14 +30,19 @@ export ADDITIONAL_LIBS += $(PROJECT_ROOT)/views/clk_pll_ss.lib $(SLICE_VIEWS)/zl
 # Three slots of a slice's side and two channels across, between the west and
 # east strips. The die is square, and the north strip takes what is left
 # above the grid. The strip widths are derived in the plan (Floorplan,
-# Strips). The west strip is 0.1 um over the plan's 52 um, because the PLL's
-# x is rounded up to the M5 pitch and its ring must end short of the
-# south-west slot. The east strip is 8 um over the plan's 32 um: its cells
-# (write buffer, response buffers, media registers) came to about 7,200 um2
-# at placement, which at 60% beside the 295 um of media data pins needs
-# 40 um.
-export WEST_STRIP = 52.1
-export EAST_STRIP = 40
+# Strips). The west strip is 4.1 um over the plan's 52 um. The PLL's x is
+# rounded up to the M5 pitch, and a passage of 4 um between its ring and the
+# south-west slot carries the nets between the south strip and the west
+# strip (the PLL's configuration, lock and reference clock among them).
+# With the ring ending 0.07 um short of the slot, the detailed route left
+# them shorted and open there (run top-12). The east strip is 16 um over
+# the plan's 32 um. Its cells (write buffer, response buffers, media
+# registers) came to about 7,700 um2 at placement, under 40% of the strip
+# beside the media data pins, but at its north end the write data and the
+# merged read data, on their way to the corridor, and the strip's own
+# wiring asked for more vertical tracks than 40 um gave (run top-12).
+export WEST_STRIP = 56.1
+export EAST_STRIP = 48
 export SOUTH_STRIP = 34
 export CHANNEL = 12
 export CORE_MARGIN = 1.08
@@ -74,7 +79,10 @@ export SCAN_EXCLUDE = u_clkgen.u_* u_regs.u_*_sync.* reset_root_n* hub_rst_n* \
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # pins
+# The media data bits take M4 on every fourth track, and the east strip's
+# fence ends just below them and the media control pins.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/zle_top/pins.tcl
+export MEDIA_PIN_TRACKS = 4
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
@@ -89,11 +97,20 @@ export PRE_CTS_TCL = $(FLOW_DIR)/zle_top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/zle_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -buf_list {$(CTS_BUF_LIST)}
+# No tree is held back to spare hold cells, which made the core tree end
+# 343 ps later than it could (run top-08).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -no_tree_balance -buf_list {$(CTS_BUF_LIST)}
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 export SKIP_REPORT_METRICS ?= 0
+
+# routing
+# The detailed route is bounded, so that a run that does not converge ends
+# with its violations written. Six iterations closed the route in run
+# top-12.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/zle_top/route_pre.tcl
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # scan chains
 # The top's own chains follow the slices' 32 on the scan ports: three in the
@@ -106,8 +123,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/zle_top/final_pre.tcl
 
 # GDS merge
-# The PLL is delivered as an abstract with no layout of its own. The slices'
-# layout is the slice's final GDS, which its views folder carries.
-export GDS_ALLOW_EMPTY = clk_pll
-export SLICE_GDS ?= $(SLICE_VIEWS)/zle_slice.gds
+# The PLL is delivered as an abstract with no layout of its own, and the
+# SRAMs inside the slices' layout are the kit's empty cells, as in the
+# slice's own merge. The slices' layout is the slice's final GDS in its
+# hand-off folder, which the slice's final stage writes whatever the build
+# folder. The views folder carries no GDS.
+export GDS_ALLOW_EMPTY = clk_pll|fakeram_.*
+export SLICE_GDS ?= $(PROJECT_ROOT)/build/zle_slice/final.gds
 export ADDITIONAL_GDS += $(SLICE_GDS)

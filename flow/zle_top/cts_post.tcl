@@ -3,6 +3,13 @@ foreach pair $::detached_reference {
   [lindex $pair 0] connect [lindex $pair 1]
 }
 
+# synchronizers on the gate's input
+set gate_input_net [[[[ord::get_db_block] findInst $::clock_root_name] findITerm CLK] getNet]
+foreach iterm $::detached_syncs {
+  $iterm connect $gate_input_net
+}
+puts "clock tree: [llength $::detached_syncs] synchronizer pins on [$gate_input_net getName] with the gate"
+
 # repair against the built tree
 # Port budgets count from the clock's mean arrival at the registers, which the
 # constraints read only once the tree is built.
@@ -44,12 +51,15 @@ proc clock_gate_of {net} {
 }
 
 # forwarded clock
-# core_clk_out must leave its pin a little after the port registers' mean
-# clock arrival, which is the partners' reference, and the tree builder does
-# not balance a port. The port's buffer is moved beside the port, and onto
-# the ungated leaf net of the core tree, within 100 um of it, whose arrival
-# is nearest the mean, or else onto the nearest such net. Delay buffers then
-# go in front of it until its hold slack is 10 ps or more.
+# core_clk_out must leave its pin close to the port registers' mean clock
+# arrival, the partners' reference, and the tree builder does not balance a
+# port. The port's buffer is moved beside the port and taken from the net of
+# the core tree, within 150 um of it, that brings the pin nearest 8 ps before
+# the mean, the middle of its window less the uncertainties, or else from the
+# nearest such net. Leaf nets near the port came 95 ps after the mean (run
+# top-12), so every net of the ungated tree is a candidate. Arrivals are the slow
+# corner's: with both corners loaded, the port's slacks set a slow arrival
+# against a fast reference.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_driver [driver_of [[$block findBTerm core_clk_out] getNet]]
@@ -60,6 +70,7 @@ set slice [lindex [lmap inst [$block getInsts] {
 }] 0]
 set lock_gate [[clock_gate_of [[$slice findITerm clk] getNet]] getInst]
 set mean [mean_clock_arrival core_clk slow]
+set aim [expr {$mean - 8.0}]
 puts [format "forwarded clock: lock gate %s, mean arrival at the port registers %.1f ps at the slow corner" \
   [$lock_gate getName] $mean]
 
@@ -68,44 +79,52 @@ set core [$block getCoreArea]
 set buffer_x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
 set buffer_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
 $port_buffer setLocation $buffer_x $buffer_y
-set near {}
-set closest {}
-set seen [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
+set candidates {}
+foreach net [$block getNets] {
   set driver [driver_of $net]
-  set gate [clock_gate_of $net]
-  if {$driver eq "" || $gate eq "" || [$gate getInst] ne $lock_gate} {
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  set arrival [get_property [sta_pin $driver] arrival_max_rise]
+  set gate [clock_gate_of $net]
+  if {$gate eq "" || [$gate getInst] ne $lock_gate || $net eq [[$port_buffer findITerm Y] getNet]} {
+    continue
+  }
   lassign [[$driver getInst] getLocation] x y
-  set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-  if {$distance <= 100 * $dbu && ($near eq "" || abs($arrival - $mean) < abs([lindex $near 2] - $mean))} {
-    set near [list $distance $net $arrival]
-  }
-  if {$closest eq "" || $distance < [lindex $closest 0]} {
-    set closest [list $distance $net $arrival]
-  }
+  lappend candidates [list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $net \
+    [get_property [sta_pin $driver] arrival_max_rise]]
 }
-set best [expr {$near ne "" ? $near : $closest}]
-if {$best eq ""} {
-  error "forwarded clock: the core tree has no ungated leaf net"
+if {$candidates eq ""} {
+  error "forwarded clock: the core tree has no ungated net"
 }
-lassign $best distance tap tap_arrival
+
+proc pick_tap {candidates aim reach} {
+  set near {}
+  set closest {}
+  foreach candidate $candidates {
+    lassign $candidate distance net arrival
+    if {$distance <= $reach && ($near eq "" || abs($arrival - $aim) < abs([lindex $near 2] - $aim))} {
+      set near $candidate
+    }
+    if {$closest eq "" || $distance < [lindex $closest 0]} {
+      set closest $candidate
+    }
+  }
+  return [expr {$near ne "" ? $near : $closest}]
+}
+
+# The port's own delay is taken from a first connection.
 set buffer_input [$port_buffer findITerm A]
 set old_net [$buffer_input getNet]
-$buffer_input disconnect
-$buffer_input connect $tap
-puts [format "forwarded clock: %s now taken from %s (%.1f ps, %.1f um away)" \
-  [$port_buffer getName] [$tap getName] $tap_arrival [expr {$distance / double($dbu)}]]
+set port_delay 40.0
+for {set pass 0} {$pass < 2} {incr pass} {
+  lassign [pick_tap $candidates [expr {$aim - $port_delay}] [expr {150 * $dbu}]] distance tap tap_arrival
+  $buffer_input disconnect
+  $buffer_input connect $tap
+  estimate_parasitics -placement
+  set port_delay [expr {[get_property [get_ports core_clk_out] arrival_max_rise] - $tap_arrival}]
+}
+puts [format "forwarded clock: %s now taken from %s (%.1f ps, %.1f um away), %.1f ps to the pin" \
+  [$port_buffer getName] [$tap getName] $tap_arrival [expr {$distance / double($dbu)}] $port_delay]
 
 # The old feed of the port buffer is removed where it fed nothing else.
 set old_driver [driver_of $old_net]
@@ -116,11 +135,12 @@ if {$old_driver ne "" && [llength [$old_net getITerms]] == 1 && [llength [$old_n
   odb::dbNet_destroy $old_net
 }
 
+# Delay buffers go in front of the port's buffer while the pin is more than
+# 10 ps before the aim.
 estimate_parasitics -placement
 set delay_cell BUFx2_ASAP7_75t_R
 for {set added 0} {$added < 8} {incr added} {
-  set hold [get_property [get_ports core_clk_out] slack_min]
-  if {$hold >= 10.0} {
+  if {[get_property [get_ports core_clk_out] arrival_max_rise] >= $aim - 10.0} {
     break
   }
   insert_buffer -buffer_cell $delay_cell -load_pins [list [sta_pin $buffer_input]] \
@@ -128,9 +148,8 @@ for {set added 0} {$added < 8} {incr added} {
     -buffer_name forwarded_clock_delay -net_name forwarded_clock_delay
   estimate_parasitics -placement
 }
-puts [format "forwarded clock: %d delay buffers, arrival %.1f ps at core_clk_out, hold slack %.1f ps, setup slack %.1f ps" \
-  $added [get_property [get_ports core_clk_out] arrival_max_rise] \
-  [get_property [get_ports core_clk_out] slack_min] [get_property [get_ports core_clk_out] slack_max]]
+puts [format "forwarded clock: %d delay buffers, arrival %.1f ps at core_clk_out against a mean of %.1f ps" \
+  $added [get_property [get_ports core_clk_out] arrival_max_rise] $mean]
 
 repair_timing_helper
 detailed_placement

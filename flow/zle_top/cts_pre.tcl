@@ -74,3 +74,22 @@ foreach pair $::detached_reference {
   [lindex $pair 0] disconnect
 }
 puts "clock tree: [llength $::detached_reference] reference pins taken off [$reference_net getName] for the tree"
+
+# synchronizers on the gate's input
+# The lock synchronizer and the core reset's stages share the gate's input
+# net, beside the gate. The tree builder balances them against the whole
+# tree behind the gate, which clocked them 2.2 ns late (run top-08), so they
+# are taken off the net while the tree is built and go back after it onto
+# the gate's input, a short branch of their own.
+set ::clock_root_name [$root getName]
+set gate_input_net [[$root findITerm CLK] getNet]
+set ::detached_syncs {}
+foreach iterm [$gate_input_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+    lappend ::detached_syncs $iterm
+  }
+}
+foreach iterm $::detached_syncs {
+  $iterm disconnect
+}
+puts "clock tree: [llength $::detached_syncs] synchronizer pins taken off [$gate_input_net getName] for the tree"

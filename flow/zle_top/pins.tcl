@@ -47,10 +47,13 @@ set hub_x1 [expr {$grid_x0 + 2 * $column_width + $::env(CHANNEL)}]
 # The host and media data bits sit at the north end of the west and east
 # edges, beside the corridor, from bit 511 down. The bits of one index stand
 # together, so that the write buffer and the port registers can be cut into
-# bit slices along the edge. They take M4 on every third track, which spreads
-# the east edge's 2,048 bits over the length of the write buffer.
+# bit slices along the edge. The host bits take M4 on every third track. The
+# media bits take one in MEDIA_PIN_TRACKS (four, 393 um of edge), so that
+# each bit slice of the write buffer, issue registers, response buffers and
+# read stages fits beside its own pins in under half the row (run top-12).
 set m4_pitch [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
 set data_pitch [expr {3 * $m4_pitch}]
+set media_pitch [expr {$::env(MEDIA_PIN_TRACKS) * $m4_pitch}]
 set north_end [expr {$core_y1 - 1.0}]
 
 proc place_data_bits {edge_x top pitch buses} {
@@ -65,7 +68,7 @@ proc place_data_bits {edge_x top pitch buses} {
 }
 
 set west_data_end [place_data_bits 0 $north_end $data_pitch {host_wr_data host_rsp_data}]
-set east_data_end [place_data_bits $die_x1 $north_end $data_pitch \
+set east_data_end [place_data_bits $die_x1 $north_end $media_pitch \
   {media0_req_data media1_req_data media0_rsp_data media1_rsp_data}]
 puts [format "pins: host data from %.2f to %.2f um, media data from %.2f to %.2f um" \
   $north_end $west_data_end $north_end $east_data_end]

@@ -149,7 +149,9 @@ proc fence {name boxes patterns {ports {}} {blocks 0}} {
 # strip beside the media data pins. Port 1's landing register sits at the
 # east end of the north strip, where its beats come from the hub northward.
 # The second stage of the host write data and the media read data toward
-# the host sit in the corridor above the hub, halfway along their way, and
+# the host sit in the corridor above the hub, halfway along their way. The
+# read stage's port select stays in the east strip, beside the two ports'
+# stages, so that one line rather than two runs up the strip, and
 # the elided queue of the expansion sits in the north-west corner, beside
 # the host output registers. The host port registers stand in a band along
 # the west edge, beside the host pins, and the register block and the
@@ -162,11 +164,21 @@ proc fence {name boxes patterns {ports {}} {blocks 0}} {
 # repeaters of the nets that enter it. The two small fences leave the north
 # strip open for the data buses that run along it.
 set lane 2.0
+
+# The placer spreads a fence's cells evenly over it. Over the whole strip,
+# the east fence put the write buffer's entries 114 um south of their bits
+# on average (run top-12), so it ends just below the media control pins,
+# which stand 40 um below the media data bits.
+set m4_pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
+set media_bits [llength [get_ports media*_data*]]
+set media_span [expr {$media_bits * $::env(MEDIA_PIN_TRACKS) * $m4_pitch}]
+set east_y0 [expr {$core_y1 - 1.0 - $media_span - 40.0 - $lane}]
+puts [format "strips: east fence from %.2f um, beside %d media data bits" $east_y0 $media_bits]
 set host_band [list [expr {$core_x0 + $lane}] [expr {$hub_y0 - 50.0}] [expr {$core_x0 + $lane + 25.0}] $core_y1]
-fence east_units [list [list [expr {$grid_x1 + $lane}] $core_y0 [expr {$core_x1 - $lane}] $core_y1]] \
+fence east_units [list [list [expr {$grid_x1 + $lane}] $east_y0 [expr {$core_x1 - $lane}] $core_y1]] \
   {u_wbuf.* u_merge.g_buffer* u_merge.g_issue* u_merge.g_landing?0?.* u_merge.issue_* u_merge.media_req_*
    u_merge.wbuf_read_* u_merge.back_* u_merge.buffer_* u_merge.response_ready* u_merge.fill_beat_out*
-   u_merge.fill_last* u_merge.g_md_stage* u_merge.md_stage_*} {media*}
+   u_merge.fill_last* u_merge.g_md_stage* u_merge.md_stage_* u_merge.u_md_data._*} {media*}
 fence north_east_units [list [list [expr {$grid_x1 - 30.0 - $lane}] [expr {$grid_y1 + $lane}] [expr {$grid_x1 - $lane}] [expr {$grid_y1 + $lane + 15.0}]]] \
   {u_merge.g_landing?1?.*}
 fence corridor_units [list [list $hub_x0 [expr {$grid_y1 + $lane}] $hub_x1 [expr {$core_y1 - $lane}]]] {u_ingress.u_w2.* u_merge.u_md_data.*}
