@@ -22,13 +22,13 @@ Edges count from the edge at which a request transfers at the host pins, which i
      - host read input register at the pins
    * - 2
      - ``zle_dist``
-     - distribution register, one payload register shared by the eight slices and a valid per slice. A read that finds the hub's read queue empty goes straight from the input register.
+     - distribution register, one payload register for each hub corner, shared by the two slices that meet there, and a valid per slice. A read that finds the hub's read queue empty goes straight from the input register.
    * - 3 to 7
      - slice
      - slice input register to slice response register
    * - 8
      - ``zle_dist``
-     - response merge register. A response that finds its slice's response queue empty takes part in the merge in the cycle it arrives.
+     - response merge register, at the hub's centre. A response that finds its slice's response queue empty takes part in the merge in the cycle it arrives.
    * - 9
      - ``zle_expand``
      - elided queue entry (expansion input register)
@@ -218,22 +218,25 @@ Arbitration
 Resets
 ------
 
-The core reset is asserted at once by its synchronizer in ``zle_clkgen`` and released there on the core clock. Three register stages carry it: a root beside the synchronizer, one stage for each region (hub, west, east and south) and one beside each unit, each slice, each pin edge and the ``core_rst_n_out`` register. Every stage is cleared asynchronously by the synchronizer's output, so the whole unit is held in reset from power-on, while the core clock is still gated, and at once on a later reset or a loss of lock. On release the root takes a constant high and every other stage takes the stage above it, so every path has the same depth: every unit, the slices, the stages that hold the host and media handshakes low and ``core_rst_n_out`` leave reset together, three edges after the synchronizer. A unit starts to return credits at the next edge, so every receiver is out of reset when the first credit arrives. Below the root each stage's data input is a cleared stage's output, which is still low at the first edge after the release, so a stage cannot leave reset early whatever the arrival of its clear. The clear's recovery and removal to every stage are timed as ordinary paths of the core clock. The stages have no scan twin and stay off the scan chains, like the synchronizers' stages, and synthesis keeps them apart although they are equal.
+The core reset is asserted at once by its synchronizer in ``zle_clkgen`` and released there on the core clock. From there it passes through three register stages: a root beside the synchronizer, one stage for each region (hub, west, east and south) and one beside each unit, each slice, each pin edge and the ``core_rst_n_out`` register. The synchronizer clears the root asynchronously, the root clears the region stages and each region stage clears the stages of its own units, so a reset reaches every stage at once, without a clock edge, and every stage holds it from power-on while the core clock is still gated. A stage leaves reset at the first edge after the stage that clears it has left it, so the release travels one stage a cycle, and every path has the same depth. Every unit, the slices, the stages that hold the host and media handshakes low and ``core_rst_n_out`` therefore leave reset on the same edge, three edges after the synchronizer. A unit starts to return credits at the next edge, so every receiver is out of reset when the first credit arrives. The stages have no scan twin and stay off the scan chains, like the synchronizer stages, and synthesis keeps them apart although they are equal.
 
-While the lock is awaited the core clock is stopped, and the stages hold. A reset that begins with a loss of lock therefore reaches the units and ``core_rst_n_out`` on the third edge after the clock restarts, while the synchronizer holds the reset for at least three more edges. The partners run on ``core_clk_out`` and see no edge in between.
+While the lock is awaited the core clock is stopped. A reset that begins with a loss of lock reaches every stage and ``core_rst_n_out`` at once, and the stages leave it three edges after the synchronizer releases it, once the clock runs again.
+
+The synchronizer's output reaches only the root and the register block, so each release is timed as an ordinary path of one cycle from one stage to the next, and no reset net spans the die.
 
 The core half of the register crossing is reset by its own stage. The fabric side takes the core as alive only when both the synchronizer's output and that stage are high, so an access never reaches a core half that is still in reset.
 
 Register block
 --------------
 
-The register block sits in the south strip, beside the AHB-Lite pins. Its core registers feed the read mux there, and each far consumer takes a registered copy of its own: the issue registers at the east pins copy ``VT_BASE`` and ``CHUNK_BASE``, and the clear engine in the hub copies ``VT_PAGES``. A copy follows a write one cycle later, long before the next access can arrive through the crossing. ``STATE`` and ``FREE_COUNT`` are registered beside the read mux. ``PLL_CFG`` is held twice, one copy beside the PLL and one beside the read mux, both written and reset alike. A write of ``DICT_HI`` completes once the load's valid has fallen, so that the hub's ready reaches only that register.
+The register block sits in the south strip, beside the AHB-Lite pins. Its core registers feed the read mux there, and each far consumer takes a registered copy of its own: the issue registers at the east pins copy ``VT_BASE`` and ``CHUNK_BASE``, the clear engine in the hub copies ``VT_PAGES``, and ``zle_ingress`` takes ``CTRL.HOST_ENABLE`` through two registers, since it sits across the die from the register block. A copy follows a write one or two cycles later, long before the next access can arrive through the crossing. ``STATE`` and ``FREE_COUNT`` are registered beside the read mux. ``PLL_CFG`` is held twice, one copy beside the PLL and one beside the read mux, both written and reset alike. A write of ``DICT_HI`` completes once the load's valid has fallen, so that the hub's ready reaches only that register.
 
 Details beyond the Interface document
 -------------------------------------
 
 - A table line written by ``CMD.CLEAR`` carries kind 7 in its media tag, with slice 0 and the low 18 bits of the page in [17:0], which is unique among the requests outstanding on a port.
 - ``STATE.IDLE`` is set when every accepted read has had its response transfer, every accepted write has had its completion transfer and no write buffer entry is in use.
+- A chunk written to ``FREE_PUSH`` lands in a register beside the free-chunk FIFO in the hub and enters the FIFO at the next edge, where ``FREE_COUNT`` starts to count it. Pushes reach the core through the crossing, several cycles apart, so the refusal of a push to a full FIFO still sees every earlier push.
 - A chunk request goes to the allocator as a one-cycle request when it reaches the head of its slice's request queue, and its beat credit returns at once. The allocator's grant waits while the slice is taking a vector fill.
 - A vector request keeps its page, {vector tag, set, slice}, in the address field of its request queue entry, so that every media address is the base times 64 plus that field.
 - The write lane is in order for each slice. Writes to different slices may leave the hub in another order than they arrived.

@@ -23,6 +23,8 @@ module zle_alloc (
   localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_PTR_W = $clog2(QUEUE_DEPTH);
 
+  logic                   push_valid_q;
+  logic [CHUNK_W-1:0]     push_chunk_q;
   logic [CHUNK_W-1:0]     fifo [FREE_FIFO_DEPTH];
   logic [FIFO_PTR_W-1:0]  fifo_write_ptr;
   logic [FIFO_PTR_W-1:0]  fifo_read_ptr;
@@ -43,11 +45,28 @@ module zle_alloc (
   logic                   grant_load;
 
   // free-chunk fifo
+  // A pushed chunk lands in a register beside the fifo first, since it comes from the
+  // register block in the south strip and fans out to every entry. It is counted when it
+  // enters the fifo.
   assign fifo_empty = count == '0;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid_q <= 1'b0;
+    end else begin
+      push_valid_q <= push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (push_valid) begin
-      fifo[fifo_write_ptr] <= push_chunk;
+      push_chunk_q <= push_chunk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid_q) begin
+      fifo[fifo_write_ptr] <= push_chunk_q;
     end
   end
 
@@ -57,13 +76,13 @@ module zle_alloc (
       fifo_read_ptr <= '0;
       count <= '0;
     end else begin
-      if (push_valid) begin
+      if (push_valid_q) begin
         fifo_write_ptr <= fifo_write_ptr + 1'b1;
       end
       if (grant_load) begin
         fifo_read_ptr <= fifo_read_ptr + 1'b1;
       end
-      count <= count + 7'(push_valid) - 7'(grant_load);
+      count <= count + 7'(push_valid_q) - 7'(grant_load);
     end
   end
 
@@ -136,7 +155,7 @@ module zle_alloc (
   // interface assumptions
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push_valid && count >= 7'(FREE_FIFO_DEPTH)));
+      assert (!(push_valid_q && count >= 7'(FREE_FIFO_DEPTH)));
       for (int slice = 0; slice < SLICES; slice++) begin
         assert (!(req_valid[slice] && queue_count[slice] >= (QUEUE_PTR_W+1)'(QUEUE_DEPTH)));
       end

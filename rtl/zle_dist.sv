@@ -18,8 +18,8 @@ module zle_dist
   output logic [1:0]                         in_wr_credit,
 
   output logic [SLICES-1:0]                  slice_rd_valid,
-  output logic [SLICE_ADDR_W-1:0]            slice_rd_addr,
-  output logic [HOST_TAG_W-1:0]              slice_rd_tag,
+  output logic [SLICES-1:0][SLICE_ADDR_W-1:0] slice_rd_addr,
+  output logic [SLICES-1:0][HOST_TAG_W-1:0]   slice_rd_tag,
   input  logic [SLICES-1:0]                  slice_rd_credit,
 
   output logic [SLICES-1:0]                  slice_wr_valid,
@@ -61,6 +61,7 @@ module zle_dist
   localparam int SLICE_CREDIT_W = 5;
   localparam int RSP_PTR_W = $clog2(RSP_CREDITS);
   localparam int SLICE_W = SLICE_SEL_W;
+  localparam int CORNERS = SLICES / 2;
 
   typedef struct packed {
     logic [LINE_ADDR_W-1:0] addr;
@@ -81,6 +82,20 @@ module zle_dist
     logic [VALUE_W-1:0]    value;
   } rsp_entry_t;
 
+  // merge order after a grant, for each slice the slices that go ahead of it
+  function automatic logic [SLICES-1:0][SLICES-1:0] ahead_after(input logic [SLICES-1:0] grant);
+    ahead_after = '0;
+    for (int winner = 0; winner < SLICES; winner++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        for (int other = 0; other < SLICES; other++) begin
+          if (grant[winner] && (((other - winner - 1) & (SLICES - 1)) < ((slice - winner - 1) & (SLICES - 1)))) begin
+            ahead_after[slice][other] = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
   // read lane
   rd_entry_t                             rd_queue [RD_DEPTH];
   logic [1:0]                            rd_head;
@@ -97,6 +112,8 @@ module zle_dist
   logic [SLICES-1:0][SLICE_CREDIT_W-1:0] rd_credits;
   logic [SLICES-1:0]                     rd_has_credit;
   logic [SLICES-1:0]                     rd_full_seen;
+  logic [CORNERS-1:0][SLICE_ADDR_W-1:0]  corner_rd_addr;
+  logic [CORNERS-1:0][HOST_TAG_W-1:0]    corner_rd_tag;
 
   // write lane
   wr_entry_t [WR_DEPTH-1:0]              wr_queue;
@@ -125,6 +142,7 @@ module zle_dist
   logic [SLICES-1:0]                     dict_go;
   logic [DICT_IDX_W-1:0]                 dict_index_q;
   logic [VALUE_W-1:0]                    dict_value_q;
+  logic [CORNERS-1:0][VALUE_W-1:0]       corner_dict_value;
   logic                                  flush_accept;
   logic [SLICES-1:0]                     flush_pending;
   logic [SLICES-1:0]                     flush_waiting;
@@ -147,6 +165,10 @@ module zle_dist
   rsp_entry_t                            read_pick;
   rsp_entry_t                            write_pick;
   logic [EL_CREDIT_W-1:0]                el_credits;
+  logic [EL_CREDIT_W-1:0]                el_credits_base;
+  logic                                  el_open_q;
+  logic [SLICES-1:0][SLICES-1:0]         read_ahead_q;
+  logic [SLICES-1:0][SLICES-1:0]         write_ahead_q;
 
   // completions
   logic                                  cmp_merge_valid;
@@ -156,6 +178,8 @@ module zle_dist
   logic [1:0]                            cmp_tail;
   logic [2:0]                            cmp_count;
   logic [2:0]                            cmp_credits;
+  logic [2:0]                            cmp_credits_base;
+  logic                                  cmp_open_q;
   logic                                  cmp_load;
   logic                                  cmp_pop;
   logic                                  cmp_return;
@@ -196,12 +220,21 @@ module zle_dist
     end
   end
 
-  // distribution register for reads, shared by the eight slices
+  // distribution registers for reads, one for each hub corner
+  // The slices meet the hub in pairs (7 and 0, 1 and 2, 3 and 4, 5 and 6), and each pair
+  // takes its own copy. A copy loads the head of the lane in every cycle, sent or not,
+  // since a slice takes it only with its own valid, so neither the valid nor the credit
+  // check reaches the copies.
   always_ff @(posedge clk) begin
-    if (rd_send) begin
-      slice_rd_addr <= rd_slice_addr;
-      slice_rd_tag <= rd_next.tag;
+    for (int corner = 0; corner < CORNERS; corner++) begin
+      corner_rd_addr[corner] <= rd_slice_addr;
+      corner_rd_tag[corner] <= rd_next.tag;
     end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_rd_corner
+    assign slice_rd_addr[slice] = corner_rd_addr[((slice + 1) % SLICES) / 2];
+    assign slice_rd_tag[slice] = corner_rd_tag[((slice + 1) % SLICES) / 2];
   end
 
   // write lane queue
@@ -275,29 +308,33 @@ module zle_dist
     end
   end
 
+  // A first beat's fields are chosen by what waits for the slice, not by whether it goes,
+  // since the slice takes them only with its valid. Lane 1 is taken where lane 0 is for
+  // another slice. This keeps the credit checks and the lane pairing off the payload's
+  // select.
   always_ff @(posedge clk) begin
     for (int slice = 0; slice < SLICES; slice++) begin
       if (second_q[slice]) begin
         case (second_source_q[slice])
-          2'd0: slice_wr_payload[slice] <= dict_value_q;
+          2'd0: slice_wr_payload[slice] <= corner_dict_value[((slice + 1) % SLICES) / 2];
           2'd1: slice_wr_payload[slice] <= repeat_value_q[0];
           default: slice_wr_payload[slice] <= repeat_value_q[1];
         endcase
-      end else if (dict_go[slice]) begin
+      end else if (dict_pending[slice]) begin
         slice_wr_op[slice] <= WR_DICT;
         slice_wr_payload[slice] <= VALUE_W'(dict_index_q);
         second_source_q[slice] <= 2'd0;
-      end else if (flush_go[slice]) begin
+      end else if (flush_pending[slice]) begin
         slice_wr_op[slice] <= WR_FLUSH;
         slice_wr_payload[slice] <= '0;
-      end else if (host_first[0][slice]) begin
-        slice_wr_op[slice] <= wr_queue[0].op;
-        slice_wr_payload[slice] <= host_payload[0];
-        second_source_q[slice] <= 2'd1;
-      end else if (host_first[1][slice]) begin
+      end else if (wr_slice[0] != SLICE_W'(slice)) begin
         slice_wr_op[slice] <= wr_queue[1].op;
         slice_wr_payload[slice] <= host_payload[1];
         second_source_q[slice] <= 2'd2;
+      end else begin
+        slice_wr_op[slice] <= wr_queue[0].op;
+        slice_wr_payload[slice] <= host_payload[0];
+        second_source_q[slice] <= 2'd1;
       end
     end
     for (int lane = 0; lane < 2; lane++) begin
@@ -355,6 +392,16 @@ module zle_dist
     end
   end
 
+  // The value is copied for each hub corner, beside the write registers of its two slices,
+  // in every cycle. A slice takes the value with its second beat, at least two edges after
+  // the load is accepted, and the next load is accepted only after every slice has taken
+  // its first beat, so a copy never changes under a second beat that still needs it.
+  always_ff @(posedge clk) begin
+    for (int corner = 0; corner < CORNERS; corner++) begin
+      corner_dict_value[corner] <= dict_value_q;
+    end
+  end
+
   // flush command, broadcast to every slice
   assign flush_accept = flush_start & ~flush_busy;
 
@@ -389,8 +436,8 @@ module zle_dist
     assign rsp_next[slice] = held_q ? rsp_queue[slice][rsp_head[slice]] : rsp_incoming;
     assign rsp_next_valid[slice] = held_q | slice_rsp_valid[slice];
     assign kind = held_q ? held_kind_q : slice_rsp_kind[slice];
-    assign read_request[slice] = rsp_next_valid[slice] & ((kind == RSP_READ_ZERO) | (kind == RSP_READ_PATTERN)) & (el_credits != '0);
-    assign write_request[slice] = rsp_next_valid[slice] & (kind == RSP_WRITE_DONE) & (cmp_credits != '0);
+    assign read_request[slice] = rsp_next_valid[slice] & ((kind == RSP_READ_ZERO) | (kind == RSP_READ_PATTERN)) & el_open_q;
+    assign write_request[slice] = rsp_next_valid[slice] & (kind == RSP_WRITE_DONE) & cmp_open_q;
     assign flush_done[slice] = rsp_next_valid[slice] & (kind == RSP_FLUSH_DONE);
     assign rsp_take[slice] = read_grant[slice] | write_grant[slice] | flush_done[slice];
     assign rsp_push = slice_rsp_valid[slice];
@@ -432,23 +479,29 @@ module zle_dist
     end
   end
 
-  zle_arbiter #(
-    .WIDTH(SLICES)
-  ) u_read_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(read_request),
-    .grant(read_grant)
-  );
+  // round robin of both merges
+  // Slice B goes ahead of slice A while ahead_q[A][B] is set. After a grant the slices above
+  // the winner come first, from the next one up, so the order is registered as flags formed
+  // from the one-hot grant, and a grant needs only one AND-OR level after the requests.
+  // From reset the lowest slice comes first, as after a grant to the highest.
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_grant
+    assign read_grant[slice] = read_request[slice] & ((read_request & read_ahead_q[slice]) == '0);
+    assign write_grant[slice] = write_request[slice] & ((write_request & write_ahead_q[slice]) == '0);
+  end
 
-  zle_arbiter #(
-    .WIDTH(SLICES)
-  ) u_write_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(write_request),
-    .grant(write_grant)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ahead_q <= ahead_after(SLICES'(1) << (SLICES - 1));
+      write_ahead_q <= ahead_after(SLICES'(1) << (SLICES - 1));
+    end else begin
+      if (read_request != '0) begin
+        read_ahead_q <= ahead_after(read_grant);
+      end
+      if (write_request != '0) begin
+        write_ahead_q <= ahead_after(write_grant);
+      end
+    end
+  end
 
   always_comb begin
     read_pick = '0;
@@ -460,14 +513,20 @@ module zle_dist
   end
 
   // response merge registers
+  // Whether a merge may take a response next cycle is registered beside its credit count,
+  // formed for both outcomes of this cycle's merge.
+  assign el_credits_base = el_credits + EL_CREDIT_W'(el_credit);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       el_valid <= 1'b0;
       el_credits <= '0;
+      el_open_q <= 1'b0;
       cmp_merge_valid <= 1'b0;
     end else begin
       el_valid <= read_grant != '0;
-      el_credits <= el_credits + EL_CREDIT_W'(el_credit) - EL_CREDIT_W'(read_grant != '0);
+      el_credits <= el_credits_base - EL_CREDIT_W'(read_grant != '0);
+      el_open_q <= (read_grant != '0) ? el_credits_base > EL_CREDIT_W'(1) : el_credits_base != '0;
       cmp_merge_valid <= write_grant != '0;
     end
   end
@@ -487,6 +546,7 @@ module zle_dist
   assign host_cmp_valid = cmp_valid;
   assign cmp_load = ~cmp_valid | host_cmp_ready;
   assign cmp_pop = cmp_load & (cmp_count != '0);
+  assign cmp_credits_base = cmp_credits + 3'(cmp_return);
 
   always_ff @(posedge clk) begin
     if (cmp_merge_valid) begin
@@ -503,6 +563,7 @@ module zle_dist
       cmp_tail <= '0;
       cmp_count <= '0;
       cmp_credits <= 3'(CMP_DEPTH);
+      cmp_open_q <= 1'b1;
       cmp_return <= 1'b0;
       cmp_valid <= 1'b0;
       cmp_done <= 1'b0;
@@ -510,7 +571,8 @@ module zle_dist
       cmp_head <= cmp_head + 2'(cmp_pop);
       cmp_tail <= cmp_tail + 2'(cmp_merge_valid);
       cmp_count <= cmp_count + 3'(cmp_merge_valid) - 3'(cmp_pop);
-      cmp_credits <= cmp_credits + 3'(cmp_return) - 3'(write_grant != '0);
+      cmp_credits <= cmp_credits_base - 3'(write_grant != '0);
+      cmp_open_q <= (write_grant != '0) ? cmp_credits_base > 3'd1 : cmp_credits_base != '0;
       cmp_return <= cmp_pop;
       if (cmp_load) begin
         cmp_valid <= cmp_count != '0;

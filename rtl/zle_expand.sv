@@ -38,6 +38,7 @@ module zle_expand
   logic [1:0]            el_head;
   logic [1:0]            el_tail;
   logic [2:0]            el_count;
+  logic                  el_room;
   logic [2:0]            el_owed;
   logic [3:0]            el_owed_total;
   logic                  el_available;
@@ -67,12 +68,16 @@ module zle_expand
   logic [DATA_W-1:0]     out_data;
 
   // elided queue, the expansion input register of the elided read path
+  // The tail entry takes the merge's output in every cycle while the queue has room, and
+  // only the tail pointer follows el_valid, so the valid from the hub reaches no entry's
+  // enable. A full queue has no free tail entry, and no response arrives while it is full.
   assign el_available = el_count != '0;
   assign el_next = el_queue[el_head];
   assign el_owed_total = {1'b0, el_owed} + 4'(el_pop);
+  assign el_room = el_count != 3'(EL_DEPTH);
 
   always_ff @(posedge clk) begin
-    if (el_valid) begin
+    if (el_room) begin
       el_queue[el_tail] <= '{pattern: el_pattern, tag: el_tag, value: el_value};
     end
   end

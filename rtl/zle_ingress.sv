@@ -47,6 +47,7 @@ module zle_ingress
   localparam int WORDS = DATA_W / VALUE_W;
   localparam int REQUEST_W = HOST_TAG_W + LINE_ADDR_W + DATA_W;
 
+  logic enable_pipe_q;
   logic enable_q;
 
   // read lane
@@ -82,6 +83,9 @@ module zle_ingress
   logic [VALUE_W-1:0]     w2_value;
   logic [WORDS-1:0]       w2_nonzero;
   logic [WORDS-2:0]       w2_equal;
+  logic                   w2_alloc_valid;
+  logic [WORDS-2:0]       w2_alloc_equal;
+  logic                   alloc_take;
   logic                   w2_zero;
   logic                   w2_real;
   logic                   take;
@@ -110,14 +114,18 @@ module zle_ingress
   assign rd_room_after_push = rd_credits_base > CREDIT_W'(1);
   assign rd_room_idle = rd_credits_base != '0;
 
+  // host_enable comes from the register block across the die, so its copy here is taken
+  // through two registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      enable_pipe_q <= 1'b0;
       enable_q <= 1'b0;
       rd_ready_q <= 1'b0;
       rd_credits <= '0;
       rd_valid <= 1'b0;
     end else begin
-      enable_q <= host_enable;
+      enable_pipe_q <= host_enable;
+      enable_q <= enable_pipe_q;
       rd_ready_q <= enable_q & (rd_push ? rd_room_after_push : rd_room_idle);
       rd_credits <= rd_credits_base - CREDIT_W'(rd_push);
       rd_valid <= rd_push;
@@ -174,27 +182,28 @@ module zle_ingress
   end
 
   // write lane, stage 2
+  // The valid and the equal flags are held twice, once for the lanes toward the hub and the
+  // write buffer and once beside the entry allocation, since the two are far apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w2_valid <= 1'b0;
+      w2_alloc_valid <= 1'b0;
     end else begin
       w2_valid <= w1_valid;
+      w2_alloc_valid <= w1_valid;
     end
   end
 
   // Only the data goes on along the north corridor toward the write buffer. The request and
-  // a copy of its first word are registered apart from it, for the lane into the hub.
+  // a copy of its first word are registered apart from it, for the lane into the hub. They
+  // load in every cycle, since the hub takes them only with the valid.
   always_ff @(posedge clk) begin
     w2_nonzero <= w1_nonzero;
     w2_equal <= w1_equal;
-  end
-
-  always_ff @(posedge clk) begin
-    if (w1_valid) begin
-      w2_tag <= w1_tag;
-      w2_addr <= w1_addr;
-      w2_value <= w1_data[VALUE_W-1:0];
-    end
+    w2_alloc_equal <= w1_equal;
+    w2_tag <= w1_tag;
+    w2_addr <= w1_addr;
+    w2_value <= w1_data[VALUE_W-1:0];
   end
 
   zle_gated_reg #(
@@ -218,9 +227,11 @@ module zle_ingress
   assign wbuf_write_data = w2_data;
 
   // entry allocation
+  assign alloc_take = w2_alloc_valid & ~&w2_alloc_equal;
+
   always_comb begin
     busy_next = busy;
-    if (take) begin
+    if (alloc_take) begin
       busy_next[free_index] = 1'b1;
     end
     for (int port = 0; port < 2; port++) begin

@@ -149,8 +149,8 @@ module zle_top
 
   // slice lanes
   logic [SLICES-1:0] slice_rd_valid;
-  logic [SLICE_ADDR_W-1:0] slice_rd_addr;
-  logic [HOST_TAG_W-1:0] slice_rd_tag;
+  logic [SLICES-1:0][SLICE_ADDR_W-1:0] slice_rd_addr;
+  logic [SLICES-1:0][HOST_TAG_W-1:0] slice_rd_tag;
   logic [SLICES-1:0] slice_rd_credit;
   logic [SLICES-1:0] slice_wr_valid;
   logic [SLICES-1:0][2:0] slice_wr_op;
@@ -215,11 +215,12 @@ module zle_top
   // The synchronizer in zle_clkgen asserts the core reset at once and releases it on the
   // core clock. Three register stages carry it: the root beside the synchronizer, one stage
   // for each region of the die and one beside each unit, each slice and each pin edge.
-  // Every stage is cleared at once by the synchronizer's output, so all of them hold reset
-  // from power-on while the core clock is still gated. On release every path has the same
-  // depth, so all units leave reset on the same edge and no credit reaches a unit still in
-  // reset. Below the root each stage takes a cleared stage's output, which is low at the
-  // first edge after release.
+  // Each stage is cleared by the stage before it, the root by the synchronizer, so a reset
+  // reaches every stage at once, and all of them hold it from power-on while the core clock
+  // is still gated. Each stage is released one edge after the stage before it, so every
+  // path has the same depth, all units leave reset on the same edge and no credit reaches a
+  // unit still in reset. The synchronizer's output then reaches only the root, and each
+  // release travels one stage a cycle, as the data of a pipeline would.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reset_root_n <= 1'b0;
@@ -228,47 +229,69 @@ module zle_top
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_root_n) begin
+    if (!reset_root_n) begin
       hub_rst_n <= 1'b0;
       west_rst_n <= 1'b0;
       east_rst_n <= 1'b0;
       south_rst_n <= 1'b0;
     end else begin
-      hub_rst_n <= reset_root_n;
-      west_rst_n <= reset_root_n;
-      east_rst_n <= reset_root_n;
-      south_rst_n <= reset_root_n;
+      hub_rst_n <= 1'b1;
+      west_rst_n <= 1'b1;
+      east_rst_n <= 1'b1;
+      south_rst_n <= 1'b1;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // hub
+  always_ff @(posedge core_clk or negedge hub_rst_n) begin
+    if (!hub_rst_n) begin
       slice_rst_n <= '0;
       dist_rst_n <= 1'b0;
       alloc_rst_n <= 1'b0;
       merge_rst_n <= 1'b0;
+    end else begin
+      slice_rst_n <= '1;
+      dist_rst_n <= 1'b1;
+      alloc_rst_n <= 1'b1;
+      merge_rst_n <= 1'b1;
+    end
+  end
+
+  // west
+  always_ff @(posedge core_clk or negedge west_rst_n) begin
+    if (!west_rst_n) begin
       ingress_rst_n <= 1'b0;
       expand_rst_n <= 1'b0;
       host_port_rst_n <= 1'b0;
+    end else begin
+      ingress_rst_n <= 1'b1;
+      expand_rst_n <= 1'b1;
+      host_port_rst_n <= 1'b1;
+    end
+  end
+
+  // east
+  always_ff @(posedge core_clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
       merge_east_rst_n <= 1'b0;
       wbuf_rst_n <= 1'b0;
       media_port_rst_n <= 1'b0;
+    end else begin
+      merge_east_rst_n <= 1'b1;
+      wbuf_rst_n <= 1'b1;
+      media_port_rst_n <= 1'b1;
+    end
+  end
+
+  // south
+  always_ff @(posedge core_clk or negedge south_rst_n) begin
+    if (!south_rst_n) begin
       regs_rst_n <= 1'b0;
       core_rst_n_out <= 1'b0;
     end else begin
-      slice_rst_n <= {SLICES{hub_rst_n}};
-      dist_rst_n <= hub_rst_n;
-      alloc_rst_n <= hub_rst_n;
-      merge_rst_n <= hub_rst_n;
-      ingress_rst_n <= west_rst_n;
-      expand_rst_n <= west_rst_n;
-      host_port_rst_n <= west_rst_n;
-      merge_east_rst_n <= east_rst_n;
-      wbuf_rst_n <= east_rst_n;
-      media_port_rst_n <= east_rst_n;
-      regs_rst_n <= south_rst_n;
-      core_rst_n_out <= south_rst_n;
+      regs_rst_n <= 1'b1;
+      core_rst_n_out <= 1'b1;
     end
   end
 
@@ -513,8 +536,8 @@ module zle_top
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0]),
     .rd_valid(slice_rd_valid[0]),
-    .rd_addr(slice_rd_addr),
-    .rd_tag(slice_rd_tag),
+    .rd_addr(slice_rd_addr[0]),
+    .rd_tag(slice_rd_tag[0]),
     .rd_credit(slice_rd_credit[0]),
     .wr_valid(slice_wr_valid[0]),
     .wr_op(slice_wr_op[0]),
@@ -544,8 +567,8 @@ module zle_top
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
     .rd_valid(slice_rd_valid[1]),
-    .rd_addr(slice_rd_addr),
-    .rd_tag(slice_rd_tag),
+    .rd_addr(slice_rd_addr[1]),
+    .rd_tag(slice_rd_tag[1]),
     .rd_credit(slice_rd_credit[1]),
     .wr_valid(slice_wr_valid[1]),
     .wr_op(slice_wr_op[1]),
@@ -575,8 +598,8 @@ module zle_top
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
     .rd_valid(slice_rd_valid[2]),
-    .rd_addr(slice_rd_addr),
-    .rd_tag(slice_rd_tag),
+    .rd_addr(slice_rd_addr[2]),
+    .rd_tag(slice_rd_tag[2]),
     .rd_credit(slice_rd_credit[2]),
     .wr_valid(slice_wr_valid[2]),
     .wr_op(slice_wr_op[2]),
@@ -606,8 +629,8 @@ module zle_top
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),
     .rd_valid(slice_rd_valid[3]),
-    .rd_addr(slice_rd_addr),
-    .rd_tag(slice_rd_tag),
+    .rd_addr(slice_rd_addr[3]),
+    .rd_tag(slice_rd_tag[3]),
     .rd_credit(slice_rd_credit[3]),
     .wr_valid(slice_wr_valid[3]),
     .wr_op(slice_wr_op[3]),
@@ -637,8 +660,8 @@ module zle_top
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
     .rd_valid(slice_rd_valid[4]),
-    .rd_addr(slice_rd_addr),
-    .rd_tag(slice_rd_tag),
+    .rd_addr(slice_rd_addr[4]),
+    .rd_tag(slice_rd_tag[4]),
     .rd_credit(slice_rd_credit[4]),
     .wr_valid(slice_wr_valid[4]),
     .wr_op(slice_wr_op[4]),
@@ -668,8 +691,8 @@ module zle_top
     .scan_in(scan_in[23:20]),
     .scan_out(scan_out[23:20]),
     .rd_valid(slice_rd_valid[5]),
-    .rd_addr(slice_rd_addr),
-    .rd_tag(slice_rd_tag),
+    .rd_addr(slice_rd_addr[5]),
+    .rd_tag(slice_rd_tag[5]),
     .rd_credit(slice_rd_credit[5]),
     .wr_valid(slice_wr_valid[5]),
     .wr_op(slice_wr_op[5]),
@@ -699,8 +722,8 @@ module zle_top
     .scan_in(scan_in[27:24]),
     .scan_out(scan_out[27:24]),
     .rd_valid(slice_rd_valid[6]),
-    .rd_addr(slice_rd_addr),
-    .rd_tag(slice_rd_tag),
+    .rd_addr(slice_rd_addr[6]),
+    .rd_tag(slice_rd_tag[6]),
     .rd_credit(slice_rd_credit[6]),
     .wr_valid(slice_wr_valid[6]),
     .wr_op(slice_wr_op[6]),
@@ -730,8 +753,8 @@ module zle_top
     .scan_in(scan_in[31:28]),
     .scan_out(scan_out[31:28]),
     .rd_valid(slice_rd_valid[7]),
-    .rd_addr(slice_rd_addr),
-    .rd_tag(slice_rd_tag),
+    .rd_addr(slice_rd_addr[7]),
+    .rd_tag(slice_rd_tag[7]),
     .rd_credit(slice_rd_credit[7]),
     .wr_valid(slice_wr_valid[7]),
     .wr_op(slice_wr_op[7]),

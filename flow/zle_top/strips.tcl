@@ -187,4 +187,72 @@ fence north_west_units [list [list [expr {$core_x0 + 2 * $lane + 25.0}] [expr {$
 fence host_port_units [list $host_band] \
   {u_ingress.u_w1.* u_ingress.rd_addr* u_ingress.rd_tag* u_ingress.rd_valid* u_ingress.rd_ready_q*
    u_ingress.wr_ready_q* u_expand.u_out.* u_expand.out_valid* u_dist.cmp_queue* u_dist.host_cmp_tag* u_dist.cmp_valid*} {host_*}
-fence south_units [list [list $ring_x1 [expr {$core_y0 + $lane}] $hub_x1 [expr {$grid_y0 - $lane}]]] {u_regs.* u_clkgen.*} {ahb_* core_*}
+fence south_units [list [list $ring_x1 [expr {$core_y0 + $lane}] $hub_x1 [expr {$grid_y0 - $lane}]]] {u_regs.* u_clkgen.* reset_root_n*} {ahb_* core_*}
+
+# The response and completion merges of the distribution unit take a response in the cycle
+# it reaches the hub, so their registers and arbitration sit at the hub's centre, equally
+# far from the four hub corners where the slices' response pins are.
+set merge_half 20.0
+set hub_centre_x [expr {($hub_x0 + $hub_x1) / 2.0}]
+set hub_centre_y [expr {($hub_y0 + $hub_y1) / 2.0}]
+fence hub_merge_units [list [list [expr {$hub_centre_x - $merge_half}] [expr {$hub_centre_y - $merge_half}] \
+  [expr {$hub_centre_x + $merge_half}] [expr {$hub_centre_y + $merge_half}]]] \
+  {u_dist.el_* u_dist.cmp_merge_* u_dist.cmp_open_q* u_dist.read_ahead_q* u_dist.write_ahead_q* u_dist.flush_*}
+
+# The registers that face the slices sit at the hub corner where their two slices' pins
+# are (slices 7 and 0 at the south-west corner, 1 and 2 at the north-west, 3 and 4 at the
+# north-east and 5 and 6 at the south-east): the distribution unit's read copy, write
+# registers and dictionary copy for the corner, and the merge's response lanes. Their
+# names carry the slice in a flattened index, so the patterns are listed bit by bit.
+proc indexed {name first count} {
+  set patterns {}
+  for {set index $first} {$index < $first + $count} {incr index} {
+    lappend patterns [format {%s?%d?$*} $name $index]
+  }
+  return $patterns
+}
+
+set corner_side 25.0
+set corner_boxes [list \
+  [list [expr {$hub_x0 + $lane}] [expr {$hub_y0 + $lane}]] \
+  [list [expr {$hub_x0 + $lane}] [expr {$hub_y1 - $lane - $corner_side}]] \
+  [list [expr {$hub_x1 - $lane - $corner_side}] [expr {$hub_y1 - $lane - $corner_side}]] \
+  [list [expr {$hub_x1 - $lane - $corner_side}] [expr {$hub_y0 + $lane}]]]
+set corner_slices {{7 0} {1 2} {3 4} {5 6}}
+foreach corner {0 1 2 3} {
+  lassign [lindex $corner_boxes $corner] x0 y0
+  set patterns [concat [indexed u_dist.corner_rd_addr [expr {31 * $corner}] 31] \
+    [indexed u_dist.corner_rd_tag [expr {12 * $corner}] 12] \
+    [indexed u_dist.corner_dict_value [expr {64 * $corner}] 64]]
+  foreach slice [lindex $corner_slices $corner] {
+    set patterns [concat $patterns [indexed u_dist.slice_wr_payload [expr {64 * $slice}] 64] \
+      [indexed u_dist.slice_wr_op [expr {3 * $slice}] 3] \
+      [indexed u_dist.second_source_q [expr {2 * $slice}] 2] \
+      [indexed u_dist.slice_wr_valid $slice 1] [indexed u_dist.slice_rd_valid $slice 1] \
+      [indexed u_dist.second_q $slice 1] \
+      [indexed u_merge.mrsp_data [expr {64 * $slice}] 64] [indexed u_merge.mrsp_id [expr {6 * $slice}] 6] \
+      [indexed u_merge.mrsp_kind [expr {3 * $slice}] 3] [indexed u_merge.mrsp_valid $slice 1]]
+  }
+  fence hub_corner_$corner [list [list $x0 $y0 [expr {$x0 + $corner_side}] [expr {$y0 + $corner_side}]]] $patterns
+}
+
+# The clear engine's counters sit east of the merges, toward the media lanes.
+fence hub_clear_units [list [list [expr {$hub_centre_x + $merge_half + $lane}] [expr {$hub_centre_y - 15.0}] \
+  [expr {$hub_centre_x + $merge_half + $lane + 30.0}] [expr {$hub_centre_y + 15.0}]]] {u_merge.clear_*}
+
+# The allocator's free-chunk fifo sits at the hub's south edge, between the two south
+# corners, toward the register block that pushes its chunks.
+fence hub_alloc_units [list [list [expr {$hub_centre_x - 35.0}] [expr {$hub_y0 + $lane}] \
+  [expr {$hub_centre_x + 35.0}] [expr {$hub_y0 + $lane + 40.0}]]] {u_alloc.*}
+
+# The read lane's queue, credits and scheduling sit at the hub's south-west corner, where
+# the host lanes enter the hub, above the corner's own registers. The middle stage of
+# host_enable on its way from the register block to the host pins sits there too.
+fence hub_read_units [list [list [expr {$hub_x0 + $lane}] [expr {$hub_y0 + 2 * $lane + $corner_side}] \
+  [expr {$hub_x0 + $lane + $corner_side}] [expr {$hub_y0 + 2 * $lane + $corner_side + 30.0}]]] \
+  {u_dist.rd_* u_dist.in_rd_credit* u_ingress.enable_pipe_q*}
+
+# The write lane's queue and credits sit above the read lane, on the hub's west side.
+fence hub_write_units [list [list [expr {$hub_x0 + $lane}] [expr {$hub_y0 + 3 * $lane + $corner_side + 30.0}] \
+  [expr {$hub_x0 + $lane + $corner_side}] [expr {$hub_y1 - 2 * $lane - $corner_side}]]] \
+  {u_dist.wr_* u_dist.in_wr_credit* u_dist.repeat_value_q*}
