@@ -53,6 +53,7 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/zle_slice/place_post.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/zle_slice/cts_pre.tcl

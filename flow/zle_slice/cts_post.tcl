@@ -36,11 +36,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# SRAM clock pins onto the nearest leaf of their own clock
+# SRAM clock buffers
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven from the
+# net above the nearest leaf of its clock, so that it sits at the leaves'
+# depth. Hung straight on a register leaf, the pin's 25 fF and the wire round
+# the macro to it slowed that leaf's edges past the clock slew limit.
+set index 0
 foreach item $::sram_clocks {
   lassign $item name root
   set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found x y
   set best {}
   set best_distance {}
   dict for {leaf_name leaf} $leaves {
@@ -51,15 +57,36 @@ foreach item $::sram_clocks {
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "clock tree: no leaf of $root for $name"
   }
-  [$inst findITerm clk] connect $best
-  puts "clock tree: $name on [$best getName]"
+  set parent [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType [$parent getSigType]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  incr index
+
+  # The buffer goes outside the macro's row halo (MACRO_ROWS_HALO_X, 1.08 um),
+  # on the side that holds the pin, and the detailed placement below makes it
+  # legal.
+  set halo [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $halo - [[$best getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "clock tree: $name on [$buffer getName] from [$parent getName], above [$best getName]"
 }
 
 # repair against the built tree

@@ -6,8 +6,8 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # The tree builder would give the nine SRAMs a macro tree of their own,
 # clocked well ahead of the flops, which costs hold buffers on every SRAM
-# input. Their clock pins are taken off before the tree is built and hung on
-# its leaves afterwards.
+# input. Their clock pins are taken off before the tree is built, and get
+# buffers of their own at the leaves' depth afterwards.
 set ::sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -36,7 +36,10 @@ foreach port [$block getBTerms] {
 # The scan stitch puts each scan output on its chain's last QN net, which
 # also feeds logic, so the port would meet logic with no buffer between.
 # Every output port that shares its net with other pins, or that no buffer
-# drives, gets a buffer of its own at the pin.
+# drives, gets a buffer of its own at the pin. The net from the buffer to the
+# port is kept from repair, so hold buffers go ahead of the port buffer and
+# the port stays on its output, the form by which the equivalence check of
+# the stitched netlist takes the scan outputs off.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
@@ -62,6 +65,7 @@ foreach port [$block getBTerms] {
   $port connect $port_net
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $port_net
+  $port_net setDoNotTouch 1
   lassign [$port getFirstPinLocation] found x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
