@@ -129,4 +129,4 @@ Later changes
      - At power-on the core reset's three distribution stages (root, region, unit) start in any state and keep it while the core clock is gated for lock. Units, the slices and ``core_rst_n_out`` leave reset at random until three core clock edges after the gate opens, so the partners are not held in reset and ``host_req_ready`` and media requests can be high during the core reset. After a loss of lock the stages keep their last state until the clock restarts. Found by the gate-level runs of sign-off.
      - high
      - The distribution stages take an asynchronous clear from the synchronizer's output and release through the pipeline, the root with a constant high and every other stage with its data input low at the release. They stay off the scan chains, and the clear's recovery to the far stages is timed as an ordinary core clock path.
-     - Open. Every gate-level run of the slice's sign-off fails at power-on (``gatesim``, listed in ``signoff/pending``). The RTL runs start from zeros and do not show it.
+     - Closed. Every run of the slice's gate-level check but ``wbuf_miss``, which fails on its rate, passes on both netlists from three random starts and from all ones (run slice-09).

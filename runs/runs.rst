@@ -232,3 +232,75 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - 0 (slice)
      - not given
      - `ci-04 <ci-04-ci-rehearsal.rst>`_
+   * - top-10
+     - testbench and synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 20,373.5 (synthesis)
+     - `top-10 <top-10-write-buffer-drain.rst>`_
+   * - top-11
+     - placed
+     - -1,089.7
+     - -796.9
+     - not given
+     - not routed
+     - not run
+     - not given
+     - `top-11 <top-11-placed-timing.rst>`_
+   * - top-12
+     - placed
+     - -1,557.0
+     - -719.4
+     - -6.2
+     - not routed
+     - not run
+     - not given
+     - `top-12 <top-12-route-gds.rst>`_
+   * - top-12
+     - clock tree
+     - -816.0
+     - -207.3
+     - not given
+     - not routed
+     - not run
+     - not given
+     - `top-12 <top-12-route-gds.rst>`_
+   * - top-12
+     - routed, after the ECO, one corner a session
+     - -657.2
+     - -954.6
+     - -212.8
+     - 20, 19
+     - 0
+     - not given
+     - `top-12 <top-12-route-gds.rst>`_
+   * - slice-08
+     - placed, 3 threads
+     - +24.0
+     - not given
+     - not given
+     - not routed
+     - not run
+     - not given
+     - `slice-08 <slice-08-clock-slew.rst>`_
+   * - slice-08
+     - GDS, after the ECO, 3 threads
+     - +24.0
+     - not given
+     - +10.5
+     - 271, 217 gcell edges
+     - 0
+     - 17,586 with SRAMs
+     - `slice-08 <slice-08-clock-slew.rst>`_
+   * - slice-09
+     - gate-level runs only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not given
+     - `slice-09 <slice-09-gate-level.rst>`_
