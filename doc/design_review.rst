@@ -60,8 +60,8 @@ Plan
    * - DR-9
      - Every write took a write buffer entry at ingress, zero and pattern writes too. Misses hold entries for about 40 cycles, so at 30% write misses write acceptance falls to about 0.91.
      - medium
-     - Only a write whose eight words differ takes an entry, and a pattern write that turns real is rebuilt from its value. The write buffer has 32 entries and one read port for each media port, and the specification states the acceptance that it gives at each measured miss rate.
-     - Open. The testbench run ``wbuf_miss`` gives a write acceptance of 0.9305, 0.9255 and 0.9215 with seeds 1 to 3 and 15.0% to 15.7% of real writes missing, against 0.608 with 16 entries and one read port that the media ports took in turn (run top-10). A miss holds its entry about 72 cycles in the slice, 63 of them while its vector's fill is outstanding, and the fill's response queues behind line write acknowledges on the media response path. More entries put more misses in flight and give no more (0.90 to 0.95 at 40 and 48 entries), and a route queue of 8 entries in the hub raises the rate to 0.9445 to 0.9515 (run top-10).
+     - Only a write whose eight words differ takes an entry, and a pattern write that turns real is rebuilt from its value. The write buffer has one read port for each media port, and the specification states the acceptance that its 16 entries give with misses.
+     - Open. The testbench run ``wbuf_miss`` gives a write acceptance of 0.656 to 0.670 (seeds 1 to 3) with about 16% of real writes missing, against 0.608 with one read port that the media ports took in turn (run top-10). A miss holds its entry about 72 cycles in the slice while its vector's fill queues behind line write acknowledges on the media response path. 32 entries reach 0.92 to 0.93 but take the top beyond its size limit and do not route in its east strip (run top-10).
    * - DR-10
      - A core reset with ten media requests outstanding leaves them at the controller. A stale response with a reused tag is installed as a fill, and stale credit returns let the unit send more requests than the controller can hold.
      - medium

@@ -178,7 +178,7 @@ Ordering and collisions
    * - one set, four ways in use
      - A way with a live pending-update entry or a fill pending is not evicted. When every way of the set is held, the miss waits in the request queue and is replayed.
    * - write buffer entry
-     - A real write is accepted only with a free entry among 32. The entry is freed when its media write issues.
+     - A real write is accepted only with a free entry among 16. The entry is freed when its media write issues.
    * - free-chunk FIFO
      - Grants are round-robin over the slices that ask. While the FIFO is empty, requests wait.
    * - dictionary entry, load and use
@@ -469,7 +469,7 @@ Each ``zle_slice`` has 384 signal pins. Requests reach a slice by page (line add
      - ``WR_ZERO``, ``WR_REAL``, ``WR_REPEAT``, ``WR_DICT``, ``WR_FLUSH`` on the first beat
    * - ``wr_payload[63:0]``
      - in
-     - first beat: address in [30:0], host tag in [42:31], write buffer entry in [47:43], or dictionary index in [7:0]. Second beat of ``WR_REPEAT`` and ``WR_DICT``, in the next cycle: the value.
+     - first beat: address in [30:0], host tag in [42:31], write buffer entry in [46:43], or dictionary index in [7:0]. Second beat of ``WR_REPEAT`` and ``WR_DICT``, in the next cycle: the value.
    * - ``wr_credit``
      - out
      - pulse returns one write credit, ``SLICE_ENTRIES / 2`` (20) in all, one per transfer

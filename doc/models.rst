@@ -259,7 +259,7 @@ What the model leaves out
 
 - More than one way per set. Replacement, a miss that waits while every way is held, and the second case of DR-1 (two reads of an uncached page filling two ways) belong to the pipeline model.
 - Cycle timing, the update stage and its bypass, which belong to the pipeline model.
-- Depths and credits: the request queue and pending-update table of ``SLICE_ENTRIES``, the write buffer of 32 entries, the limit of four chunk requests per slice, and the host, slice and media credits.
+- Depths and credits: the request queue and pending-update table of ``SLICE_ENTRIES``, the 16-entry write buffer, the limit of four chunk requests per slice, and the host, slice and media credits.
 - Dictionary loads during traffic, ``CMD.CLEAR`` and resets.
 - Liveness with flush and two host slots. The ``messages_flush`` run checks safety and deadlock with two slots, and ``messages_flush_one_slot`` checks liveness with one.
 - Three outstanding host requests.

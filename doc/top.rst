@@ -144,7 +144,7 @@ Every buffer is written only while its sender holds a credit for it, so none can
      - credits held by the completion merge, loop of 4 cycles
    * - write buffer
      - ``zle_wbuf``
-     - 32 x 512 bits, one read port for each media port
+     - 16 x 512 bits, one read port for each media port
      - credits held by ``zle_ingress``
    * - request queue, per slice
      - ``zle_merge``
@@ -176,7 +176,7 @@ Write buffer
 
 ``zle_ingress`` reserves a write buffer entry for every write it accepts, because its class is known only in the corridor register, an edge later. A zero or repeat write gives its reservation back from the corridor register. A real write takes the lowest free entry there, and its line reaches the entry two edges later, through the write buffer's input register. ``host_wr_ready`` stays high only while at least one reservation is free, so a real write never waits for an entry after it is accepted.
 
-Each media port has a read port of its own, a 32-to-1 multiplexer in every bit slice, so line writes leave on both ports in the same cycle. An entry is given back when a port picks its line write, two cycles before that port's read at the east pins, and ``zle_ingress`` registers the release. Both ports may give an entry back in one cycle. A new line for the entry reaches the write buffer's input register at the edge that ends the read at the earliest, and the entry itself an edge later.
+Each media port has a read port of its own, a 16-to-1 multiplexer in every bit slice, so line writes leave on both ports in the same cycle. An entry is given back when a port picks its line write, two cycles before that port's read at the east pins, and ``zle_ingress`` registers the release. Both ports may give an entry back in one cycle. A new line for the entry reaches the write buffer's input register at the edge that ends the read at the earliest, and the entry itself an edge later.
 
 In the testbench run ``wbuf_miss`` about 11 cycles of a reservation's life are spent in the top (run top-10). A write takes three cycles from the corridor register to the slice's write input register, and its line write about four from the slice's request pins to the pick. Two more cycles pass from the host transfer to the corridor register, and two from the release to ``host_wr_ready``. The slice holds the entry for the rest, about 10 cycles when the write's vector is cached and about 72 when it misses.
 

@@ -8,7 +8,7 @@ package zle_pkg;
   localparam int RSP_CREDITS = 4;
   localparam int MREQ_CREDITS = 4;
   localparam int MEDIA_CREDITS = 16;
-  localparam int WBUF_ENTRIES = 32;
+  localparam int WBUF_ENTRIES = 16;
   localparam int FREE_FIFO_DEPTH = 64;
   localparam int SCAN_CHAINS_SLICE = 4;
   localparam int SCAN_CHAINS_TOP_CORE = 3;

@@ -1,7 +1,7 @@
 top-10: write buffer drain against write acceptance with misses
 ================================================================
 
-The write buffer now has 32 entries and one read port for each media port, where commit ec9fbb5 had 16 entries and one read port that the two media ports took in turn, a cycle each. In the testbench run ``wbuf_miss`` the write acceptance rose from 0.608 to 0.9305, 0.9255 and 0.9215 with seeds 1, 2 and 3 (``+seed=``), still below the 0.98 that the run checks. The other nine runs of ``tb/run.sh`` pass, ``random`` passes with seeds 1 to 10, and ``hit_read_latency_cycles`` stays at 10.
+Commit ec9fbb5 had a write buffer of 16 entries with one read port that the two media ports took in turn, a cycle each. Giving each media port a read port of its own and 32 entries raised the write acceptance of the testbench run ``wbuf_miss`` from 0.608 to 0.9305, 0.9255 and 0.9215 with seeds 1, 2 and 3 (``+seed=``), still below the 0.98 that the run checks. That size takes the top beyond its size limit and does not route (below), so the buffer keeps 16 entries with the two read ports, which give 0.656, 0.670 and 0.669. With each option the other nine runs of ``tb/run.sh`` pass, ``random`` passes with seeds 1 to 10, and ``hit_read_latency_cycles`` stays at 10.
 
 Measurement
 -----------
@@ -158,3 +158,8 @@ With two read ports a line write waits about four cycles for its pick, and the r
 Each route queue holds 4 entries, as many as the cycles of its credit loop. With 8 entries each, built in the copy, a vector read took 25.2 cycles from its pick to its response and the rate rose to 0.9445 to 0.9515 (seeds 1 to 3), still below 0.98. That change is in the media response path and is not part of this one.
 
 Swept over the run's share of writes to evicted pages, the change gives 1.0000 with 4.2% to 6.8% of real writes missing, 0.9845 to 0.9915 with about 10% and 0.9215 to 0.9305 with 15.0% to 15.7% (``+cold_per_16=`` 1, 2 and 3, seeds 1 to 3).
+
+Size and routing
+----------------
+
+The top of commit 53b43f7, with 32 entries and the timing changes of top-11, was synthesized and taken through its flow on 4 threads with the floorplan of top-12. It synthesized to 110,255 cells and 42,005 flops, where the specification's size check allows 1.5 times the planned 64,000 cells, buffers and ties aside. Its global route left 221 gcell edges over their adjusted capacity by 228 tracks, the tightest at (581.4, 536.9) um at 115%, the north end of the east strip, and its detailed route came down only from 115,196 to 82,975, 37,732 and about 31,000 violations in its first three iterations, against none by the sixth in top-12 with 16 entries. The run was stopped there. The write buffer therefore keeps 16 entries, with one read port for each media port.

@@ -260,6 +260,22 @@ module zle_tb;
     end
   end
 
+  // ahb_hreadyout low for the two hclk edges after hresetn rises, sampled between edges;
+  // with scan_mode set the fabric reset comes straight from its pin
+  always @(posedge hresetn) begin
+    if ($realtime > 0 && scan_mode === 1'b0) begin
+      #(hclk_period_ns / 4.0);
+      if (hresetn === 1'b1 && ahb_hreadyout !== 1'b0) begin
+        fail("ahb_hreadyout high before the first hclk edge after hresetn rose");
+      end
+      @(posedge hclk);
+      @(negedge hclk);
+      if (hresetn === 1'b1 && ahb_hreadyout !== 1'b0) begin
+        fail("ahb_hreadyout high before the second hclk edge after hresetn rose");
+      end
+    end
+  end
+
   // AHB-Lite master
 
   localparam logic [11:0] REG_ID = 12'h000;
@@ -1311,8 +1327,8 @@ module zle_tb;
     void'(dictionary_value(index_a));
     void'(dictionary_value(index_b));
     preload_page(uncached, 16, 40, 8'h11);
-    for (int i = 0; i < 6; i++) begin
-      same_set.push_back(page_at(4, 33, 10 + i));
+    for (int i = 0; i < 12; i++) begin
+      same_set.push_back(page_at(i < 6 ? 4 : 0, 33, 10 + i % 6));
       preload_page(same_set[i], 32, 48, 8'h11);
     end
     for (int i = 0; i < 6; i++) begin
@@ -1323,6 +1339,7 @@ module zle_tb;
       real_pages.push_back(page_at(slice, 90, 1));
       preload_page(real_pages[slice], 0, 0, 8'h00);
     end
+    preload_slice_cases(index_a);
     core_reset();
     start_up();
     configure(8);
@@ -1357,32 +1374,37 @@ module zle_tb;
     drain("reads after two pattern writes");
 
     // a chunk grant and a pattern write to another page of the set, then
-    // a dirty page against a miss in the same set
-    read(line_address(same_set[1], 0));
-    read(line_address(same_set[2], 0));
-    read(line_address(same_set[3], 0));
-    drain("set filled");
-    write_real(line_address(page_at(4, 33, 30), 9));
-    write_pattern(line_address(same_set[1], 2), 8'h11);
-    write_zero(line_address(same_set[2], 40));
-    write_real(line_address(same_set[3], 3));
-    read(line_address(same_set[4], 33));
-    read(line_address(same_set[5], 44));
-    read(line_address(same_set[0], 45));
-    drain("updates to one set");
-    foreach (same_set[i]) begin
-      read(line_address(same_set[i], 2));
-      read(line_address(same_set[i], 3));
-      read(line_address(same_set[i], 40));
+    // a dirty page against a miss in the same set, on slices 4 and 0
+    for (int base = 0; base < 12; base += 6) begin
+      logic [27:0] granted;
+      granted = page_at(base == 0 ? 4 : 0, 33, 30);
+      read(line_address(same_set[base + 1], 0));
+      read(line_address(same_set[base + 2], 0));
+      read(line_address(same_set[base + 3], 0));
+      drain("set filled");
+      write_real(line_address(granted, 9));
+      write_pattern(line_address(same_set[base + 1], 2), 8'h11);
+      write_zero(line_address(same_set[base + 2], 40));
+      write_real(line_address(same_set[base + 3], 3));
+      read(line_address(same_set[base + 4], 33));
+      read(line_address(same_set[base + 5], 44));
+      read(line_address(same_set[base], 45));
+      drain("updates to one set");
+      for (int i = base; i < base + 6; i++) begin
+        read(line_address(same_set[i], 2));
+        read(line_address(same_set[i], 3));
+        read(line_address(same_set[i], 40));
+      end
+      read(line_address(granted, 9));
+      drain("reads of the set");
     end
-    read(line_address(page_at(4, 33, 30), 9));
-    drain("reads of the set");
     begin
       logic [27:0] targets[$];
       targets.push_back(chunkless);
       targets.push_back(clean);
       crowd_after_settle(targets, 1'b1);
     end
+    slice_cases(index_a, index_b);
     media_reads_first = 1'b1;
     media_delay_min = 4;
     media_delay_max = 30;
@@ -1417,6 +1439,91 @@ module zle_tb;
     end
     sram_address_walk();
     check_quiet("hazards");
+  endtask
+
+  // pages of the cases that hazards repeats on every slice, since each slice
+  // instance has its own entries, fill slots and pipeline
+  logic [27:0] chunked_pages[$];
+  logic [27:0] chunkless_pages[$];
+  logic [27:0] emptied_pages[$];
+  logic [27:0] squash_pages[$];
+  logic [27:0] fill_pages[$];
+
+  function automatic void preload_slice_cases(logic [7:0] index);
+    for (int slice = 0; slice < slices; slice++) begin
+      chunked_pages.push_back(page_at(slice, 150, 70));
+      preload_page(chunked_pages[slice], 0, 0, 8'h00);
+      chunkless_pages.push_back(page_at(slice, 151, 70));
+      emptied_pages.push_back(page_at(slice, 152, 70));
+      preload_page(emptied_pages[slice], 1, 2, index);
+      squash_pages.push_back(page_at(slice, 153, 70));
+      preload_page(squash_pages[slice], 0, 0, 8'h00);
+      for (int i = 0; i < 2; i++) begin
+        fill_pages.push_back(page_at(slice, 154 + i, 70));
+        preload_page(fill_pages[2 * slice + i], 48, 48, 8'h00);
+      end
+    end
+  endfunction
+
+  task automatic slice_cases(input logic [7:0] old_index, input logic [7:0] new_index);
+    push_chunks(8);
+    foreach (chunked_pages[slice]) begin
+      read(line_address(chunked_pages[slice], 5));
+      read(line_address(chunkless_pages[slice], 5));
+      read(line_address(emptied_pages[slice], 5));
+    end
+    drain("slice cases: pages cached");
+
+    // a chunk request from an entry other than the lowest, while the lowest holds a write
+    foreach (chunked_pages[slice]) begin
+      write_real(line_address(chunked_pages[slice], 0));
+      write_real(line_address(chunkless_pages[slice], 0));
+    end
+    drain("slice cases: chunk requests behind a live entry");
+
+    // repeat values that the dictionary cannot hold, so that every bit of the value goes
+    // to media as 1 in one write and as 0 in another
+    foreach (chunked_pages[slice]) begin
+      write(line_address(chunked_pages[slice], 1), repeat_line(64'hFFFF_FFFF_FFFF_FFFF));
+      write(line_address(chunked_pages[slice], 2), repeat_line(64'h0101_0101_0101_0101));
+      write(line_address(chunked_pages[slice], 3), repeat_line(64'h8080_8080_8080_8080));
+    end
+
+    // the last pattern line of a page zeroed, which frees its dictionary index
+    foreach (emptied_pages[slice]) begin
+      write_zero(line_address(emptied_pages[slice], 1));
+    end
+    drain("slice cases: repeat values and emptied planes");
+    foreach (chunked_pages[slice]) begin
+      for (int l = 0; l < 4; l++) begin
+        read(line_address(chunked_pages[slice], l));
+      end
+      read(line_address(chunkless_pages[slice], 0));
+    end
+    drain("slice cases: reads");
+    core_cycles(int'(SETTLE_CYCLES) + 10);
+    foreach (emptied_pages[slice]) begin
+      write_pattern(line_address(emptied_pages[slice], 0), new_index);
+    end
+    drain("slice cases: pattern writes with a new index");
+    foreach (emptied_pages[slice]) begin
+      read(line_address(emptied_pages[slice], 0));
+      read(line_address(emptied_pages[slice], 1));
+    end
+    drain("slice cases: reads of the new pattern lines");
+
+    // squash_write_order, and two misses that take both fill slots
+    foreach (squash_pages[slice]) begin
+      write_zero(line_address(squash_pages[slice], 0));
+      write_pattern(line_address(squash_pages[slice], 0), old_index);
+    end
+    drain("slice cases: squash_write_order");
+    foreach (squash_pages[slice]) begin
+      read(line_address(squash_pages[slice], 0));
+      read(line_address(fill_pages[2 * slice], 50));
+      read(line_address(fill_pages[2 * slice + 1], 51));
+    end
+    drain("slice cases: two fills");
   endtask
 
   // every way of set 0 and of the eight sets that differ from it in one address bit, on
@@ -1476,6 +1583,7 @@ module zle_tb;
         end
       end
     end
+    preload_held_table();
     core_reset();
     start_up();
 
@@ -1529,6 +1637,7 @@ module zle_tb;
     zero_slot_value = value_with_hash(8'd60, 64'hDEF0);
     host_enable();
     fill_one_slice();
+    hold_table();
 
     // real writes wait while the FIFO is empty
     foreach (waiting[i]) begin
@@ -1652,26 +1761,30 @@ module zle_tb;
   endtask
 
   // Repeat writes of a value that the dictionary does not hold are real writes without a write
-  // buffer entry. With the free-chunk FIFO empty, 40 of them to five chunkless pages of one
-  // slice take its whole table, with the first write of each page at a different entry, and
-  // 20 more to lines already held take its write queue. Dictionary loads then wait for that
-  // slice's write credit: the hub takes the first, the second stays offered until a fabric
-  // reset ends its transfer, and the third finds it still offered. Last, two writes to each
-  // of the 40 lines back to back, so that every line meets its own live entry.
+  // buffer entry. With the free-chunk FIFO empty, 40 of them to five cached chunkless pages of
+  // one slice take its whole table in order, so that the first writes of the pages, which
+  // request the chunks, sit at entries 0, 16, 25, 30 and 35. Twenty more to lines already held
+  // take its write queue. Dictionary loads then wait for that slice's write credit: the hub
+  // takes the first, the second stays offered until a fabric reset ends its transfer, and the
+  // third finds it still offered. Last, two writes to each of the 40 lines back to back, so
+  // that every line meets its own live entry.
   task automatic fill_one_slice();
     logic [27:0] full_pages[5];
+    int page_writes[5] = '{16, 9, 5, 5, 5};
     addr_t targets[$];
     logic [31:0] index;
     longint unsigned writes_before = media_line_writes;
     ahb_status_e status;
     for (int k = 0; k < 5; k++) begin
       full_pages[k] = page_at(0, 131 + k, 9);
+      read(line_address(full_pages[k], 63));
+      for (int l = 0; l < page_writes[k]; l++) begin
+        targets.push_back(line_address(full_pages[k], l));
+      end
     end
-    for (int i = 0; i < 40; i++) begin
-      targets.push_back(line_address(full_pages[i / 8], i % 8));
-    end
+    drain("one slice: pages cached");
     for (int i = 0; i < 60; i++) begin
-      write(targets[(i * 3) % 40], repeat_line(value_with_hash(8'd250, 64'h5100 + 64'(i))));
+      write(targets[i < 40 ? i : (i * 3) % 40], repeat_line(value_with_hash(8'd250, 64'h5100 + 64'(i))));
     end
     core_cycles(200);
     if (media_line_writes != writes_before) begin
@@ -1710,6 +1823,114 @@ module zle_tb;
       fail($sformatf("DICT_INDEX is %0d after one completed and two interrupted loads from 200", index[7:0]));
     end
     dict_index_shadow = int'(index[7:0]);
+  endtask
+
+  // Slow media with a long, fixed response delay keeps every entry of slice 0's table live:
+  // real writes to one line of each of 32 pages take entries 0 to 31, writes to three
+  // chunkless pages, which ask for chunks while media requests queue, the next three, and real
+  // reads of five more lines the rest. Then a zero write to each held line, which must wait
+  // in the write queue until that line's write is acknowledged, reads of the zeroed lines, and
+  // a write and a read of every line once the table has drained. Last, a queue of zero writes
+  // on one page behind a held line, and chunk requests while the media queues are full.
+  logic [27:0] held_pages[32];
+  logic [27:0] held_chunkless[3];
+  logic [27:0] late_chunkless[3];
+
+  function automatic void preload_held_table();
+    foreach (held_pages[k]) begin
+      held_pages[k] = page_at(0, 180 + k, 3);
+      preload_page(held_pages[k], 0, 0, 8'h00);
+    end
+    foreach (held_chunkless[k]) begin
+      held_chunkless[k] = page_at(0, 171 + k, 3);
+      late_chunkless[k] = page_at(0, 174 + k, 3);
+    end
+  endfunction
+
+  task automatic hold_table();
+    longint unsigned completed;
+    addr_t lines[$];
+    foreach (held_pages[k]) begin
+      lines.push_back(line_address(held_pages[k], 5));
+    end
+    foreach (held_chunkless[k]) begin
+      lines.push_back(line_address(held_chunkless[k], 0));
+    end
+    for (int k = 0; k < 5; k++) begin
+      lines.push_back(line_address(held_pages[k], 40));
+    end
+    foreach (held_pages[k]) begin
+      read(line_address(held_pages[k], 63));
+    end
+    foreach (held_chunkless[k]) begin
+      read(line_address(held_chunkless[k], 63));
+      read(line_address(late_chunkless[k], 63));
+    end
+    drain("held table: pages cached");
+    push_chunks(6);
+    media_interval = 4;
+    media_delay_min = 400;
+    media_delay_max = 400;
+    completed = writes_completed;
+    for (int i = 0; i < 35; i++) begin
+      write_real(lines[i]);
+    end
+    while (writes_completed < completed + 35) begin
+      @(posedge core_clk_out);
+    end
+    for (int i = 35; i < 40; i++) begin
+      read(lines[i]);
+    end
+    core_cycles(40);
+    for (int i = 34; i >= 0; i--) begin
+      write_zero(lines[i]);
+    end
+    drain("held table");
+    media_interval = 2;
+    media_delay_min = 8;
+    media_delay_max = 24;
+    for (int i = 0; i < 35; i++) begin
+      read(lines[i]);
+    end
+    drain("held table: zeroed lines");
+    foreach (lines[i]) begin
+      write_real(lines[i]);
+      read(lines[i]);
+    end
+    drain("held table: lines after the drain");
+
+    // a zero write to a line whose real write is held, and 19 more zero writes of its page
+    // queued behind it, each of which may issue only once the one before it has
+    media_delay_min = 400;
+    media_delay_max = 400;
+    write_real(line_address(held_pages[0], 6));
+    drain("held table: one line held");
+    write_zero(line_address(held_pages[0], 6));
+    for (int l = 10; l < 29; l++) begin
+      write_zero(line_address(held_pages[0], l));
+    end
+    drain("held table: zero writes queued on one page");
+
+    // chunk requests while the media request queues are full
+    media_interval = 8;
+    media_delay_min = 8;
+    media_delay_max = 24;
+    for (int i = 0; i < 40; i++) begin
+      write_real(line_address(held_pages[i % 32], 20 + i / 32));
+    end
+    foreach (late_chunkless[k]) begin
+      write_real(line_address(late_chunkless[k], 0));
+    end
+    drain("held table: chunk requests behind full media queues");
+    media_interval = 2;
+    read(line_address(held_pages[0], 6));
+    for (int l = 10; l < 29; l++) begin
+      read(line_address(held_pages[0], l));
+    end
+    foreach (late_chunkless[k]) begin
+      read(line_address(late_chunkless[k], 0));
+    end
+    drain("held table: last reads");
   endtask
 
   // a core register write and a fabric register read, each in the first hclk cycle after a
