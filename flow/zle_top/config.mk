@@ -108,9 +108,9 @@ export SKIP_REPORT_METRICS ?= 0
 # routing
 # The detailed route is bounded, so that a run that does not converge ends
 # with its violations written. Six iterations closed the route in run
-# top-12.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/zle_top/route_pre.tcl
-export DETAILED_ROUTE_END_ITERATION = 6
+# top-12 and left four violations and an open in top-13, whose last rounds
+# were still converging.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # scan chains
 # The top's own chains follow the slices' 32 on the scan ports: three in the
