@@ -120,9 +120,11 @@ final: gds $($(LEVEL)_HANDOFF_VIEWS)
 	@echo "$(LEVEL): $(HANDOFF)/final.def, final.gds and synth.v from $(FINAL_RESULTS)"
 
 # picture of the routed level for the documents, kept under 1 MB
+zle_slice_PICTURE_RESOLUTION = 0.25
+zle_top_PICTURE_RESOLUTION = 0.5
 .PHONY: routed-picture
 routed-picture:
-	LEFS="$(LEVEL_LEFS)" DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$(CURDIR)/doc/images/$(LEVEL)_routed.png RESOLUTION=0.25 \
+	LEFS="$(LEVEL_LEFS)" DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$(CURDIR)/doc/images/$(LEVEL)_routed.png RESOLUTION=$($(LEVEL)_PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 	@test $$(stat -c %s doc/images/$(LEVEL)_routed.png) -lt 1000000 || { echo "doc/images/$(LEVEL)_routed.png is over 1 MB"; exit 1; }
 

@@ -304,3 +304,12 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not run
      - not given
      - `slice-09 <slice-09-gate-level.rst>`_
+   * - top-13
+     - routed, after the ECO
+     - -408.1
+     - -462.0
+     - -211.4
+     - 50, 145 gcell edges
+     - 0
+     - not given
+     - `top-13 <top-13-routed-head.rst>`_
