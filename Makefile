@@ -117,6 +117,7 @@ final: gds $($(LEVEL)_HANDOFF_VIEWS)
 	cp $(FINAL_RESULTS)/6_final.def $(HANDOFF)/final.def
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/final.gds
 	cp $(NETLIST) $(HANDOFF)/synth.v
+	$(if $(and $($(LEVEL)_HANDOFF_VIEWS),$(filter-out $(abspath $(HANDOFF)/views),$(abspath $(VIEWS_DIR)))),mkdir -p $(HANDOFF)/views && cp $(VIEW_FILES) $(HANDOFF)/views/)
 	@echo "$(LEVEL): $(HANDOFF)/final.def, final.gds and synth.v from $(FINAL_RESULTS)"
 
 # picture of the routed level for the documents, kept under 1 MB
