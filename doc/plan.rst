@@ -189,7 +189,7 @@ Clocks
      - 10 ns
      - shift, capture
 
-``core_clk`` and ``hclk`` are asynchronous. The lock qualifier counts on ``ref_clk`` and reaches the core domain through a synchronizer. The PLL output drives one bypass mux, then the lock clock gate, and then the core clock tree, whose root is at the die centre. The slice sees only its port ``clk``. The partners on the core clock get ``core_clk_out`` and ``core_rst_n_out`` from the top. ``core_clk_out`` is taken from the tree at the mean arrival of the port registers' clock, and this balance is set at clock tree synthesis. Uncertainty is 25 ps for setup, PLL jitter included, and 8 ps for hold, in every mode.
+``core_clk`` and ``hclk`` are asynchronous. The lock qualifier counts on ``ref_clk`` and reaches the core domain through a synchronizer. The PLL output drives one bypass mux, then the lock clock gate, and then the core clock tree, whose root is at the die centre. The gate and the synchronizers that share its input (the lock's and the core reset's) stand together at the die centre, on the trunk from the mux, so that they are not balanced against the tree behind the gate (run top-12). The slice sees only its port ``clk``. The partners on the core clock get ``core_clk_out`` and ``core_rst_n_out`` from the top. ``core_clk_out`` is taken from the tree at the mean arrival of the port registers' clock, and this balance is set at clock tree synthesis. Its rising edge leaves the pin within 5% of the period of that mean. Uncertainty is 25 ps for setup, PLL jitter included, and 8 ps for hold, in every mode.
 
 Resets
 ------
@@ -385,7 +385,7 @@ Pins on the west and east edges use M4 and M6, and pins on the south edge use M5
      - 34 um
      - The rest of the square outline, 52 + 32 - 50 = 34 um. It holds the register block and 165 pins (86 AHB-Lite, ``hclk``, ``hresetn``, ``rst_n``, ``scan_mode``, ``scan_en``, 72 scan pins, ``core_clk_out`` and ``core_rst_n_out``), which need 165 / 18.2 = 9 um of edge.
 
-The east strip is built 40 um wide. At placement its cells (write buffer, response buffers and media port registers) came to about 7,200 um2, which at 60% beside the 295 um of media data pins needs 40 um (run top-06). With the slice's abstract of 157.3 um and the west strip at 52.1 um, the die is 587.8 um square.
+The strips are built wider than planned. The east strip is 48 um: its cells (write buffer, response buffers and media port registers) came to about 7,700 um2, under 40% of the strip beside the media data pins, but at its north end the write data from the corridor, the merged read data toward it and the strip's own wiring asked for more vertical tracks than 40 um gave, and global routing overflowed there (runs top-08 and top-12). The media data pins take every fourth M4 track, 393 um of the edge, so that the write buffer's bit slices stand beside their own pins. The west strip is 56.1 um, which leaves a passage of 4 um between the PLL's ring and the south-west slot for the nets between the south and west strips, among them the PLL's configuration, its lock and the reference clock (run top-12). With the slice's abstract of 157.3 um the die is 609.2 um square.
 
 The data bits of the host and media ports are placed toward the north end of their edges, beside the corridor.
 
