@@ -329,6 +329,12 @@ flat-timing-fails:
 	  { tail $(FLAT_CASE_DIR)/heavy.log; echo "flat timing failed the heavy case for another reason"; exit 1; }
 	@grep '^flat timing: ' $(FLAT_CASE_DIR)/heavy.log
 	@echo "flat timing failed the partition copy with 600 fF on one net, as it must"
+	@if $(call flat_session,slow,$(call flat_case,part_missing.spef),$(FLAT_CASE_DIR)/missing.log); then \
+	  echo "flat timing passed a partition copy with a loaded net left out of its parasitics"; exit 1; fi
+	@grep -q 'loaded drivers without parasitics' $(FLAT_CASE_DIR)/missing.log || \
+	  { tail $(FLAT_CASE_DIR)/missing.log; echo "flat timing failed the missing net's case for another reason"; exit 1; }
+	@grep '^flat timing: ' $(FLAT_CASE_DIR)/missing.log
+	@echo "flat timing failed the partition copy with a loaded net left out of its parasitics, as it must"
 
 # clock tree of a routed level
 # Skew is held to the tree's own target in the level's flow settings. The

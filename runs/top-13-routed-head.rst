@@ -27,3 +27,45 @@ The top of commit b583379 (write buffer of 16 entries with a read port for each 
 With the detailed route bounded at six iterations, as in top-12, the first try of this run ended with four violations, one of them an open, at (380.7, 364.3) um and (598.9, 232.4) um, while the count was still falling, and the open stopped the flow. The bound is now twelve, and the route was taken again from the same global route.
 
 Routed WNS improved from -657.2 ps (top-12, RTL of ec9fbb5) to -408.1 ps, and TNS from -949.3 ns to -462.0 ns. The hold miss of -211.4 ps is the forwarded clock's, whose window is narrower than the spread of its own arrival under the derates (top-12). The picture ``doc/images/zle_top_routed.png`` is this run's final layout, at 0.5 um a pixel.
+
+Flat timing
+-----------
+
+``make flat-timing`` timed the top of this run with its eight slice copies expanded, the slice's final netlist in each and the SPEF that each level's routed database gave, one corner a session and both modes in each. The 207 drivers without parasitics are unused outputs of adder cells in the top (``CON`` pins with no load), which have no wire to extract; the check now counts only drivers whose net reaches an input or an output port, and fails a case with a loaded net left out of its parasitics (``make flat-timing-fails``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 17 17 18 18
+
+   * - corner
+     - mode
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+     - hold TNS (ns)
+   * - slow
+     - func
+     - -402.0
+     - -451.3
+     - -205.3
+     - -0.2
+   * - slow
+     - shift
+     - +524.9
+     - 0.0
+     - -1.5
+     - -0.002
+   * - fast
+     - func
+     - -149.5
+     - -18.7
+     - -77.3
+     - -1.5
+   * - fast
+     - shift
+     - +481.8
+     - 0.0
+     - -8.5
+     - -1.0
+
+The worst setup path at the slow corner is the recovery check from ``u_regs.core_hold`` through the core reset synchronizer's asynchronous clear to the clear of ``reset_root_n`` (-384.7 ps), an assertion that the constraints still time as a one-cycle path, ahead of the hub's data paths of top-12. The function mode's worst hold is the forwarded clock's. The shift mode misses hold on scan connections by up to 8.5 ps at the fast corner, which the top's flow repairs only at the slow and fast corners loaded together.

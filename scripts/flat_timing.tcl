@@ -33,8 +33,47 @@ proc annotate {corner mode copies} {
   }
   set partial 0
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  puts "flat timing: $corner $mode: $unannotated drivers without parasitics, $partial with them in part"
-  return [list $unannotated $partial $annotation]
+
+  # A driver whose net reaches no input has no wire to extract, such as an
+  # adder's unused carry, so only drivers with a load count. A listed name
+  # that is not found counts as loaded.
+  set loaded 0
+  set listed 0
+  set inside 0
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[regexp {^Found \d+ unannotated drivers} $name]} {
+      set inside 1
+      continue
+    }
+    if {[string match Found* $name]} {
+      set inside 0
+    }
+    if {!$inside || $name eq ""} {
+      continue
+    }
+    incr listed
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    set net [expr {$object eq "" ? "" : [get_nets -quiet -of_objects $object]}]
+    if {$object eq "" || $net eq ""} {
+      incr loaded
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] || [llength $outputs]} {
+      incr loaded
+    }
+  }
+  if {$listed != $unannotated} {
+    puts "flat timing: $corner $mode: the annotation report names $listed drivers, not $unannotated"
+    exit 1
+  }
+  puts "flat timing: $corner $mode: $unannotated drivers without parasitics ($loaded with a load), $partial with them in part"
+  return [list $loaded $partial $annotation]
 }
 
 foreach mode $::env(MODES) {
@@ -43,7 +82,7 @@ foreach mode $::env(MODES) {
   lassign [annotate $corner $mode $copies] unannotated partial annotation
   if {$unannotated > 0 || $partial > 0} {
     puts $annotation
-    lappend failures "$mode: $unannotated drivers without parasitics and $partial with them in part"
+    lappend failures "$mode: $unannotated loaded drivers without parasitics and $partial with them in part"
   }
 
   set ::env(SIGNOFF_MODE) $mode
