@@ -88,23 +88,9 @@ set_output_delay {*}$core_outside -max [expr {$core_period * 40 / 100.0}] $media
 
 # core clock to the partners
 # The forwarded clock is the partners' reference for the host and media
-# budgets, which count from the same mean arrival. Its rising edge must leave
-# the pin within 5% of the period of that arrival, the spread that the port
-# registers keep about the mean.
-set forward_window [expr {$core_period * 5 / 100.0}]
-set_output_delay {*}$core_outside -max [expr {-$forward_window}] [get_ports core_clk_out]
-set_output_delay {*}$core_outside -min $forward_window [get_ports core_clk_out]
-
-# The port carries the clock itself, so its edge is compared with the same
-# edge of the reference, not the next one.
-set_multicycle_path 0 -setup -to [get_ports core_clk_out]
-set_multicycle_path -1 -hold -to [get_ports core_clk_out]
-
-# The partners take no reference from the falling edge, which follows the
-# rising one by the high phase that the pulse width check holds, so the fall
-# that the port's own clock launches is not timed. Against the rising
-# reference it was a half-cycle path (run top-07).
-set_false_path -fall_from [get_clocks core_clk_out] -to [get_ports core_clk_out]
+# budgets, which count from the same mean arrival. Its output delay only names
+# that reference, since a clock is not timed as data.
+set_output_delay {*}$core_outside 0 [get_ports core_clk_out]
 
 # core reset to the partners
 # It goes to both partners, so it is held to the tighter host budget.

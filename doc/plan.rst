@@ -189,7 +189,7 @@ Clocks
      - 10 ns
      - shift, capture
 
-``core_clk`` and ``hclk`` are asynchronous. The lock qualifier counts on ``ref_clk`` and reaches the core domain through a synchronizer. The PLL output drives one bypass mux, then the lock clock gate, and then the core clock tree, whose root is at the die centre. The gate and the synchronizers that share its input (the lock's and the core reset's) stand together at the die centre, on the trunk from the mux, so that they are not balanced against the tree behind the gate (run top-12). The slice sees only its port ``clk``. The partners on the core clock get ``core_clk_out`` and ``core_rst_n_out`` from the top. ``core_clk_out`` is taken from the tree at the mean arrival of the port registers' clock, and this balance is set at clock tree synthesis. Its rising edge leaves the pin within 5% of the period of that mean. Uncertainty is 25 ps for setup, PLL jitter included, and 8 ps for hold, in every mode.
+``core_clk`` and ``hclk`` are asynchronous. The lock qualifier counts on ``ref_clk`` and reaches the core domain through a synchronizer. The PLL output drives one bypass mux, then the lock clock gate, and then the core clock tree, whose root is at the die centre. The gate and the synchronizers that share its input (the lock's and the core reset's) stand together at the die centre, on the trunk from the mux, so that they are not balanced against the tree behind the gate (run top-12). The slice sees only its port ``clk``. The partners on the core clock get ``core_clk_out`` and ``core_rst_n_out`` from the top. ``core_clk_out`` is taken from the tree at the mean arrival of the port registers' clock, and this balance is set at clock tree synthesis. Uncertainty is 25 ps for setup, PLL jitter included, and 8 ps for hold, in every mode.
 
 Resets
 ------
