@@ -313,3 +313,12 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - 0
      - not given
      - `top-13 <top-13-routed-head.rst>`_
+   * - ci-05
+     - slice final, top placed
+     - +23.95 (slice placed), -563.67 (top placed)
+     - not given
+     - +21.28, +19.21
+     - not given
+     - 0 (slice)
+     - not given
+     - `ci-05 <ci-05-ci-rehearsal.rst>`_
