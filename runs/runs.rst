@@ -322,3 +322,12 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - 0 (slice)
      - not given
      - `ci-05 <ci-05-ci-rehearsal.rst>`_
+   * - slice-10 (K)
+     - sign-off
+     - +26.9
+     - 0.0
+     - +10.1
+     - not given
+     - 0
+     - 47,961 cells placed
+     - `slice-10 <slice-10-signoff.rst>`_
