@@ -69,3 +69,33 @@ Flat timing
      - -1.0
 
 The worst setup path at the slow corner is the recovery check from ``u_regs.core_hold`` through the core reset synchronizer's asynchronous clear to the clear of ``reset_root_n`` (-384.7 ps), an assertion that the constraints still time as a one-cycle path, ahead of the hub's data paths of top-12. The function mode's worst hold is the forwarded clock's. The shift mode misses hold on scan connections by up to 8.5 ps at the fast corner, which the top's flow repairs only at the slow and fast corners loaded together.
+
+Sign-off timing of the routed top
+---------------------------------
+
+``signoff run signoff/zle_top.toml --only size,slack,clocks -j 2`` was run on this layout with the constraints of commit 1bee153 (with the forwarded clock's window of top-12). A first try read a slice abstract older than the layout, left in the hand-off folder by a build in another folder, and its extraction wrote 1,154 slice nets with no connections, which the timer rejected; the final stage now copies the views too, and the second try read the right ones. ``size`` passed with 92,147 cells of the top's own. ``slack`` failed 10 of its 48 items:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - item
+     - worst (ps)
+     - path
+   * - setup, func, slow
+     - -392.4
+     - ``host_rsp_ready`` to ``u_expand.md_credit``; 4,674 of 69,285 ends miss
+   * - setup, func, typical and fast
+     - -236.0, -151.9
+     - the same path; 712 and 671 ends miss
+   * - recovery, func, slow and typical
+     - -406.0, -91.7
+     - ``rst_n`` through the core reset synchronizer's clear to the clear of ``reset_root_n``
+   * - output setup, func, slow
+     - -180.8
+     - ``u_clkgen.lock_count[6]`` to ``scan_out[34]``, the south-west corner
+   * - hold, func and shift, typical and fast
+     - -7.3 to -12.4
+     - media response data inputs into the response buffers' entries of ``u_merge``, 319 to 805 ends
+
+The clock check had not ended when the session's runs were stopped, so it has no result here.
