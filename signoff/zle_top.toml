@@ -128,3 +128,8 @@ reason = "toggle handshake of the AHB-to-core register crossing, two stages on e
 scheme = "qualified"
 from = ["u_regs.request_write*", "u_regs.request_word*", "u_regs.request_wdata*", "u_regs.result_rdata*", "u_regs.result_error*"]
 reason = "held from the toggle until the far side takes them, which it does only when the synchronized toggle changes"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the register block treats sequential and non-sequential transfers alike, so only HTRANS[1], which marks an active transfer, is read"
