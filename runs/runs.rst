@@ -331,3 +331,21 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - 0
      - 47,961 cells placed
      - `slice-10 <slice-10-signoff.rst>`_
+   * - ci-06
+     - slice final, top placed
+     - not given
+     - not given
+     - not given
+     - not given
+     - not given
+     - not given
+     - `ci-06 <ci-06-landing.rst>`_
+   * - top-14
+     - sign-off, cut off
+     - -408.1 (top-13 layout)
+     - not given
+     - not given
+     - not given
+     - not given
+     - not given
+     - `top-14 <top-14-first-whole-signoff.rst>`_
