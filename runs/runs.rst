@@ -349,3 +349,21 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not given
      - not given
      - `top-14 <top-14-first-whole-signoff.rst>`_
+   * - top-15
+     - routed, after the ECO
+     - -396.8
+     - -448.8
+     - -239.2
+     - 271 after repair
+     - 0
+     - not given
+     - `top-15 <top-15-rebuild-signoff.rst>`_
+   * - top-15
+     - sign-off, not finished at landing
+     - -390.7
+     - not given
+     - -1.6 (fast)
+     - not given
+     - not given
+     - not given
+     - `top-15 <top-15-rebuild-signoff.rst>`_
