@@ -61,7 +61,7 @@ Plan
      - Every write took a write buffer entry at ingress, zero and pattern writes too. Misses hold entries for about 40 cycles, so at 30% write misses write acceptance falls to about 0.91.
      - medium
      - Only a write whose eight words differ takes an entry, and a pattern write that turns real is rebuilt from its value. The write buffer has one read port for each media port, and the specification states the acceptance that its 16 entries give with misses.
-     - Open. The testbench run ``wbuf_miss`` gives a write acceptance of 0.656 to 0.670 (seeds 1 to 3) with about 16% of real writes missing, against 0.608 with one read port that the media ports took in turn (run top-10). A miss holds its entry about 72 cycles in the slice while its vector's fill queues behind line write acknowledges on the media response path. 32 entries reach 0.92 to 0.93 but take the top beyond its size limit and do not route in its east strip (run top-10).
+     - Open. The testbench run ``wbuf_miss`` gives a write acceptance of 0.656 to 0.670 (seeds 1 to 3) with about 16% of real writes missing, against 0.608 with one read port that the media ports took in turn (run top-10). A miss holds its entry about 59 cycles from its take to its release. Its vector's fill takes 28 of them from the pick of the vector read to the slice, with under a cycle of waiting on the response path, and the slice's steps around the fill take 23. With no misses the run gives 0.932 to 0.943, so 16 entries cannot reach 0.98 with this mix (run top-16). 32 entries reach 0.92 to 0.93 but take the top beyond its size limit and do not route in its east strip (run top-10).
    * - DR-10
      - A core reset with ten media requests outstanding leaves them at the controller. A stale response with a reused tag is installed as a fill, and stale credit returns let the unit send more requests than the controller can hold.
      - medium

@@ -256,7 +256,7 @@ Sizing
 
 ``zle_pkg::SLICE_ENTRIES`` sets the depth of the request queue and of the pending-update table in every slice. It is planned at 32, and any even value from 12 to 40 is accepted. The read and write credits of a slice are half of it each (16 at 32). The first synthesis sets it so that a slice comes nearest 36,000 cells. At 32 the slice synthesized to 27,242 cells and 9,379 flops (slice RTL of the first full pass, estimate by the synthesis timing model), well under the target, so it is set to 40, the top of the accepted range, with 20 credits a lane. The counts at 40 are recorded in runs/.
 
-The write buffer has 16 entries and a read port for each media port. In the testbench run ``wbuf_miss``, where every write is real and media serve a request a cycle on each port, it carries 0.656 to 0.670 of a write a cycle with about 16% of real writes missing the vector cache, against the 0.98 that the run checks (seeds 1 to 3, run top-10). A write whose vector is cached holds its entry about 17 cycles and one that misses about 79, and its credit is held four cycles longer. A miss waits for its vector's fill, whose response queues behind line write acknowledges on the media response path. With 32 entries the run reaches 0.92 to 0.93, but the top then synthesizes to 110,255 cells, beyond the 1.5 times its planned size that the specification allows, and its east strip does not route in 48 um, so the buffer stays at 16 entries (run top-10).
+The write buffer has 16 entries and a read port for each media port. In the testbench run ``wbuf_miss``, where every write is real and media serve a request a cycle on each port, it carries 0.656 to 0.670 of a write a cycle with about 16% of real writes missing the vector cache, against the 0.98 that the run checks (seeds 1 to 3, run top-16). A write whose vector is cached holds its entry about 12 cycles from its take to its release and one that misses about 59, and its credit is held three to four cycles longer. A miss waits for its vector's fill, about 28 cycles from the pick of the vector read to the first beat at the slice, most of it the media's delay, and for the slice's steps before and after the fill, about 23 cycles. The fill's response waits under a cycle on average behind other responses. 16 entries carry 0.98 of a write a cycle only while a credit is held at most 16.3 cycles on average, and with no miss at all the run gives 0.932 to 0.943, so no change to the path of a miss can reach 0.98 with 16 entries (run top-16). With 32 entries the run reaches 0.92 to 0.93, but the top then synthesizes to 110,255 cells, beyond the 1.5 times its planned size that the specification allows, and its east strip does not route in 48 um, so the buffer stays at 16 entries (run top-10).
 
 Tables marked as estimates rest on the kit's LEF and Liberty files, the SRAMs' typical-only views and the target cell counts, and none of their figures comes from a run. The first synthesis replaces the cell-count estimates, and the measured counts are recorded in ``runs/`` after synthesis.
 

@@ -178,7 +178,7 @@ Write buffer
 
 Each media port has a read port of its own, a 16-to-1 multiplexer in every bit slice, so line writes leave on both ports in the same cycle. An entry is given back when a port picks its line write, two cycles before that port's read at the east pins, and ``zle_ingress`` registers the release. Both ports may give an entry back in one cycle. A new line for the entry reaches the write buffer's input register at the edge that ends the read at the earliest, and the entry itself an edge later.
 
-In the testbench run ``wbuf_miss`` about 11 cycles of a reservation's life are spent in the top (run top-10). A write takes three cycles from the corridor register to the slice's write input register, and its line write about four from the slice's request pins to the pick. Two more cycles pass from the host transfer to the corridor register, and two from the release to ``host_wr_ready``. The slice holds the entry for the rest, about 10 cycles when the write's vector is cached and about 72 when it misses.
+In the testbench run ``wbuf_miss`` about 9 cycles of a reservation's life are spent in the top (run top-16). A write takes two cycles from the corridor register to the slice's write pins, and its line write about 2.6 from the slice's request pins to the pick. Two more cycles pass from the host transfer to the corridor register, and two from the release to ``host_wr_ready``. The slice holds the entry for the rest, about 8 cycles when the write's vector is cached and about 54 when it misses, of which about 28 are its vector's fill from the pick of the vector read to the first beat at the slice.
 
 Arbitration
 -----------

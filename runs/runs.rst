@@ -367,3 +367,12 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not given
      - not given
      - `top-15 <top-15-rebuild-signoff.rst>`_
+   * - top-16
+     - testbench only
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not given
+     - `top-16 <top-16-write-buffer-entry-life.rst>`_
