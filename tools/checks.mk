@@ -103,8 +103,20 @@ sim-unknowns-fails:
 # RVT cells only. The LVT and SLVT cells have the same function, so their
 # models are the RVT ones under the other names.
 zle_slice_SCAN_CHAINS = 0-3
-zle_slice_SCAN_BENCH = tb/zle_scan_shift.sv
+zle_slice_SCAN_BENCH = tb/zle_scan_shift.sv tb/zle_scan_shift_slice.sv
+zle_slice_SCAN_SCOPE = dut.u_slice
+
+# The top's chains 0 to 31 run through the slices, which are simulated from
+# the slice's own netlist of its final database, as flat timing reads it.
+zle_top_SCAN_CHAINS = 0-35
+zle_top_SCAN_BENCH = tb/zle_scan_shift.sv tb/zle_scan_shift_top.sv
+zle_top_SCAN_SCOPE = dut.u_top
+zle_top_SCAN_PARTITIONS = zle_slice=$(FLAT_DIR)/zle_slice.v
+zle_top_SCAN_PARTITION_REPORTS = zle_slice=$(abspath $(BUILD))/zle_slice/reports/asap7/zle_slice/base/scan_chains.txt
+zle_top_SCAN_MODELS = views/clk_pll.sv
+
 SCAN_DIR = $(VERIF)/scan_$(LEVEL)
+SCAN_PARTITION_NETLISTS = $(foreach partition,$($(LEVEL)_SCAN_PARTITIONS),$(lastword $(subst =, ,$(partition))))
 THRESHOLD_MODELS = $(foreach vt,L SL,$(patsubst %,$(VERIF)/models/%,$(subst _RVT_,_$(vt)VT_,$(notdir $(RVT_MODELS)))))
 
 $(VERIF)/models/%.v:
@@ -112,26 +124,31 @@ $(VERIF)/models/%.v:
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(if $(findstring _SLVT_,$*),SL,L)/g' \
 	  $(STDCELL_MODELS)/$(subst _SLVT_,_RVT_,$(subst _LVT_,_RVT_,$*)).v > $@
 
-scan_sim = $(POPPY) sim --timescale 1ns/1ps -nospecify +incdir+$(SCAN_DIR) $($(LEVEL)_SCAN_BENCH) $(STITCHED) $(SRAM_MODELS) \
-  $(foreach model,$(RVT_MODELS) $(THRESHOLD_MODELS),-v $(model)) --top zle_scan_shift --threads $(CHECK_THREADS)
+scan_sim = $(POPPY) sim --timescale 1ns/1ps -nospecify +incdir+$(SCAN_DIR) $($(LEVEL)_SCAN_BENCH) $(STITCHED) $(SCAN_PARTITION_NETLISTS) \
+  $($(LEVEL)_SCAN_MODELS) $(SRAM_MODELS) $(foreach model,$(RVT_MODELS) $(THRESHOLD_MODELS),-v $(model)) --top zle_scan_shift --threads $(CHECK_THREADS)
 
 .PHONY: scan-shift scan-shift-fails scan-chains
-scan-chains: $(if $($(LEVEL)_SCAN_BENCH),$(STITCHED))
-	@test -n "$($(LEVEL)_SCAN_BENCH)" || { echo "$(LEVEL) has no stitched chains, so its scan shift is not simulated"; exit 1; }
+scan-chains: $(if $($(LEVEL)_SCAN_BENCH),$(STITCHED) $(SCAN_PARTITION_NETLISTS))
+	@test -n "$($(LEVEL)_SCAN_BENCH)" || { echo "$(LEVEL) has no scan shift bench"; exit 1; }
 	mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_chains.py $(STITCHED) --top $(LEVEL) --chains $($(LEVEL)_SCAN_CHAINS) \
+	python3 scripts/scan_chains.py $(STITCHED) --top $(LEVEL) --chains $($(LEVEL)_SCAN_CHAINS) --scope $($(LEVEL)_SCAN_SCOPE) \
+	  $(foreach partition,$($(LEVEL)_SCAN_PARTITIONS),--partition $(partition)) \
+	  $(foreach report,$($(LEVEL)_SCAN_PARTITION_REPORTS),--partition-report $(report)) \
 	  --stitch-report $(REPORTS)/scan_chains.txt --list $(SCAN_DIR)/chains.txt --bench $(SCAN_DIR)/scan_chains.svh
 
 scan-shift: scan-chains $(THRESHOLD_MODELS)
-	$(scan_sim) 2>&1 | tee $(SCAN_DIR)/run.log
+	start=$$(date +%s); $(scan_sim) 2>&1 | tee $(SCAN_DIR)/run.log; status=$$?; \
+	  echo "scan shift of $(LEVEL): $$(( $$(date +%s) - start )) s"; exit $$status
 
 # one shift too few, and a capture clock with scan_en still high
 scan-shift-fails: scan-chains $(THRESHOLD_MODELS)
 	@for wrong in +shift_offset=-1 +no_capture; do \
-	  if $(scan_sim) $$wrong > $(SCAN_DIR)/wrong.log 2>&1; then \
+	  start=$$(date +%s); \
+	  log=$(SCAN_DIR)/wrong_$$(echo $$wrong | tr -dc 'a-z_').log; \
+	  if $(scan_sim) $$wrong > $$log 2>&1; then \
 	    echo "the scan shift check passed with $$wrong"; exit 1; fi; \
-	  grep -q 'scan shift failed' $(SCAN_DIR)/wrong.log || \
-	    { echo "the run with $$wrong failed for another reason"; tail $(SCAN_DIR)/wrong.log; exit 1; }; \
-	  grep -m1 'misses' $(SCAN_DIR)/wrong.log; \
-	  echo "the scan shift check failed with $$wrong, as it must"; \
+	  grep -q 'scan shift failed' $$log || \
+	    { echo "the run with $$wrong failed for another reason"; tail $$log; exit 1; }; \
+	  grep -m1 'scan shift failed' $$log; \
+	  echo "the scan shift check failed with $$wrong after $$(( $$(date +%s) - start )) s, as it must"; \
 	done
