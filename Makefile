@@ -453,9 +453,10 @@ signoff:
 # far as its flow is known to go: the slice through CI_SLICE_STAGES, routed,
 # checked for router DRC violations and taken through its ECO and GDS merge,
 # whose final database gives its views and the netlist that is proved against
-# the RTL, and the top through placement. The early sign-off on each placed
-# DEF and the slack gate follow. The first stage that fails stops the run, and
-# each stage's time goes to build/ci/stage_times.txt.
+# the RTL, and the top through placement. The top's scan shift through every
+# chain, the early sign-off on each placed DEF and the slack gate follow. The
+# first stage that fails stops the run, and each stage's time goes to
+# build/ci/stage_times.txt.
 CI_DIR = $(BUILD)/ci
 CI_SLICE_STAGES ?= place cts route final
 CI_SLICE_LAST = $(lastword $(CI_SLICE_STAGES))
@@ -495,6 +496,7 @@ ci-flow:
 	$(call ci_listed,top channel check,check_channels,check-channels LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top PLL ring check,check-pll-ring LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_listed,slice equivalence,equiv_zle_slice,equiv LEVEL=zle_slice STITCHED_DATABASE=$(CI_SLICE_DATABASE))
+	$(call ci_stage,top scan shift,scan-shift scan-shift-fails LEVEL=zle_top)
 	$(call ci_stage,early sign-off,-j 2 early-slice early-top)
 	$(call ci_stage,slack gate,slack-gate)
 	@echo "ci-flow: passed"; cat $(CI_DIR)/stage_times.txt

@@ -36,7 +36,7 @@ Plan
      - In shift the second stage of the ``hresetn`` synchronizer sits on a chain, and a shifted 0 resets the fabric domain. The core reset also depends on the PLL lock, which is unknown with the PLL bypassed.
      - high
      - With ``scan_mode`` set each reset comes straight from its pin and the lock term is ignored. Synchronizer stages are kept off the chains.
-     - Open. ``make scan-shift`` passes on the slice (four chains, zeros and ones, one capture). The top's four chains are stitched per domain with every synchronizer stage off them (run top-07), but no shift simulation runs through them yet.
+     - Closed. ``make scan-shift`` passes on the slice (four chains) and ``make scan-shift LEVEL=zle_top`` on the top through all 36 chains, the slices' 32 simulated from the slice's final netlist (zeros, ones, a pattern and one capture), on the placed and the routed top of commit bb93bd6. The top's own four chains are stitched per domain with every synchronizer stage off them (run top-07). ``make scan-shift-fails`` fails at both levels with one shift too few and with no capture.
    * - DR-5
      - While the core is in reset, an AHB write to a core register waits for an acknowledge that never comes, and the bus hangs. After ``hresetn`` alone, a toggle handshake replays a phantom write or loses the first one.
      - high
@@ -114,7 +114,7 @@ Later changes
      - The PLL lock clock gate took ``scan_en`` as its test enable. In capture, with ``scan_en`` low, the gate followed the lock qualifier and could block the core domain's capture pulse.
      - high
      - The lock gate's test enable is ``scan_mode``, and capture mode is part of the specification. Its constraints and a capture cycle in the scan shift simulation are not built yet.
-     - Open. The lock gate's test enable is ``scan_mode`` in the RTL, and the slice's scan shift simulation has a capture cycle. Capture-mode constraints and a capture cycle through the top's chains are not built yet.
+     - Open. The lock gate's test enable is ``scan_mode`` in the RTL, and the scan shift simulations of both levels have a capture cycle, on the top with ``ref_clk`` and ``hclk`` on one test clock (commit bb93bd6). Capture-mode constraints are not built yet.
    * - DR-18
      - A flush writeback of a page and a later eviction writeback of the same page were both in flight. The media controller performed them in reverse order and kept the older vector. Found by the message model.
      - high

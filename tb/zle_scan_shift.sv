@@ -7,7 +7,7 @@ module zle_scan_shift;
   localparam real PERIOD_NS = 10.0;
   localparam int EXTRA_CYCLES = 32;
   localparam int SHIFT_CYCLES = MAX_LENGTH + EXTRA_CYCLES;
-  localparam int REPORTED = 10;
+  localparam int MISS_LIMIT = 10;
 
   logic clk = 1'b0;
   logic scan_en = 1'b1;
@@ -16,35 +16,13 @@ module zle_scan_shift;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
-  zle_slice dut (
+  zle_scan_dut #(
+    .PORTS(SCAN_PORTS)
+  ) dut (
     .clk(clk),
-    .rst_n(1'b1),
     .scan_en(scan_en),
     .scan_in(scan_in),
-    .scan_out(scan_out),
-    .rd_valid(1'b0),
-    .rd_addr('0),
-    .rd_tag('0),
-    .rd_credit(),
-    .wr_valid(1'b0),
-    .wr_op('0),
-    .wr_payload('0),
-    .wr_credit(),
-    .rsp_valid(),
-    .rsp_kind(),
-    .rsp_tag(),
-    .rsp_value(),
-    .rsp_credit(1'b0),
-    .mreq_valid(),
-    .mreq_kind(),
-    .mreq_addr(),
-    .mreq_id(),
-    .mreq_data(),
-    .mreq_credit(1'b0),
-    .mrsp_valid(1'b0),
-    .mrsp_kind('0),
-    .mrsp_id('0),
-    .mrsp_data('0)
+    .scan_out(scan_out)
   );
 
   // shift length under test
@@ -57,8 +35,11 @@ module zle_scan_shift;
   int checked = 0;
 
   // patterns
-  // Each chain gets its own pseudo-random bits, so that a chain that is too long, too short or
-  // crossed with another shows up.
+  // Every chain is filled with zeros, then with ones, and then takes pseudo-random bits of
+  // its own, so that a flop that cannot hold either value, a chain that is too long or too
+  // short, and chains crossed with each other all show up.
+  logic [SHIFT_CYCLES-1:0] zeros [CHAINS];
+  logic [SHIFT_CYCLES-1:0] ones [CHAINS];
   logic [SHIFT_CYCLES-1:0] load_pattern [CHAINS];
   logic [SHIFT_CYCLES-1:0] unload_pattern [CHAINS];
 
@@ -74,37 +55,60 @@ module zle_scan_shift;
     return bits;
   endfunction
 
-  function automatic void compare(int chain, int cycle, logic expected, string phase);
+  // what each flop holds after a whole shift phase, as the scan output will show it
+  task automatic held(input logic [SHIFT_CYCLES-1:0] pattern [CHAINS], output logic [MAX_LENGTH-1:0] value [CHAINS]);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      value[chain] = '0;
+      for (int position = 0; position < LENGTH[chain]; position++) begin
+        value[chain][position] = pattern[chain][SHIFT_CYCLES - 1 - position] ^ INVERTED[chain];
+      end
+    end
+  endtask
+
+  // A run ends at its tenth miss or at the end of the phase with the first, which keeps the
+  // failing runs short.
+  task automatic stop_on_misses(string phase);
+    if (misses != 0) begin
+      $fatal(1, "scan shift failed in the %s phase, %0d misses in %0d scan outputs compared", phase, misses, checked);
+    end
+  endtask
+
+  function automatic void compare(int chain, int cycle, logic expected, string phase, bit held_bit);
     logic seen = scan_out[CHAIN_PORT[chain]];
     checked++;
     if (seen !== expected) begin
       misses++;
-      if (misses <= REPORTED) begin
-        $error("%s, chain %0d, cycle %0d: scan_out[%0d] is %b, expected %b", phase, CHAIN_PORT[chain], cycle, CHAIN_PORT[chain], seen, expected);
+      $error("%s phase, chain %0d, cycle %0d: scan_out[%0d] is %b, expected %b (%s)", phase, CHAIN_PORT[chain], cycle, CHAIN_PORT[chain], seen, expected,
+             held_bit ? "a bit held before the phase" : "a bit shifted in");
+      if (misses == MISS_LIMIT) begin
+        $fatal(1, "scan shift failed in the %s phase, %0d misses in %0d scan outputs compared", phase, misses, checked);
       end
     end
   endfunction
 
   // one shift phase
   // At each falling edge the output shows the state after 'cycle' shift edges, and the next
-  // input bit is set up for the rising edge.
-  task automatic shift(string phase, logic [SHIFT_CYCLES-1:0] pattern [CHAINS], logic [MAX_LENGTH-1:0] first [CHAINS], logic [MAX_LENGTH-1:0] decided [CHAINS], bit check_first);
+  // input bit is set up for the rising edge. The bits held before the phase are compared
+  // where 'decided' is set.
+  task automatic shift(string phase, logic [SHIFT_CYCLES-1:0] pattern [CHAINS], logic [MAX_LENGTH-1:0] first [CHAINS], logic [MAX_LENGTH-1:0] decided [CHAINS]);
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
         int length = shift_length[chain];
         if (cycle >= length) begin
-          compare(chain, cycle, pattern[chain][cycle - length] ^ INVERTED[chain], phase);
-        end else if (check_first && decided[chain][length - 1 - cycle]) begin
-          compare(chain, cycle, first[chain][length - 1 - cycle], {phase, " of captured data"});
+          compare(chain, cycle, pattern[chain][cycle - length] ^ INVERTED[chain], phase, 1'b0);
+        end else if (decided[chain][length - 1 - cycle]) begin
+          compare(chain, cycle, first[chain][length - 1 - cycle], phase, 1'b1);
         end
         scan_in[CHAIN_PORT[chain]] = pattern[chain][cycle];
       end
     end
   endtask
 
+  logic [MAX_LENGTH-1:0] contents [CHAINS];
   logic [MAX_LENGTH-1:0] captured [CHAINS];
   logic [MAX_LENGTH-1:0] decided [CHAINS];
+  logic [MAX_LENGTH-1:0] every [CHAINS];
   logic [MAX_LENGTH-1:0] none [CHAINS];
 
   initial begin
@@ -116,14 +120,28 @@ module zle_scan_shift;
     no_capture = $test$plusargs("no_capture");
     for (int chain = 0; chain < CHAINS; chain++) begin
       shift_length[chain] = LENGTH[chain] + offset;
+      zeros[chain] = '0;
+      ones[chain] = '1;
       load_pattern[chain] = random_bits(32'h9E37_79B9 * (chain + 1));
       unload_pattern[chain] = random_bits(32'h85EB_CA6B * (chain + 1));
       none[chain] = '0;
+      every[chain] = '0;
+      for (int position = 0; position < LENGTH[chain]; position++) begin
+        every[chain][position] = 1'b1;
+      end
       $display("chain %0d: %0d flops, shifted %0d cycles, %s", CHAIN_PORT[chain], LENGTH[chain], shift_length[chain], INVERTED[chain] ? "inverting" : "not inverting");
     end
 
-    // load from an unknown state
-    shift("load", load_pattern, none, none, 1'b0);
+    // zeros from an unknown state, then ones and a pattern
+    shift("zeros", zeros, none, none);
+    stop_on_misses("zeros");
+    held(zeros, contents);
+    shift("ones", ones, contents, every);
+    stop_on_misses("ones");
+    held(ones, contents);
+    shift("load", load_pattern, contents, every);
+    stop_on_misses("load");
+    $display("%0d scan outputs compared in the zeros, ones and load phases, no miss", checked);
 
     // capture
     // One clock with scan_en low. Each flop must then hold its D, or its old value where a
@@ -132,18 +150,18 @@ module zle_scan_shift;
     scan_en = no_capture;
     #(PERIOD_NS / 4.0);
     expected_capture(captured, decided);
+    held(load_pattern, contents);
     changed = 0;
     unknown = 0;
     undecided = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int chain_changed = 0;
       for (int position = 0; position < LENGTH[chain]; position++) begin
-        automatic logic shifted = load_pattern[chain][SHIFT_CYCLES - 1 - position] ^ INVERTED[chain];
         if (!decided[chain][position]) begin
           undecided++;
         end else if ($isunknown(captured[chain][position])) begin
           unknown++;
-        end else if (captured[chain][position] !== shifted) begin
+        end else if (captured[chain][position] !== contents[chain][position]) begin
           chain_changed++;
         end
       end
@@ -154,18 +172,19 @@ module zle_scan_shift;
       end
     end
     $display("capture: %0d flops take a value other than a pure shift's, %0d take an unknown, %0d behind a clock gate with an unknown enable", changed, unknown, undecided);
+    stop_on_misses("capture");
     @(posedge clk);
     #(PERIOD_NS / 4.0);
     scan_en = 1'b1;
 
     // unload the captured data while a new pattern goes in
-    shift("unload", unload_pattern, captured, decided, 1'b1);
-
-    $display("%0d scan outputs compared, %0d misses", checked, misses);
-    if (misses != 0 || checked == 0) begin
-      $fatal(1, "scan shift failed");
+    shift("unload", unload_pattern, captured, decided);
+    stop_on_misses("unload");
+    if (checked == 0) begin
+      $fatal(1, "scan shift failed, no scan output was compared");
     end
-    $display("every chain shifts and captures");
+    $display("%0d scan outputs compared, no miss", checked);
+    $display("every chain shifts zeros, ones and a pattern, and captures");
     $finish;
   end
 
