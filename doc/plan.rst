@@ -63,7 +63,7 @@ Units
      - free-chunk FIFO loaded by firmware, round-robin grants to slices
    * - ``zle_expand``
      - top
-     - north-west corner
+     - north strip and west strip
      - host read response arbitration, expansion of zero and pattern lines to 512 bits
    * - ``zle_regs``
      - top
@@ -471,15 +471,15 @@ The elided read that hits the vector cache is the latency budget. The request tr
      - response merge register in ``zle_dist``
      - up to 305 um
    * - 9
-     - north-west corner
+     - north strip, at the end of the channel between the north-west and north slots
      - expansion input register
-     - about 355 um
+     - about 365 um
    * - 10
      - west strip
      - host output register at the pins
-     - about 60 um and the 512-bit expansion
+     - about 200 um and the 512-bit expansion
 
-The host output registers hold while ``host_rsp_ready`` is low through their clock gate, not a data mux, to keep the pin path short. Every slice's port corner is at a hub corner, so the path to the farthest slice is the path to the farthest hub corner, and the spans above are for that corner. The SRAM timing views are typical only, so their figures carry the 10% derate and are estimates.
+The host output registers hold while ``host_rsp_ready`` is low through their clock gate, not a data mux, to keep the pin path short, and a skid register beside them takes the response that the queues hand on in that cycle, so that the ready pin reaches only registers at the pins (Top-level units, Host response output). Every slice's port corner is at a hub corner, so the path to the farthest slice is the path to the farthest hub corner, and the spans above are for that corner. The SRAM timing views are typical only, so their figures carry the 10% derate and are estimates.
 
 .. list-table:: SRAM stages (estimate, ps)
    :header-rows: 1

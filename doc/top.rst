@@ -1,7 +1,7 @@
 Top-level units
 ===============
 
-The top carries the data paths between the host ports on the west edge, the eight slices around the hub and the two media ports on the east edge. Five units make them up: ``zle_ingress`` at the host pins and in the north corridor, ``zle_dist`` in the hub, ``zle_wbuf`` along the east edge, ``zle_merge`` in the hub and at the media pins, and ``zle_expand`` in the north-west corner and at the host pins. Every crossing of the die, the hub or a strip starts and ends at a register. Where a handshake would have to cross the die and come back within a cycle, the sender holds credits for a buffer at the receiver instead, and the credits come back through their own register.
+The top carries the data paths between the host ports on the west edge, the eight slices around the hub and the two media ports on the east edge. Five units make them up: ``zle_ingress`` at the host pins and in the north corridor, ``zle_dist`` in the hub, ``zle_wbuf`` along the east edge, ``zle_merge`` in the hub and at the media pins, and ``zle_expand`` in the north strip and at the host pins. Every crossing of the die, the hub or a strip starts and ends at a register. Where a handshake would have to cross the die and come back within a cycle, the sender holds credits for a buffer at the receiver instead, and the credits come back through their own register.
 
 Port behaviour, encodings and ordering outcomes are given in the Interface document and are not repeated here.
 
@@ -36,7 +36,7 @@ Edges count from the edge at which a request transfers at the host pins, which i
      - ``zle_expand``
      - host output register, loaded with the expanded line
 
-The host sees ``host_rsp_valid`` high at the edge after edge 10, the 10th edge after the transfer.
+The host sees ``host_rsp_valid`` high at the edge after edge 10, the 10th edge after the transfer. The elided queue sits in the north strip at the end of the channel between the north-west and north slots, so that the wire from the hub's centre to the host pins is shared between edges 9 and 10.
 
 .. list-table:: Write
    :header-rows: 1
@@ -166,6 +166,10 @@ Every buffer is written only while its sender holds a credit for it, so none can
      - ``zle_expand``
      - 4 x 512 bits
      - credits to ``zle_merge``, loop of 5 cycles through the read data registers at the east pins and in the corridor
+   * - skid register
+     - ``zle_expand``
+     - 1 x (12 + 512) bits
+     - the elided and media queues hand on a response only while it is empty
 
 A unit that receives credits starts from none and gets them from the unit that holds the buffer, in the cycles after reset, as the slices do. The write buffer is the exception, since its credits and its entry state are both in ``zle_ingress``.
 
@@ -179,6 +183,15 @@ Write buffer
 Each media port has a read port of its own, a 16-to-1 multiplexer in every bit slice, so line writes leave on both ports in the same cycle. An entry is given back when a port picks its line write, two cycles before that port's read at the east pins, and ``zle_ingress`` registers the release. Both ports may give an entry back in one cycle. A new line for the entry reaches the write buffer's input register at the edge that ends the read at the earliest, and the entry itself an edge later.
 
 In the testbench run ``wbuf_miss`` about 9 cycles of a reservation's life are spent in the top (run top-16). A write takes two cycles from the corridor register to the slice's write pins, and its line write about 2.6 from the slice's request pins to the pick. Two more cycles pass from the host transfer to the corridor register, and two from the release to ``host_wr_ready``. The slice holds the entry for the rest, about 8 cycles when the write's vector is cached and about 54 when it misses, of which about 28 are its vector's fill from the pick of the vector read to the first beat at the slice.
+
+Host response output
+--------------------
+
+A read response leaves through the host output register and a skid register beside it, both at the west pins next to the response data bits, with the response's valid, ready and tag pins halfway along those bits. ``host_rsp_ready`` reaches only registers there: the output register's clock gates, its valid, the skid register's valid and the register that reports a transferred response to the idle status. The elided and media queues see only the skid register's valid, a register, and never the ready pin.
+
+While the skid register is empty, the queues hand on a response in every cycle that they hold one, and the round robin between them advances. The response enters the output register at that edge when the output register is empty or ``host_rsp_ready`` is high, so an idle port adds no cycle to a response. Otherwise it enters the skid register, which is then full, and the queues stop from the next cycle. When ``host_rsp_ready`` is high with the skid register full, the output register takes the skid register's line and the queues start again in the next cycle, so responses still leave one a cycle while the host takes them. The output register holds its line while ``host_rsp_ready`` is low through its clock gates, not a data mux, and loads whenever ``host_rsp_valid`` is low or ``host_rsp_ready`` is high. The skid register loads while it is empty and the output register is full, whatever the queues hold, so that its clock gates see only registers at the pins.
+
+The response pins take a reset stage of their own, beside them, from the west region's stage. It holds ``host_rsp_valid`` low in reset as the other host handshakes are held by theirs.
 
 Arbitration
 -----------
@@ -241,4 +254,4 @@ Details beyond the Interface document
 - A vector request keeps its page, {vector tag, set, slice}, in the address field of its request queue entry, so that every media address is the base times 64 plus that field.
 - The write lane is in order for each slice. Writes to different slices may leave the hub in another order than they arrived.
 - ``ahb_hreadyout`` is low from the rise of ``hresetn`` until the fabric reset's synchronizer releases the slave two ``hclk`` edges later, so that an access in the first cycle after a fabric reset waits instead of being lost. The lock bit of ``STATUS`` is cleared by the ``hresetn`` pin itself, so that it is settled when the slave leaves a fabric reset.
-- The host output registers load whenever ``host_rsp_valid`` is low or ``host_rsp_ready`` is high. The host write input register loads whenever ``host_wr_ready`` is high, whatever ``host_wr_valid`` is, since the valid pin arrives too late for a clock gate.
+- The host write input register loads whenever ``host_wr_ready`` is high, whatever ``host_wr_valid`` is, since the valid pin arrives too late for a clock gate.

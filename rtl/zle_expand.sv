@@ -61,11 +61,17 @@ module zle_expand
   // output
   logic                  last_elided;
   logic                  pick_elided;
-  logic                  out_load;
-  logic                  out_valid;
   logic                  out_any;
+  logic                  out_push;
   logic [HOST_TAG_W-1:0] out_tag;
   logic [DATA_W-1:0]     out_data;
+
+  // host output stage
+  logic                               skid_valid;
+  logic [HOST_TAG_W+DATA_W-1:0]       skid_line;
+  logic                               out_load;
+  logic                               out_valid;
+  logic [HOST_TAG_W+DATA_W-1:0]       out_next;
 
   // elided queue, the expansion input register of the elided read path
   // The tail entry takes the merge's output in every cycle while the queue has room, and
@@ -144,24 +150,41 @@ module zle_expand
   assign pick_elided = el_available & (~md_available | ~last_elided);
   assign out_any = el_available | md_available;
 
-  // host_rsp_ready reaches only the output register's clock gate and the queue pointers,
-  // to keep the pin path short
-  assign out_load = ~out_valid | host_rsp_ready;
-  assign el_pop = out_load & pick_elided;
-  assign md_pop = out_load & md_available & ~pick_elided;
+  // The queues hand a response on whenever the skid register is empty, whatever
+  // host_rsp_ready is, so that the ready pin reaches only the registers at the pins.
+  assign out_push = ~skid_valid & out_any;
+  assign el_pop = ~skid_valid & pick_elided;
+  assign md_pop = ~skid_valid & md_available & ~pick_elided;
 
   // expansion
   assign out_tag = pick_elided ? el_next.tag : md_next_tag;
   assign out_data = pick_elided ? (el_next.pattern ? {WORDS{el_next.value}} : '0) : md_next_data;
 
+  // skid register
+  // It loads while it is empty and the output register is full, and its line counts only
+  // when host_rsp_ready was low at that edge, so the queues stop one cycle after the host.
+  // Both enable terms are registers at the pins, to keep the queues' state off the gates.
+  zle_gated_reg #(
+    .WIDTH(HOST_TAG_W + DATA_W)
+  ) u_skid (
+    .clk(clk),
+    .enable(out_valid & ~skid_valid),
+    .test_enable(scan_en),
+    .d({out_tag, out_data}),
+    .q(skid_line)
+  );
+
   // host output register
+  assign out_load = ~out_valid | host_rsp_ready;
+  assign out_next = skid_valid ? skid_line : {out_tag, out_data};
+
   zle_gated_reg #(
     .WIDTH(HOST_TAG_W + DATA_W)
   ) u_out (
     .clk(clk),
     .enable(out_load),
     .test_enable(scan_en),
-    .d({out_tag, out_data}),
+    .d(out_next),
     .q({host_rsp_tag, host_rsp_data})
   );
 
@@ -170,13 +193,15 @@ module zle_expand
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      skid_valid <= 1'b0;
       last_elided <= 1'b0;
       rsp_done <= 1'b0;
     end else begin
       if (out_load) begin
-        out_valid <= out_any;
+        out_valid <= skid_valid | out_any;
       end
-      if (out_load & out_any) begin
+      skid_valid <= out_valid & ~host_rsp_ready & (skid_valid | out_any);
+      if (out_push) begin
         last_elided <= pick_elided;
       end
       rsp_done <= out_valid & host_rsp_ready;

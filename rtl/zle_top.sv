@@ -82,7 +82,7 @@ module zle_top
   logic merge_rst_n;
   logic expand_rst_n;
   logic alloc_rst_n;
-  logic host_port_rst_n;
+  logic [1:0] host_port_rst_n;
   logic media_port_rst_n;
   logic reset_root_n;
   logic hub_rst_n;
@@ -263,11 +263,11 @@ module zle_top
     if (!west_rst_n) begin
       ingress_rst_n <= 1'b0;
       expand_rst_n <= 1'b0;
-      host_port_rst_n <= 1'b0;
+      host_port_rst_n <= '0;
     end else begin
       ingress_rst_n <= 1'b1;
       expand_rst_n <= 1'b1;
-      host_port_rst_n <= 1'b1;
+      host_port_rst_n <= '1;
     end
   end
 
@@ -509,10 +509,12 @@ module zle_top
   );
 
   // handshakes are held low while their side is in reset
-  assign host_rd_ready = rd_ready & host_port_rst_n;
-  assign host_wr_ready = wr_ready & host_port_rst_n;
-  assign host_rsp_valid = rsp_valid & host_port_rst_n;
-  assign host_cmp_valid = cmp_valid & host_port_rst_n;
+  // The response pins stand beside the response data, away from the other host
+  // handshakes, so they take a reset stage of their own.
+  assign host_rd_ready = rd_ready & host_port_rst_n[0];
+  assign host_wr_ready = wr_ready & host_port_rst_n[0];
+  assign host_rsp_valid = rsp_valid & host_port_rst_n[1];
+  assign host_cmp_valid = cmp_valid & host_port_rst_n[0];
 
   // media ports
   assign media0_req_valid = media_req_valid[0] & media_port_rst_n;

@@ -376,3 +376,12 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not run
      - not given
      - `top-16 <top-16-write-buffer-entry-life.rst>`_
+   * - top-17
+     - placed (run 4)
+     - -529.1
+     - -436.2
+     - -8.0
+     - not routed
+     - not run
+     - not given
+     - `top-17 <top-17-host-response-skid.rst>`_

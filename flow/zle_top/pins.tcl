@@ -51,32 +51,41 @@ set hub_x1 [expr {$grid_x0 + 2 * $column_width + $::env(CHANNEL)}]
 # media bits take one in MEDIA_PIN_TRACKS (four, 393 um of edge), so that
 # each bit slice of the write buffer, issue registers, response buffers and
 # read stages fits beside its own pins in under half the row (run top-12).
+# The host response's valid, ready and tag stand between bits 256 and 255,
+# since host_rsp_ready enables the clock gates of the output register along
+# the whole response data column within the third of a cycle left by the
+# port budget.
 set m4_pitch [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
 set data_pitch [expr {3 * $m4_pitch}]
 set media_pitch [expr {$::env(MEDIA_PIN_TRACKS) * $m4_pitch}]
 set north_end [expr {$core_y1 - 1.0}]
 
-proc place_data_bits {edge_x top pitch buses} {
+proc place_data_bits {edge_x top pitch buses {middle {}}} {
   set y $top
   for {set bit 511} {$bit >= 0} {incr bit -1} {
-    foreach bus $buses {
-      place_pin -pin_name "$bus\[$bit\]" -layer M4 -location [list $edge_x $y] -force_to_die_boundary
+    set pins [lmap bus $buses {string cat $bus "\[$bit\]"}]
+    if {$bit == 256} {
+      lappend pins {*}$middle
+    }
+    foreach pin $pins {
+      place_pin -pin_name $pin -layer M4 -location [list $edge_x $y] -force_to_die_boundary
       set y [expr {$y - $pitch}]
     }
   }
   return $y
 }
 
-set west_data_end [place_data_bits 0 $north_end $data_pitch {host_wr_data host_rsp_data}]
+set host_response [port_names {host_rsp_valid host_rsp_ready host_rsp_tag*}]
+set west_data_end [place_data_bits 0 $north_end $data_pitch {host_wr_data host_rsp_data} $host_response]
 set east_data_end [place_data_bits $die_x1 $north_end $media_pitch \
   {media0_req_data media1_req_data media0_rsp_data media1_rsp_data}]
 puts [format "pins: host data from %.2f to %.2f um, media data from %.2f to %.2f um" \
   $north_end $west_data_end $north_end $east_data_end]
 
 # host control, west edge
-# Requests, responses and completions sit beside the channel between the
-# south-west and west slots, which the host lanes take to the hub.
-set host_control [port_names {host_rd_* host_wr_valid host_wr_ready host_wr_addr* host_wr_tag* host_rsp_valid host_rsp_ready host_rsp_tag* host_cmp_*}]
+# Requests and completions sit beside the channel between the south-west and
+# west slots, which the host lanes take to the hub.
+set host_control [port_names {host_rd_* host_wr_valid host_wr_ready host_wr_addr* host_wr_tag* host_cmp_*}]
 set_io_pin_constraint -pin_names $host_control \
   -region left:[expr {$hub_y0 - $::env(CHANNEL) - 30.0}]-[expr {$hub_y0 + 30.0}]
 

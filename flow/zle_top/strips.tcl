@@ -142,22 +142,163 @@ proc fence {name boxes patterns {ports {}} {blocks 0}} {
   puts "strips: $named named cells and [expr {[dict size $members] - $named}] cells of their logic fenced in $name"
 }
 
+# Registers and clock gates of a port's stage at the pins: those that the given input
+# ports reach through logic, those that reach the given output ports through logic, the
+# registers whose outputs reach only these, and the clock gates that clock only
+# registers found here. The names come back as fence patterns.
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} [[$inst getMaster] getName]]
+}
+
+proc cone {nets forward} {
+  set seen [dict create]
+  set found [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        dict set found $inst block
+      } elseif {[sequential $inst]} {
+        if {!$forward || [[$iterm getMTerm] getName] ne "CLK"} {
+          dict set found $inst 1
+        }
+      } else {
+        foreach next [$inst getITerms] {
+          if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+            lappend nets [$next getNet]
+          }
+        }
+      }
+    }
+    if {$forward && [llength [$net getBTerms]]} {
+      dict set found port 1
+    }
+  }
+  return $found
+}
+
+proc data_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc port_stage {ports} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    foreach port $ports {
+      if {[string match $port [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend inputs [$bterm getNet]
+        } else {
+          lappend outputs [$bterm getNet]
+        }
+      }
+    }
+  }
+  set stage [dict merge [cone $inputs 1] [cone $outputs 0]]
+  set stage [dict remove $stage port]
+  dict for {inst kind} $stage {
+    if {$kind eq "block"} {
+      dict unset stage $inst
+    }
+  }
+
+  # registers that feed only the stage, one register deep
+  set feeding {}
+  dict for {inst kind} $stage {
+    lappend feeding {*}[data_nets $inst]
+  }
+  set pins $stage
+  foreach inst [dict keys [cone $feeding 0]] {
+    if {[dict exists $pins $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set sinks [cone [output_nets $inst] 1]
+    set inside [dict size $sinks]
+    foreach sink [dict keys $sinks] {
+      if {![dict exists $pins $sink]} {
+        set inside 0
+      }
+    }
+    if {$inside} {
+      dict set stage $inst 1
+    }
+  }
+
+  # clock gates of those registers
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || [dict exists $stage $inst]} {
+      continue
+    }
+    set sinks 0
+    set inside 1
+    foreach net [output_nets $inst] {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr sinks
+          if {![dict exists $stage [$iterm getInst]]} {
+            set inside 0
+          }
+        }
+      }
+    }
+    if {$sinks && $inside} {
+      dict set stage $inst 1
+    }
+  }
+
+  set patterns [lmap inst [dict keys $stage] {string map {\\ {} [ ? ] ?} [$inst getName]}]
+  puts "strips: [llength $patterns] registers and clock gates at the pins of $ports"
+  return $patterns
+}
+
 # fences
 # Fences hold the registers whose place the data flow fixes, with the logic
 # that feeds only them. The write buffer, the media port registers and the
 # landing, issue and response buffer stages of the media ports fill the east
-# strip beside the media data pins. Port 1's landing register sits at the
-# east end of the north strip, where its beats come from the hub northward.
-# The second stage of the host write data and the media read data toward
-# the host sit in the corridor above the hub, halfway along their way. The
-# read stage's port select stays in the east strip, beside the two ports'
-# stages, so that one line rather than two runs up the strip, and
-# the elided queue of the expansion sits in the north-west corner, beside
-# the host output registers. The host port registers stand in a band along
-# the west edge, beside the host pins, and the register block and the
-# clock generation take the west half of the south strip. The rest of the
-# logic (distribution, merge control, allocator, detection and the reset
-# stages) is placed freely and follows its nets into the hub and the strips.
+# strip beside the media data pins. Port 1's landing register sits at the east
+# end of the north strip, where its beats come from the hub northward. The
+# second stage of the host write data and the media read data toward the host
+# sit in the corridor above the hub, halfway along their way, with the read
+# data's valid and tag and the relay register of the media queue's credit on
+# its way back. The read stage's port select stays in the east strip, beside
+# the two ports' stages, so that one line rather than two runs up the strip.
+# The elided queue of the expansion sits in the north strip at the end of the
+# channel between the north-west and north slots, where the wire from the
+# merge at the hub's centre to the host output registers is split between its
+# two cycles, and the media queue's credit register sits with it. The host
+# port registers stand in a band along the west edge, beside the host pins,
+# with the ingress counters of outstanding requests, whose every input comes
+# from those registers. The register block and the clock generation take the
+# west half of the south strip. The rest of the logic (distribution, merge
+# control, allocator, detection and the reset stages) is placed freely and
+# follows its nets into the hub and the strips.
 #
 # A fence keeps every other cell out, so each one leaves a lane free along
 # the die edge for the port buffers and along its inner side for the
@@ -181,23 +322,31 @@ fence east_units [list [list [expr {$grid_x1 + $lane}] $east_y0 [expr {$core_x1 
    u_merge.fill_last* u_merge.g_md_stage* u_merge.md_stage_* u_merge.u_md_data._*} {media*}
 fence north_east_units [list [list [expr {$grid_x1 - 30.0 - $lane}] [expr {$grid_y1 + $lane}] [expr {$grid_x1 - $lane}] [expr {$grid_y1 + $lane + 15.0}]]] \
   {u_merge.g_landing?1?.*}
-fence corridor_units [list [list $hub_x0 [expr {$grid_y1 + $lane}] $hub_x1 [expr {$core_y1 - $lane}]]] {u_ingress.u_w2.* u_merge.u_md_data.*}
-fence north_west_units [list [list [expr {$core_x0 + 2 * $lane + 25.0}] [expr {$grid_y1 + $lane}] [expr {$core_x0 + 2 * $lane + 55.0}] [expr {$grid_y1 + $lane + 25.0}]]] \
-  {u_expand.el_*}
+fence corridor_units [list [list $hub_x0 [expr {$grid_y1 + $lane}] $hub_x1 [expr {$core_y1 - $lane}]]] \
+  {u_ingress.u_w2.* u_merge.u_md_data.* u_merge.md_valid* u_merge.md_tag* u_merge.md_credit_q*}
+fence north_channel_units [list [list [expr {$hub_x0 - $lane - 30.0}] [expr {$grid_y1 + $lane}] [expr {$hub_x0 - $lane}] [expr {$grid_y1 + $lane + 25.0}]]] \
+  {u_expand.el_* u_expand.md_owed* u_expand.md_credit*}
+# the response's output and skid registers, found from its pins
+set response_stage [port_stage {host_rsp_*}]
 fence host_port_units [list $host_band] \
-  {u_ingress.u_w1.* u_ingress.rd_addr* u_ingress.rd_tag* u_ingress.rd_valid* u_ingress.rd_ready_q*
-   u_ingress.wr_ready_q* u_expand.u_out.* u_expand.out_valid* u_dist.cmp_queue* u_dist.host_cmp_tag* u_dist.cmp_valid*} {host_*}
+  [concat {u_ingress.u_w1.* u_ingress.rd_addr* u_ingress.rd_tag* u_ingress.rd_valid* u_ingress.rd_ready_q*
+   u_ingress.wr_ready_q* u_ingress.reads_outstanding* u_ingress.writes_outstanding* u_dist.cmp_queue*
+   u_dist.host_cmp_tag* u_dist.cmp_valid*} $response_stage] {host_*}
 fence south_units [list [list $ring_x1 [expr {$core_y0 + $lane}] $hub_x1 [expr {$grid_y0 - $lane}]]] {u_regs.* u_clkgen.* reset_root_n*} {ahb_* core_*}
 
 # The response and completion merges of the distribution unit take a response in the cycle
 # it reaches the hub, so their registers and arbitration sit at the hub's centre, equally
-# far from the four hub corners where the slices' response pins are.
-set merge_half 20.0
+# far from the four hub corners where the slices' response pins are. The slices' response
+# queues and credits sit there too, since every response pin already reaches the merges.
+# Left free, the buffers of those pins were placed over the north-west slice and
+# legalized in the west strip, hundreds of micrometres from both ends of their nets.
+set merge_half 30.0
 set hub_centre_x [expr {($hub_x0 + $hub_x1) / 2.0}]
 set hub_centre_y [expr {($hub_y0 + $hub_y1) / 2.0}]
 fence hub_merge_units [list [list [expr {$hub_centre_x - $merge_half}] [expr {$hub_centre_y - $merge_half}] \
   [expr {$hub_centre_x + $merge_half}] [expr {$hub_centre_y + $merge_half}]]] \
-  {u_dist.el_* u_dist.cmp_merge_* u_dist.cmp_open_q* u_dist.read_ahead_q* u_dist.write_ahead_q* u_dist.flush_*}
+  {u_dist.el_* u_dist.cmp_merge_* u_dist.cmp_open_q* u_dist.read_ahead_q* u_dist.write_ahead_q* u_dist.flush_*
+   u_dist.rsp_* u_dist.g_rsp* u_dist.slice_rsp_credit*}
 
 # The registers that face the slices sit at the hub corner where their two slices' pins
 # are (slices 7 and 0 at the south-west corner, 1 and 2 at the north-west, 3 and 4 at the
@@ -241,9 +390,11 @@ fence hub_clear_units [list [list [expr {$hub_centre_x + $merge_half + $lane}] [
   [expr {$hub_centre_x + $merge_half + $lane + 30.0}] [expr {$hub_centre_y + 15.0}]]] {u_merge.clear_*}
 
 # The allocator's free-chunk fifo sits at the hub's south edge, between the two south
-# corners, toward the register block that pushes its chunks.
+# corners, toward the register block that pushes its chunks. The dictionary load's
+# registers sit there too, since the load's valid comes from the register block and its
+# ready goes back there, each in a cycle of its own, and the value goes on to the corners.
 fence hub_alloc_units [list [list [expr {$hub_centre_x - 35.0}] [expr {$hub_y0 + $lane}] \
-  [expr {$hub_centre_x + 35.0}] [expr {$hub_y0 + $lane + 40.0}]]] {u_alloc.*}
+  [expr {$hub_centre_x + 35.0}] [expr {$hub_y0 + $lane + 40.0}]]] {u_alloc.* u_dist.dict_*}
 
 # The read lane's queue, credits and scheduling sit at the hub's south-west corner, where
 # the host lanes enter the hub, above the corner's own registers. The middle stage of
