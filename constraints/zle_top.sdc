@@ -164,14 +164,16 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [ge
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks $core_clock]
 
-# The lock counter reaches the fabric side only through the asynchronous
-# clears of the core reset synchronizer and of the fabric's copy of the core
-# reset, where it can only assert them. Their release is taken again by the
-# fabric's own two stages, so the paths are bounded like the crossing above
-# and have no hold check.
+# The lock qualifier on ref_clk clears the lock and core reset synchronizers
+# at the clock gate, which release on the core clock. While lock is being
+# qualified or is lost the PLL output keeps no phase to the reference, so the
+# release is taken as asynchronous and bounded like the crossings above. One
+# core period keeps the gate's enable and the core reset's first stage within
+# one cycle of each other. The bound also covers scan_out[34], which the lock
+# counter drives in function, where nothing reads it.
 if {$mode eq "func"} {
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks ref_clk] -to [get_clocks hclk]
-  set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks hclk]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks ref_clk] -to [get_clocks $core_clock]
+  set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks $core_clock]
 }
 
 # The lock counter's flops close the last core scan chain, so in function

@@ -35,7 +35,7 @@ Plan
    * - DR-4
      - In shift the second stage of the ``hresetn`` synchronizer sits on a chain, and a shifted 0 resets the fabric domain. The core reset also depends on the PLL lock, which is unknown with the PLL bypassed.
      - high
-     - With ``scan_mode`` set each reset comes straight from its pin and the lock term is ignored. Synchronizer stages are kept off the chains.
+     - With ``scan_mode`` set each reset comes straight from its pin and the lock term is ignored. Synchronizer stages are kept off the chains. The bypass is one and-or cell in each reset synchronizer, so that in function the pin reaches only the synchronizer's own clears.
      - Closed. ``make scan-shift`` passes on the slice (four chains) and ``make scan-shift LEVEL=zle_top`` on the top through all 36 chains, the slices' 32 simulated from the slice's final netlist (zeros, ones, a pattern and one capture), on the placed and the routed top of commit bb93bd6. The top's own four chains are stitched per domain with every synchronizer stage off them (run top-07). ``make scan-shift-fails`` fails at both levels with one shift too few and with no capture.
    * - DR-5
      - While the core is in reset, an AHB write to a core register waits for an acknowledge that never comes, and the bus hangs. After ``hresetn`` alone, a toggle handshake replays a phantom write or loses the first one.

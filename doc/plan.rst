@@ -194,7 +194,7 @@ Clocks
 Resets
 ------
 
-Each domain's reset is asserted asynchronously and released through a synchronizer in that domain. No port accepts a transfer while the logic behind it is in reset. The table gives what a reset of one domain alone does. The Interface document (Resets) gives the register-level detail that firmware follows.
+Each domain's reset is asserted asynchronously and released through a synchronizer in that domain. The core reset's sources (``rst_n``, ``CORE_HOLD`` and the lock qualifier on ``ref_clk``) are combined only at the clear of the core reset synchronizer, and the fabric's copy of the core reset is cleared by the register block's own stage of the core reset distribution. No port accepts a transfer while the logic behind it is in reset. The table gives what a reset of one domain alone does. The Interface document (Resets) gives the register-level detail that firmware follows.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ Modes
      - ``ref_clk`` through the bypass, clock gates at their functional enables except the lock gate, which ``scan_mode`` holds open, resets straight from the pins
      - ``hclk`` at 100 MHz, reset straight from ``hresetn``
 
-Every flop is a scan flop except the stages of reset and data synchronizers. With ``scan_mode`` set, each domain's reset comes straight from its pin, so shifted data never resets a chain. Chains do not cross clock domains. There are 36 chains: four in each slice, three in the top's core domain and one in its fabric domain, numbered as in the Interface document (Clocks, resets and test). Every clock gate is an ICG whose test enable is ``scan_en``, except the lock gate, whose test enable is ``scan_mode``. Function and shift have timing constraints. Capture mode has none yet, and the scan shift simulation does not yet run a capture cycle.
+Every flop is a scan flop except the stages of reset and data synchronizers. With ``scan_mode`` set, each domain's reset comes straight from its pin, so shifted data never resets a chain. The bypass in each reset synchronizer is one and-or cell rather than a mux from synthesis, which would add a consensus term and keep the pin in the fan-in of the synchronized reset in function. Chains do not cross clock domains. There are 36 chains: four in each slice, three in the top's core domain and one in its fabric domain, numbered as in the Interface document (Clocks, resets and test). Every clock gate is an ICG whose test enable is ``scan_en``, except the lock gate, whose test enable is ``scan_mode``. Function and shift have timing constraints. Capture mode has none yet, and the scan shift simulation does not yet run a capture cycle.
 
 Sizing
 ------

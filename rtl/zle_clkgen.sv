@@ -47,7 +47,9 @@ module zle_clkgen (
   // lock qualification on the reference clock
   // a fall of lock clears the synchronizer at once, which ends lock_stable before the next
   // reference edge and restarts the count
-  zle_reset_sync u_lock_ref_sync (
+  zle_reset_sync #(
+    .SCAN_BYPASS(1'b0)
+  ) u_lock_ref_sync (
     .clk(ref_clk),
     .rst_n(pll_lock),
     .bypass(1'b0),

@@ -17,7 +17,6 @@ module zle_regs (
   output logic        core_hold,
   input  logic        pll_lock,
   input  logic        core_clk,
-  input  logic        core_rst_n,
   input  logic        regs_rst_n,
   output logic        host_enable,
   output logic [27:0] vt_base,
@@ -100,7 +99,6 @@ module zle_regs (
   logic        lock_status;
   logic [7:0]  pll_cfg_read;
   logic        core_alive;
-  logic        core_alive_source_n;
   logic        fabric_cross_rst_n;
   logic        launch;
   logic        request_toggle;
@@ -137,20 +135,20 @@ module zle_regs (
   logic [6:0]  free_count_q;
 
   // reset and status synchronizers
-  // The core half leaves reset with its own stage of the distributed reset, and the synchronizer
-  // root clears the crossing at once. The lock term adds no condition in use, since the core
-  // leaves reset only with lock, but it closes the crossing before the core clock has started
-  // and its reset stages have seen an edge.
-  assign core_alive_source_n = core_rst_n & regs_rst_n & pll_lock;
-
-  zle_reset_sync u_core_alive_sync (
+  // The core half's own reset stage clears the fabric's copy. It falls with the
+  // core reset, loss of lock included, without a core clock edge.
+  zle_reset_sync #(
+    .SCAN_BYPASS(1'b0)
+  ) u_core_alive_sync (
     .clk(hclk),
-    .rst_n(core_alive_source_n),
+    .rst_n(regs_rst_n),
     .bypass(1'b0),
     .rst_n_sync(core_alive)
   );
 
-  zle_reset_sync u_fabric_alive_sync (
+  zle_reset_sync #(
+    .SCAN_BYPASS(1'b0)
+  ) u_fabric_alive_sync (
     .clk(core_clk),
     .rst_n(fabric_rst_n),
     .bypass(1'b0),

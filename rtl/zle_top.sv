@@ -314,7 +314,6 @@ module zle_top
     .core_hold(core_hold),
     .pll_lock(pll_lock),
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
     .regs_rst_n(regs_rst_n),
     .host_enable(host_enable),
     .vt_base(vt_base),

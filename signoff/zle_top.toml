@@ -96,10 +96,22 @@ modes = ["shift"]
 reason = "with scan_mode set each domain's reset comes straight from its pin, which the tester holds"
 
 [[crossing]]
+scheme = "other"
+from = ["u_regs.core_hold"]
+modes = ["shift"]
+reason = "with scan_mode set the core reset comes from rst_n alone; CORE_HOLD is masked by scan_mode in the gate that forms the core reset, and stays only in that gate's fan-in"
+
+[[crossing]]
 scheme = "reset"
-from = ["u_clkgen.u_core_reset_release.second_stage*", "u_clkgen.u_fabric_reset_sync.second_stage*"]
+from = ["regs_rst_n", "u_clkgen.u_fabric_reset_sync.second_stage*"]
+reason = "each domain's reset clears the other half of the register crossing through a reset synchronizer, the core's from its register reset stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkgen.lock_count[6]", "u_clkgen.u_lock_ref_sync.second_stage"]
+to = ["u_clkgen.u_lock_core_sync*", "u_clkgen.u_core_reset_sync*"]
 modes = ["func"]
-reason = "each domain's reset clears the other half of the register crossing through a reset synchronizer"
+reason = "the lock qualifier on ref_clk (64 cycles counted with lock held) asserts the core reset and closes the core clock gate at once, and each is released through two stages on the core clock, since the PLL output keeps no phase to the reference while lock is being qualified or is lost"
 
 [[crossing]]
 scheme = "reset"
@@ -112,6 +124,13 @@ scheme = "reset"
 from = ["u_clkgen.u_pll"]
 to = ["u_clkgen.u_lock_ref_sync*"]
 reason = "PLL lock clears the reference-clock lock synchronizer at once, so that any drop restarts the lock count"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clkgen.lock_count[6]"]
+to = ["scan_out[34]"]
+modes = ["func"]
+reason = "the lock counter closes the last core scan chain, so in function scan_out[34] shows the counter's top bit on ref_clk, and nothing reads the scan outputs in function"
 
 [[crossing]]
 scheme = "synchroniser"
