@@ -420,7 +420,7 @@ The lanes between the hub and the strips take the single-edge arms: the host lan
 PLL
 ~~~
 
-The PLL (36 x 28 um) is placed at (8, 8) in the south-west corner with its pins facing north. An 8 um ring around it, from (0, 0) to (52, 44), is a hard placement blockage, and no signal or core power metal crosses the macro or the ring. Only the PLL's own nets cross the ring, straight from the north, on M5 for the signals and M7 for ``VDDPLL`` and ``VSSPLL``. ``ref_clk`` is on the west edge just north of the ring. The bypass mux sits just north of the ring, so the PLL output sees about 10 um of M5 (0.172 fF per um) and one AO22 input (0.47 fF at SS), about 2.2 fF against the limit of 10 fF (estimate).
+The PLL (36 x 28 um) is placed at (8, 8) in the south-west corner with its pins facing north. An 8 um ring around it, from (0, 0) to (52, 44), is a hard placement blockage, and no signal or core power metal crosses the macro or the ring. Only the PLL's own nets cross the ring, straight from the north, on M5 for the signals and M7 for ``VDDPLL`` and ``VSSPLL``, whose own M8 and M9 landings lie over their straps (Power). ``ref_clk`` is on the west edge just north of the ring. The bypass mux sits just north of the ring, so the PLL output sees about 10 um of M5 (0.172 fF per um) and one AO22 input (0.47 fF at SS), about 2.2 fF against the limit of 10 fF (estimate).
 
 Timing
 ------
@@ -523,7 +523,11 @@ The slice's own port budgets are given in the notes that go with the constraints
 Power
 -----
 
-The core supply is ``VDD`` and ``VSS`` at 0.7 V. The top's grid is on M8 and M9, fed from bump feed points on M9 at a regular pitch, and joins each slice's M6 grid through M7 vias. The PLL has its own pair, ``VDDPLL`` and ``VSSPLL``, fed from its own feed points. The cells' power is taken from the activity of the testbench's sustained workload run and is not yet measured.
+The core supply is ``VDD`` and ``VSS`` at 0.7 V. The top's grid has straps 1.6 um wide on M8 and M9, each net every 8 um, and joins each slice's M6 grid through M7 vias. The cells' power is taken from the activity of the testbench's sustained workload run.
+
+The bumps of each core net stand on a 50 um grid, and the ``VSS`` grid is offset from the ``VDD`` grid by 25 um in x and in y. Each bump has a 16 um pad, which feeds every M9 strap of its net that runs under it, at three points 6 um apart along the strap. A pad that would touch the PLL ring or the PLL's landings is left out, which leaves 143 bumps on ``VDD`` and 120 on ``VSS``. The grid script writes the feed points with the floorplan, and the sign-off configuration reads a copy of them.
+
+The PLL has its own pair, ``VDDPLL`` and ``VSSPLL``, with a bump for each. Each net runs as an M7 strap from the PLL's pin straight north across the ring to 2 um beyond it. M7 is at most 0.544 um wide, so an M8 pad and an M9 landing, both 1.6 um wide, run over the strap from the PLL's edge to the strap's end, joined to it by vias along their length. The package feeds each landing at its south end, beside the pin. North of the ring the core's M8 and M9 straps keep 1.2 um from the landings, and no core metal crosses the ring.
 
 .. list-table:: Power (estimate)
    :header-rows: 1

@@ -72,21 +72,6 @@ if {[llength $unowned]} {
   error "scan stitch: [llength $unowned] scan flops take no clock of a domain, such as [lindex $unowned 0]"
 }
 
-# serpentine order
-# Taken over bands 10 um high, so that neighbours in the order are
-# neighbours on the die.
-proc place_order {block items} {
-  set core_y0 [[$block getCoreArea] yMin]
-  set band [expr {10 * [$block getDbUnitsPerMicron]}]
-  set keyed {}
-  foreach item $items {
-    lassign $item x y
-    set row [expr {($y - $core_y0) / $band}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
-  }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-}
-
 proc located {iterms} {
   return [lmap iterm $iterms {
     lassign [[$iterm getInst] getLocation] x y
@@ -217,45 +202,184 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
 close $report
 puts "scan stitch: $count flops in [dict size $chain_flops] chains"
 
-# scan enable tree
-# Repair may leave the net of a port under case analysis alone, and the
-# constraints hold scan_en so in function. Where the port still drives more
-# than 24 pins, its tree is built here: pins taken in the same serpentine
-# order, 24 to a buffer placed at their centre, level by level until the
-# port drives no more than 24.
-set enable_net [[$block findBTerm scan_en] getNet]
+# A level whose scan_en and scan inputs reach far across its die sets
+# SCAN_ENABLE_FANOUT. Its scan ports get buffers and scan_en a tree here.
+if {![info exists ::env(SCAN_ENABLE_FANOUT)]} {
+  return
+}
+
+# scan port buffers
+# Repair leaves alone the net of a port under case analysis, and the
+# constraints hold scan_en and the scan inputs so in function. Each of these
+# ports gets a buffer at its pin, held with dont_touch, so that repair treats
+# the net behind it as any other.
+proc buffer_port {block name master} {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set base [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+  set inst [odb::dbInst_create $block $master ${base}_port_buffer]
+  set port_net [odb::dbNet_create $block ${base}_port]
+  $port disconnect
+  $port connect $port_net
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm Y] connect $net
+  lassign [$port getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $inst
+}
+
+# Puts repeaters, no more than 60 um apart, on the straight line from a
+# buffer to the one load of its net. Placement legalizes them later.
+proc repeat_to_load {block inst master} {
+  set net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [[lindex $loads 0] getAvgXY] found x1 y1
+  set steps [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / (60.0 * [$block getDbUnitsPerMicron])))}]
+  set driver_net $net
+  for {set step 1} {$step < $steps} {incr step} {
+    set repeater [odb::dbInst_create $block $master "[$inst getName]_repeater_$step"]
+    set repeater_net [odb::dbNet_create $block "[$inst getName]_repeater_${step}_out"]
+    [$repeater findITerm A] connect $driver_net
+    [$repeater findITerm Y] connect $repeater_net
+    $repeater setLocation [expr {$x0 + ($x1 - $x0) * $step / $steps}] [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+    $repeater setPlacementStatus PLACED
+    set driver_net $repeater_net
+  }
+  if {$steps > 1} {
+    [lindex $loads 0] disconnect
+    [lindex $loads 0] connect $driver_net
+  }
+  return [expr {max(0, $steps - 1)}]
+}
+
 set buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set enable_buffer [buffer_port $block scan_en $buffer]
+
+# The scan inputs of the slices far from the south edge were over their
+# slew limit (run top-15). A buffer at the pin alone left them over, since
+# the routed wire came out slower than repair had estimated.
+set repeaters 0
+foreach port [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$port getName]]} {
+    incr repeaters [repeat_to_load $block [buffer_port $block [$port getName] $buffer] $buffer]
+  }
+}
+puts "scan stitch: scan ports buffered, $repeaters repeaters on the scan inputs"
+
+# Splits located items in two across the longer side of their box, in
+# proportion to the groups that each half needs, until no group holds more
+# than fanout. Returns the groups.
+proc split_groups {items fanout} {
+  set count [llength $items]
+  if {$count <= $fanout} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set groups [expr {($count + $fanout - 1) / $fanout}]
+  set first_count [expr {($count * ($groups / 2) + $groups - 1) / $groups}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first_count - 1}]] $fanout] \
+    [split_groups [lrange $sorted $first_count end] $fanout]]
+}
+
+# scan enable buffers removed
+# Timed global placement buffers scan_en as it would a data net, into
+# chains up to about 30 buffers deep in the top. Those buffers are taken out
+# first, and the tree is built on the pins that they served.
+proc unbuffer {net root} {
+  set removed 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      set output_net [[$inst findITerm Y] getNet]
+      incr removed [unbuffer $output_net $root]
+      odb::dbInst_destroy $inst
+      if {[llength [$output_net getBTerms]] == 0} {
+        odb::dbNet_destroy $output_net
+      }
+      incr removed
+    } elseif {$net ne $root} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  return $removed
+}
+
+set enable_net [[$enable_buffer findITerm Y] getNet]
+puts "scan stitch: [unbuffer $enable_net $enable_net] buffers taken off scan_en"
+
+# scan enable tree
+# The loads behind the port buffer are split into groups of at most
+# SCAN_ENABLE_FANOUT pins that lie together, each driven by a buffer at its
+# centre, level by level until the port buffer drives no more than that. Leaf
+# buffers and their nets within 50 um (half perimeter) are held with
+# dont_touch, so that repair keeps them as they are. A group split across a
+# slice or a strip can span a few hundred um, and repair may buffer those
+# and the upper levels.
+set fanout $::env(SCAN_ENABLE_FANOUT)
 set sinks [located [lmap iterm [$enable_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set iterm
 }]]
+set held_span [expr {50 * [$block getDbUnitsPerMicron]}]
 set level 0
 set buffers 0
-while {[llength $sinks] > 24} {
+set leaves {}
+while {[llength $sinks] > $fanout} {
   set drivers {}
-  set ordered_sinks [place_order $block $sinks]
-  for {set first 0} {$first < [llength $ordered_sinks]} {incr first 24} {
-    set group [lrange $ordered_sinks $first [expr {$first + 23}]]
-    set name "scan_en_tree_${level}_[expr {$first / 24}]"
+  set index 0
+  foreach group [split_groups $sinks $fanout] {
+    set name "scan_en_tree_${level}_$index"
     set inst [odb::dbInst_create $block $buffer $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     set sum_x 0
     set sum_y 0
+    set xs {}
+    set ys {}
     foreach sink $group {
       lassign $sink x y iterm
       $iterm disconnect
       $iterm connect $net
       incr sum_x $x
       incr sum_y $y
+      lappend xs $x
+      lappend ys $y
     }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $inst setPlacementStatus PLACED
     [$inst findITerm Y] connect $net
     [$inst findITerm A] connect $enable_net
+    if {$level == 0 && $span <= $held_span} {
+      lappend leaves $inst $net
+    }
     lappend drivers {*}[located [$inst findITerm A]]
     incr buffers
+    incr index
   }
   set sinks $drivers
   incr level
 }
-puts "scan stitch: scan_en tree of $buffers buffers in $level levels"
+foreach object $leaves {
+  $object setDoNotTouch 1
+}
+puts "scan stitch: scan_en tree of $buffers buffers in $level levels, at most $fanout loads a buffer, [expr {[llength $leaves] / 2}] leaves held"

@@ -1,4 +1,4 @@
-include = "signoff/zle_top.limits.toml"
+include = ["signoff/zle_top.limits.toml", "signoff/zle_top.feed_points.toml"]
 design = "design.json"
 patience = 3
 

@@ -118,6 +118,11 @@ export DETAILED_ROUTE_END_ITERATION = 12
 # function and closes the last core chain, since both shift on ref_clk.
 export SCAN_CHAINS = core_clk,ref_clk:32-34 hclk:35
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# scan_en reaches about 34,000 flops and the eight slices across the whole
+# die. Timed placement had buffered it into chains up to 30 buffers deep,
+# and its buffers and the slices' scan inputs were left over their slew
+# limits (run top-15). The stitch builds its tree anew, 12 loads a buffer.
+export SCAN_ENABLE_FANOUT = 12
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/zle_top/final_pre.tcl

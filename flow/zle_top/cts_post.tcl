@@ -152,5 +152,47 @@ puts [format "forwarded clock: %d delay buffers, arrival %.1f ps at core_clk_out
   $added [get_property [get_ports core_clk_out] arrival_max_rise] $mean]
 
 repair_timing_helper
+
+# port buffers
+# Setup repair takes out a port's buffer where that gains time, which left
+# host_wr_valid on an AND gate (run top-15). Every data port that meets
+# logic gets a buffer at its pin again, held with dont_touch. Clock ports
+# and the scan ports, which the stitch buffered, are left out.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [$port getName] in $clock_ports || [string match scan_* [$port getName]]} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$port getIoType] eq "INPUT"
+        || [$iterm isOutputSignal] && [$port getIoType] eq "OUTPUT"} {
+      set bare [expr {$bare || ![string match BUF* [[[$iterm getInst] getMaster] getName]]}]
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  lassign [$port getFirstPinLocation] found pin_x pin_y
+  set core [$block getCoreArea]
+  set pin_x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set pin_y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+  set inserted [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [string map {\\ {}} [$net getName]]] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_buffer_out]
+  set_dont_touch $inserted
+  puts "port buffers: [$port getName] buffered again"
+  incr port_buffers
+}
+puts "port buffers: $port_buffers ports buffered again"
+
 detailed_placement
 check_placement -verbose

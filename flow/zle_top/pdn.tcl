@@ -23,6 +23,31 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# pll supply site
+# The PLL's supply straps cross the ring on M7, whose widest wire is
+# 0.544 um. Fed at their north end, they alone dropped 6.2% at the PLL's
+# 5.7 mA. So each also has an M8 pad and an M9 landing above it, 1.6 um
+# wide, from the PLL's edge to 2 um beyond the ring, which takes the PLL's
+# own bump. North of the ring the core's M8 and M9 straps keep 1.2 um from
+# them, by blockages that last while the grid is drawn.
+set dbu [$block getDbUnitsPerMicron]
+set pll_box [$pll getBBox]
+set ::pll_landing [dict create width [expr {round(1.6 * $dbu)}] y0 [expr {[$pll_box yMax] + round(0.2 * $dbu)}] \
+  y1 [expr {[$pll_box yMax] + round(($::env(PLL_RING) + 2.0) * $dbu)}]]
+set centres {}
+foreach name {VDDPLL VSSPLL} {
+  set box [lindex [[lindex [[[$pll findITerm $name] getMTerm] getMPins] 0] getGeometry] 0]
+  lappend centres [expr {[$pll_box xMin] + ([$box xMin] + [$box xMax]) / 2}]
+}
+set clearance [expr {round(1.2 * $dbu)}]
+set half_width [expr {[dict get $::pll_landing width] / 2}]
+set ::pll_site_blockages {}
+foreach layer {M8 M9} {
+  lappend ::pll_site_blockages [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+    [expr {[tcl::mathfunc::min {*}$centres] - $half_width - $clearance}] [expr {[$pll_box yMax] + round($::env(PLL_RING) * $dbu)}] \
+    [expr {[tcl::mathfunc::max {*}$centres] + $half_width + $clearance}] [expr {[dict get $::pll_landing y1] + $clearance}]]
+}
+
 # core grid
 # Rails on M1 and M2 and straps on M5 and M6 serve the rows of the strips and
 # the hub. M7 straps run over the whole core and drop onto the slices' M6
