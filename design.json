@@ -74,7 +74,8 @@
       "+test=alloc_fill",
       "+test=random +seed=1",
       "+test=models",
-      "+test=first_access"
+      "+test=first_access",
+      "+test=line_sweep"
     ]
   },
   "spec": "doc/plan.rst",

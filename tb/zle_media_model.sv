@@ -124,6 +124,12 @@ module zle_media_model #(
     end else begin
       fail($sformatf("media access to line %h, outside the vector table and the chunk area", req_addr_s));
     end
+    if (in_chunk_area(req_addr_s, chunk, line)) begin
+      media_lines_in_flight++;
+      if (media_lines_in_flight > media_lines_peak) begin
+        media_lines_peak = media_lines_in_flight;
+      end
+    end
     tags[req_tag_s] = 1'b1;
     if (inflight.exists(req_addr_s)) begin
       inflight[req_addr_s]++;
@@ -199,6 +205,9 @@ module zle_media_model #(
     if (entry.write) begin
       media_write_acks[entry.addr].push_back(cycle);
     end
+    if (in_chunk_area(entry.addr, chunk, line)) begin
+      media_lines_in_flight--;
+    end
     if (entry.write && in_chunk_area(entry.addr, chunk, line)) begin
       media_line_acknowledged(chunk, line);
     end
@@ -216,6 +225,7 @@ module zle_media_model #(
       served.delete();
       inflight.delete();
       tags.delete();
+      media_lines_in_flight = 0;
       next_service = 0;
       req_credit <= #(OUTPUT_DELAY_NS) 1'b0;
       rsp_valid <= #(OUTPUT_DELAY_NS) 1'b0;

@@ -803,6 +803,7 @@ module zle_tb;
       "random": test_random();
       "models": test_models();
       "first_access": test_first_access();
+      "line_sweep": test_line_sweep();
       default: fail($sformatf("unknown test '%s'", test));
     endcase
     finish_run();
@@ -1447,6 +1448,7 @@ module zle_tb;
   logic [27:0] chunkless_pages[$];
   logic [27:0] emptied_pages[$];
   logic [27:0] squash_pages[$];
+  logic [27:0] squash_gap_pages[$];
   logic [27:0] fill_pages[$];
 
   function automatic void preload_slice_cases(logic [7:0] index);
@@ -1458,6 +1460,10 @@ module zle_tb;
       preload_page(emptied_pages[slice], 1, 2, index);
       squash_pages.push_back(page_at(slice, 153, 70));
       preload_page(squash_pages[slice], 0, 0, 8'h00);
+      for (int gap = 1; gap <= 3; gap++) begin
+        squash_gap_pages.push_back(page_at(slice, 153, 70 + gap));
+        preload_page(squash_gap_pages[3 * slice + gap - 1], 0, 0, 8'h00);
+      end
       for (int i = 0; i < 2; i++) begin
         fill_pages.push_back(page_at(slice, 154 + i, 70));
         preload_page(fill_pages[2 * slice + i], 48, 48, 8'h00);
@@ -1518,6 +1524,22 @@ module zle_tb;
       write_pattern(line_address(squash_pages[slice], 0), old_index);
     end
     drain("slice cases: squash_write_order");
+
+    // the same with one to three writes to other slices between the two
+    for (int gap = 1; gap <= 3; gap++) begin
+      foreach (squash_pages[slice]) begin
+        logic [27:0] target = squash_gap_pages[3 * slice + gap - 1];
+        write_zero(line_address(target, 0));
+        for (int i = 0; i < gap; i++) begin
+          write_zero(line_address(chunked_pages[(slice + 1 + i) % slices], 20 + gap));
+        end
+        write_pattern(line_address(target, 0), old_index);
+      end
+      drain("slice cases: squash_write_order with a gap");
+    end
+    foreach (squash_gap_pages[k]) begin
+      read(line_address(squash_gap_pages[k], 0));
+    end
     foreach (squash_pages[slice]) begin
       read(line_address(squash_pages[slice], 0));
       read(line_address(fill_pages[2 * slice], 50));
@@ -1531,6 +1553,7 @@ module zle_tb;
   // one way's SRAM takes wrongly gives a read the planes of another page
   task automatic sram_address_walk();
     logic [27:0] walk_pages[$];
+    longint unsigned fills;
     for (int slice = 0; slice < slices; slice += 7) begin
       for (int bit_index = -1; bit_index < 8; bit_index++) begin
         int set = bit_index < 0 ? 0 : 1 << bit_index;
@@ -1544,6 +1567,7 @@ module zle_tb;
       end
     end
     drain("walk: pages cached");
+    fills = media_vector_reads;
     foreach (walk_pages[k]) begin
       read(line_address(walk_pages[k], k % 13));
       read(line_address(walk_pages[k], 1 + k % 13));
@@ -1551,6 +1575,11 @@ module zle_tb;
       read(line_address(walk_pages[k], 63));
     end
     drain("walk: reads");
+
+    // four pages to a set fit its four ways, so every read hits
+    if (media_vector_reads != fills) begin
+      fail($sformatf("walk: %0d fills for reads of %0d cached pages", media_vector_reads - fills, walk_pages.size()));
+    end
   endtask
 
 
@@ -1965,6 +1994,198 @@ module zle_tb;
     check_quiet("first_access");
   endtask
 
+  // line classes of the sweep's pages as the run writes them
+  typedef enum int {
+    CLASS_ZERO,
+    CLASS_PATTERN,
+    CLASS_REAL
+  } line_class_e;
+
+  logic [27:0] sweep_pages[$];
+
+  // repeat values of dictionary index 0, which the run never loads
+  value_t sweep_values[2] = '{64'hFFFF_FFFF_FFFF_FFFF, 64'h8181_8181_8181_8181};
+  line_class_e sweep_class[16][64];
+
+  // Old data stays in the chunk under zero and pattern lines, as a line that was real
+  // leaves it, so that such a line read from media returns the wrong data.
+  function automatic void preload_interleaved(int k);
+    logic [27:0] number = sweep_pages[k];
+    logic [7:0] index = page_index(number);
+    line_t vector = '0;
+    logic [23:0] chunk = next_preload_chunk;
+    next_preload_chunk++;
+    void'(dictionary_value(index));
+    for (int l = 0; l < page_lines; l++) begin
+      sweep_class[k][l] = line_class_e'((l + k) % 3);
+      media_memory[chunk_line_address(chunk, 6'(l))] = real_data(line_address(number, l), random64());
+      if (sweep_class[k][l] != CLASS_ZERO) begin
+        vector[l] = 1'b1;
+      end
+      if (sweep_class[k][l] == CLASS_PATTERN) begin
+        vector[64 + l] = 1'b1;
+      end
+    end
+    vector[161] = 1'b1;
+    vector[160:153] = index;
+    vector[152] = 1'b1;
+    vector[151:128] = chunk;
+    media_memory[vector_address(number)] = vector;
+  endfunction
+
+  function automatic void sweep_write(int k, int l, line_class_e kind);
+    addr_t target = line_address(sweep_pages[k], l);
+    case (kind)
+      CLASS_ZERO: write_zero(target);
+      CLASS_PATTERN: write_pattern(target, page_index(sweep_pages[k]));
+      default: write_real(target);
+    endcase
+    sweep_class[k][l] = kind;
+  endfunction
+
+  // another line of the page in the given class
+  function automatic int sweep_line_of(int k, int from, line_class_e kind, int other);
+    for (int i = 0; i < page_lines; i++) begin
+      int l = (from + i) % page_lines;
+      if (l != other && sweep_class[k][l] == kind) begin
+        return l;
+      end
+    end
+    return (other + 1) % page_lines;
+  endfunction
+
+  // every line written and read back, and ops of one page or set meeting in the pipeline
+  task automatic test_line_sweep();
+    int pointer = 0;
+    logic [27:0] missed_pages[$];
+    logic [27:0] written_pages[$];
+    for (int k = 0; k < 16; k++) begin
+      int set = (1 << (k % 8)) ^ (k < 8 ? 0 : 8'hFF);
+      sweep_pages.push_back(page_at(k % 8, set, 1 << (k + 1)));
+      preload_interleaved(k);
+    end
+    for (int k = 0; k < 5 * slices; k++) begin
+      missed_pages.push_back(page_at(k % 8, 200 + k / 8, 5));
+      written_pages.push_back(page_at(k % 8, 200 + k / 8, 6));
+      preload_page(missed_pages[k], 20, 20, 8'h00);
+      preload_page(written_pages[k], 20, 20, 8'h00);
+    end
+    core_reset();
+    start_up();
+    configure(0);
+
+    // each line changes class once in each direction
+    for (int pass = 1; pass <= 2; pass++) begin
+      for (int l = 0; l < page_lines; l += 4) begin
+        foreach (sweep_pages[k]) begin
+          for (int i = l; i < l + 4; i++) begin
+            sweep_write(k, i, line_class_e'((i + k + 2 - pass) % 3));
+          end
+        end
+      end
+      drain("sweep: writes");
+
+      // runs of eight from line 2, so that no line starts a run of both writes and reads
+      for (int l = 2; l < page_lines + 2; l += 8) begin
+        foreach (sweep_pages[k]) begin
+          for (int i = l; i < l + 8; i++) begin
+            read(line_address(sweep_pages[k], i % page_lines));
+          end
+        end
+      end
+      drain("sweep: reads");
+    end
+
+    // a write met by a read of its page
+    for (int offset = -1; offset <= 4; offset++) begin
+      for (int follower = 0; follower < 4; follower++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          int write_line[16];
+          int read_line[16];
+          foreach (sweep_pages[k]) begin
+            write_line[k] = (pointer + 5 * k) % page_lines;
+            read_line[k] = follower == 3 ? write_line[k]
+                         : sweep_line_of(k, write_line[k] + 7, line_class_e'(follower), write_line[k]);
+          end
+          pointer += 3;
+          for (int t = -1; t < 16 + 4; t++) begin
+            if (t >= 0 && t < 16) begin
+              sweep_write(t, write_line[t], line_class_e'((kind + t) % 3));
+            end
+            if (t - offset >= 0 && t - offset < 16) begin
+              read(line_address(sweep_pages[t - offset], read_line[t - offset]));
+            end
+            @(posedge core_clk_out);
+          end
+          core_cycles(10);
+        end
+      end
+    end
+    drain("sweep: writes met by reads");
+
+    // a read miss and a real write miss on two pages of one set
+    for (int offset = -1; offset <= 3; offset++) begin
+      int base = 8 * (offset + 1);
+      for (int t = -1; t < slices + 3; t++) begin
+        if (t >= 0 && t < slices) begin
+          read(line_address(missed_pages[base + t], 30));
+        end
+        if (t - offset >= 0 && t - offset < slices) begin
+          write_real(line_address(written_pages[base + t - offset], 40));
+        end
+        @(posedge core_clk_out);
+      end
+      core_cycles(10);
+    end
+    drain("sweep: two misses in a set");
+    foreach (missed_pages[k]) begin
+      read(line_address(missed_pages[k], 5));
+      read(line_address(missed_pages[k], 30));
+      read(line_address(written_pages[k], 5));
+      read(line_address(written_pages[k], 40));
+    end
+    drain("sweep: reads after two misses in a set");
+
+    // every table entry of every slice
+    // The first round's media delay is longer than the writes take to offer, so all 40
+    // entries of each slice hold a media access at once. In the second, entries wait to be
+    // sent while responses arrive.
+    foreach (sweep_values[round]) begin
+      media_interval = round == 0 ? 1 : 2;
+      media_delay_min = round == 0 ? 400 : 40;
+      media_delay_max = round == 0 ? 400 : 80;
+      media_lines_peak = media_lines_in_flight;
+      for (int l = 0; l < 40; l++) begin
+        for (int k = 0; k < 8; k++) begin
+          write(line_address(sweep_pages[k], (l + 8 * round) % page_lines), repeat_line(sweep_values[round]));
+          sweep_class[k][(l + 8 * round) % page_lines] = CLASS_REAL;
+        end
+      end
+      drain("sweep: every table entry");
+      if (round == 0 && media_lines_peak < 40 * slices) begin
+        fail($sformatf("sweep: %0d line accesses in flight at media at most, expected 40 from each slice",
+                       media_lines_peak));
+      end
+    end
+    media_interval = 2;
+    media_delay_min = 8;
+    media_delay_max = 24;
+    foreach (sweep_pages[k]) begin
+      for (int l = 0; l < page_lines; l += 3) begin
+        read(line_address(sweep_pages[k], l));
+      end
+    end
+    drain("sweep: last reads");
+    begin
+      logic [27:0] targets[$];
+      for (int k = 0; k < 8; k++) begin
+        targets.push_back(sweep_pages[k]);
+      end
+      crowd_after_settle(targets, 1'b1);
+    end
+    check_quiet("line_sweep");
+  endtask
+
   // random mixed traffic from a seed, with back-pressure on every channel
   task automatic test_random();
     logic [7:0] indices[4];
@@ -2028,6 +2249,31 @@ module zle_tb;
         targets.push_back(pages[i]);
       end
       crowd_after_settle(targets, 1'b0);
+    end
+
+    // a flush whose first step in each slice follows a chunk grant
+    begin
+      logic [31:0] count;
+      logic [31:0] left;
+      int unsigned delay_min = media_delay_min;
+      int unsigned delay_max = media_delay_max;
+      int polls = 0;
+      media_delay_min = 300;
+      media_delay_max = 300;
+      reg_read(REG_FREE_COUNT, count);
+      for (int slice = 0; slice < slices; slice++) begin
+        write_real(line_address(page_at(slice, 230, 9), 7));
+      end
+      do begin
+        reg_read(REG_FREE_COUNT, left);
+        polls++;
+      end while (left[6:0] + 7'd8 != count[6:0] && polls < 100);
+      if (left[6:0] + 7'd8 != count[6:0]) begin
+        fail($sformatf("FREE_COUNT %0d after eight chunk grants from %0d", left[6:0], count[6:0]));
+      end
+      flush();
+      media_delay_min = delay_min;
+      media_delay_max = delay_max;
     end
     check_all("random");
   endtask

@@ -52,6 +52,10 @@ package zle_tb_pkg;
   longint unsigned media_line_reads = 0;
   longint unsigned media_line_writes = 0;
 
+  // chunk line accesses from arrival to the response's transfer, over both ports
+  int unsigned media_lines_in_flight = 0;
+  int unsigned media_lines_peak = 0;
+
   // +trace_page=N prints every event on one page
   bit trace_on = 1'b0;
   logic [27:0] trace_page = '0;
