@@ -218,11 +218,16 @@ proc buffer_port {block name master} {
   set net [$port getNet]
   set base [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
   set inst [odb::dbInst_create $block $master ${base}_port_buffer]
-  set port_net [odb::dbNet_create $block ${base}_port]
-  $port disconnect
-  $port connect $port_net
-  [$inst findITerm A] connect $port_net
-  [$inst findITerm Y] connect $net
+
+  # the port keeps its net, whose name a netlist gives the port, and the
+  # loads move to the buffer's output
+  set buffered_net [odb::dbNet_create $block ${base}_buffered]
+  foreach load [$net getITerms] {
+    $load disconnect
+    $load connect $buffered_net
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $buffered_net
   lassign [$port getFirstPinLocation] found x y
   set core [$block getCoreArea]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
