@@ -560,3 +560,8 @@ The static IR drop limit of 2% per rail is shared between the levels, since thei
    * - PLL pair, wholly in the top
      - 1.2%
      - 8.4 mV, a feed resistance of at most 8.4 mV / 5.7 mA = 1.47 ohm
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8c08b0c. A later change to ``rtl/`` needs a reason from a sign-off or layout report, a review finding or a failing test, and its commit message names it. Changes already known to be due are the host output register's hold, whose clock gates sit early on the tree and miss their gating check from ``host_rsp_ready`` (run top-19), and whatever the write acceptance with misses (DR-9) is decided to need.

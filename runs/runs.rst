@@ -385,3 +385,30 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not run
      - not given
      - `top-17 <top-17-host-response-skid.rst>`_
+   * - top-17
+     - routed, after the ECO
+     - -221.7
+     - -554.7
+     - -191.4
+     - not read
+     - 0
+     - not given
+     - `top-17 <top-17-host-response-skid.rst>`_
+   * - top-19
+     - routed, after the ECO
+     - -263.0
+     - -807.0
+     - -266.8
+     - 34,066, then 4,901
+     - 0
+     - 28,342 final
+     - `top-19 <top-19-whole-signoff.rst>`_
+   * - top-20
+     - routed, after the ECO
+     - -269.7
+     - -676.9
+     - -273.9
+     - 33,288, then 4,711
+     - 0
+     - 28,196 final
+     - `top-20 <top-20-scan-port-nets.rst>`_
