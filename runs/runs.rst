@@ -412,3 +412,12 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - 0
      - 28,196 final
      - `top-20 <top-20-scan-port-nets.rst>`_
+   * - top-21
+     - routed, after the ECO
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not given
+     - `top-21 <top-21-scan-enable-supply.rst>`_
