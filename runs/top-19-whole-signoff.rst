@@ -78,3 +78,11 @@ Sign-off
      - open
      - 6,934
      - stops on ``wbuf_miss``, as listed
+   * - gatesim
+     - open
+     - 7,287
+     - 20 of 22 items; ``wbuf_miss`` fails on the synthesized and the final netlist from every start, as listed, and every other run, ``line_sweep`` among them, passes on both
+   * - grid
+     - fail
+     - 7,332
+     - 11 of 13 items; both misses say that nothing fails under the pending rows ``fed/VDDPLL`` and ``fed/VSSPLL`` any more, since the feed points are given, and the rows are removed
