@@ -86,3 +86,7 @@ Sign-off
      - fail
      - 7,332
      - 11 of 13 items; both misses say that nothing fails under the pending rows ``fed/VDDPLL`` and ``fed/VSSPLL`` any more, since the feed points are given, and the rows are removed
+   * - crossings
+     - pass
+     - 8,326
+     - 13 of 13 items, with the reset synchronizers' bypass of top-18
