@@ -144,8 +144,7 @@ LEVEL_LEFS = $(LEFS) $($(LEVEL)_LEFS)
 
 # placed design: timing at the slow corner, DEF, picture and the level's checks
 zle_slice_PLACED_CHECKS = check-floorplan
-# The top's PLL ring check runs as a CI stage of its own, which signoff/pending
-# may list.
+# The top's PLL ring check runs as a CI stage of its own.
 zle_top_PLACED_CHECKS =
 
 placed-report: place
@@ -194,8 +193,14 @@ check-channels:
 check-pll-ring:
 	python3 scripts/check_pll_ring.py --def $(TOP_RESULTS)/3_place.def --lef $(TOP_LEFS)
 
-# slices with too many pins on one arm, and a cell and a foreign wire in the
-# ring, which must fail
+# the routed top's metal over the ring, from its final DEF
+.PHONY: check-pll-ring-routed
+check-pll-ring-routed:
+	python3 scripts/check_pll_ring.py --routed --def $(BUILD)/zle_top/final.def --lef $(TOP_LEFS)
+
+# slices with too many pins on one arm, and a cell, a foreign wire, a PLL
+# signal off its pin's column and a supply landing off its pin in the ring,
+# which must fail
 check-channels-fails:
 	@if python3 scripts/check_channels.py --def tests/cases/channels_bad/zle_top.def \
 	  --lef $(LEFS) tests/cases/channels_bad/zle_slice.lef; then \
@@ -203,9 +208,12 @@ check-channels-fails:
 	else echo "check_channels failed the bad floorplan, as it must"; fi
 
 check-pll-ring-fails:
-	@if python3 scripts/check_pll_ring.py --def tests/cases/pll_ring_bad/zle_top.def --lef $(LEFS) views/clk_pll.lef; then \
-	  echo "check_pll_ring passed a bad ring"; exit 1; \
-	else echo "check_pll_ring failed the bad ring, as it must"; fi
+	@for mode in placed routed; do \
+	  if python3 scripts/check_pll_ring.py $$(test $$mode = routed && echo --routed) \
+	    --def tests/cases/pll_ring_bad/zle_top.def --lef $(LEFS) views/clk_pll.lef; then \
+	    echo "check_pll_ring passed a bad ring as $$mode"; exit 1; \
+	  else echo "check_pll_ring failed the bad ring as $$mode, as it must"; fi; \
+	done
 
 # synthesis with only SLVT cells offered, which the share check must stop
 .PHONY: synth-slvt-fails
@@ -444,11 +452,19 @@ test:
 	tb/run.sh
 
 .PHONY: signoff
+# Both levels are rebuilt, both sign-off runs made, and the project's own
+# checks of the routed levels run, each whatever the others give.
 signoff:
 	$(MAKE) final-slice
 	$(MAKE) final-top
-	signoff run signoff/zle_slice.toml
-	signoff run signoff/zle_top.toml
+	@status=0; \
+	signoff run signoff/zle_slice.toml || status=1; \
+	signoff run signoff/zle_top.toml || status=1; \
+	$(MAKE) --no-print-directory routed-checks || status=1; \
+	$(MAKE) --no-print-directory check-pll-ring-routed || status=1; \
+	$(MAKE) --no-print-directory check-channels || status=1; \
+	$(MAKE) --no-print-directory scan-shift LEVEL=zle_top || status=1; \
+	exit $$status
 
 # flow in continuous integration
 # The layout checks are first run on their bad cases. Each level then goes as
@@ -496,7 +512,7 @@ ci-flow:
 	$(call ci_stage,top placement,place-top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top placed report,placed-report LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_listed,top channel check,check_channels,check-channels LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
-	$(call ci_listed,top PLL ring check,check_pll_ring,check-pll-ring LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_stage,top PLL ring check,check-pll-ring LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_listed,slice equivalence,equiv_zle_slice,equiv LEVEL=zle_slice STITCHED_DATABASE=$(CI_SLICE_DATABASE))
 	$(call ci_stage,top scan shift,scan-shift scan-shift-fails LEVEL=zle_top)
 	$(call ci_stage,early sign-off,-j 2 early-slice early-top)

@@ -420,7 +420,7 @@ The lanes between the hub and the strips take the single-edge arms: the host lan
 PLL
 ~~~
 
-The PLL (36 x 28 um) is placed at (8, 8) in the south-west corner with its pins facing north. An 8 um ring around it, from (0, 0) to (52, 44), is a hard placement blockage, and no signal or core power metal crosses the macro or the ring. Only the PLL's own nets cross the ring, straight from the north, on M5 for the signals and M7 for ``VDDPLL`` and ``VSSPLL``, whose own M8 and M9 landings lie over their straps (Power). ``ref_clk`` is on the west edge just north of the ring. The bypass mux sits just north of the ring, so the PLL output sees about 10 um of M5 (0.172 fF per um) and one AO22 input (0.47 fF at SS), about 2.2 fF against the limit of 10 fF (estimate).
+The PLL (36 x 28 um) is placed at (8, 8) in the south-west corner with its pins facing north. An 8 um ring around it, from (0, 0) to (52, 44), is a hard placement blockage, and no signal or core power metal crosses the macro or the ring. Only the PLL's own nets cross the ring, straight from the north, on M5 for the signals and M7 for ``VDDPLL`` and ``VSSPLL``, whose own M8 and M9 landings lie over their straps (Power). The project's ring check holds each PLL net within the ring to the column straight north of its own pin, the pin's width and 0.15 um each side, or for a supply the 1.6 um of its landing, centred on the pin; on the placed DEF it also wants every signal layer blocked over the ring outside those columns, and on the final DEF it judges the routed metal. ``ref_clk`` is on the west edge just north of the ring. The bypass mux sits just north of the ring, so the PLL output sees about 10 um of M5 (0.172 fF per um) and one AO22 input (0.47 fF at SS), about 2.2 fF against the limit of 10 fF (estimate).
 
 Timing
 ------

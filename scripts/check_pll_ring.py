@@ -11,6 +11,8 @@ RING_UM = 8.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_NETS = {"VDDPLL", "VSSPLL"}
 STEP_UM = 0.02
+# A PLL supply lands on its pin as wide as a top strap.
+LANDING_UM = 1.6
 
 
 def read_lefs(paths):
@@ -96,6 +98,15 @@ def routed_shapes(statement, dbu, widths, special):
     return shapes
 
 
+def pin_column(pin_box, net):
+    """x-span in which a net of the PLL may cross the ring above one of its pins."""
+    centre = (pin_box[0] + pin_box[2]) / 2.0
+    half = (pin_box[2] - pin_box[0]) / 2.0 + 0.15
+    if net in SUPPLY_NETS:
+        half = max(half, LANDING_UM / 2.0 + 0.005)
+    return centre - half, centre + half
+
+
 def overlaps(a, b):
     return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
 
@@ -110,7 +121,7 @@ def orient_box(box, size, orient):
     return x0, y0, x1, y1
 
 
-def check(def_path, lef_paths, master):
+def check(def_path, lef_paths, master, routed):
     misses = []
     figures = {}
     macros, widths = read_lefs(lef_paths)
@@ -169,12 +180,14 @@ def check(def_path, lef_paths, master):
     # nets of the pll
     if not statements(text, "NETS"):
         raise SystemExit("check_pll_ring: the DEF has no nets")
-    own_nets = set(SUPPLY_NETS)
+    # each net of the pll with the pins that it lands on
+    own_nets = {net: {net} for net in SUPPLY_NETS}
     for statement in statements(text, "NETS"):
         name = statement.split()[1]
         header = statement.split("+")[0]
-        if any(inst == pll for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header)):
-            own_nets.add(name)
+        pins = {pin for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", header) if inst == pll}
+        if pins:
+            own_nets[name] = pins
     figures["pll_nets"] = len(own_nets)
 
     # metal over the pll and its ring
@@ -192,11 +205,14 @@ def check(def_path, lef_paths, master):
                 if name not in own_nets:
                     foreign.setdefault(name, layer)
                     continue
-                # Within the ring a PLL net runs only straight north of a
-                # pin of the PLL, down to that pin.
+                # Within the ring a PLL net runs only in the column straight
+                # north of one of its own pins, down to that pin's foot. The
+                # column is the pin's width and 0.15 um each side, or for a
+                # supply its landing's width, centred on the pin.
                 inside = (max(box[0], ring[0]), max(box[1], ring[1]), min(box[2], ring[2]), min(box[3], ring[3]))
-                if not any(inside[0] >= pin_box[0] - 0.15 and inside[2] <= pin_box[2] + 0.15 and inside[1] >= pin_box[1] - 0.05
-                           for pins in pin_boxes.values() for pin_layer, pin_box in pins):
+                if not any(pin_column(pin_box, name)[0] <= inside[0] and inside[2] <= pin_column(pin_box, name)[1]
+                           and inside[1] >= pin_box[1] - 0.05
+                           for pin in own_nets[name] for pin_layer, pin_box in pin_boxes.get(pin, [])):
                     stray.setdefault(name, layer)
     for statement in statements(text, "PINS"):
         name = statement.split()[1]
@@ -216,8 +232,12 @@ def check(def_path, lef_paths, master):
         misses.append("PLL net %s crosses the ring other than straight from the north (%s)" % (name, layer))
 
     # routing blockages
-    # Every signal layer is blocked over the ring, except for a window over
-    # each PLL pin of that layer, straight north of it.
+    # Before routing, every signal layer is blocked over the ring, except for
+    # a window over each PLL pin of that layer, straight north of it. A
+    # routed DEF is judged on its metal above, and keeps no blockages.
+    if routed:
+        figures["blockages"] = "not judged on a routed DEF"
+        return figures, misses
     blockages = []
     for statement in statements(text, "BLOCKAGES"):
         layer = re.search(r"\bLAYER\s+(\w+)", statement)
@@ -254,8 +274,9 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--master", default="clk_pll")
+    parser.add_argument("--routed", action="store_true", help="judge the metal of a routed DEF, not its blockages")
     args = parser.parse_args()
-    figures, misses = check(args.def_path, args.lef, args.master)
+    figures, misses = check(args.def_path, args.lef, args.master, args.routed)
     for name, value in figures.items():
         print("%s: %s" % (name, value))
     for miss in misses:

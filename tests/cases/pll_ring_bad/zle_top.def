@@ -24,11 +24,14 @@ BLOCKAGES 6 ;
     - LAYER M7 RECT ( 0 0 ) ( 52016 44000 ) ;
     - PLACEMENT RECT ( 0 0 ) ( 52016 44000 ) ;
 END BLOCKAGES
-SPECIALNETS 2 ;
+SPECIALNETS 3 ;
     - VDD ( * VDD ) + USE POWER
       + ROUTED M8 1600 + SHAPE STRIPE ( 0 20000 ) ( 120000 20000 ) ;
     - VDDPLL ( u_clkgen.u_pll VDDPLL ) + USE POWER
-      + ROUTED M7 544 + SHAPE STRIPE ( 28048 35000 ) ( 28048 46000 ) ;
+      + ROUTED M7 544 + SHAPE STRIPE ( 28048 35000 ) ( 28048 46000 )
+      NEW M8 1600 + SHAPE STRIPE ( 28048 36200 ) ( 28048 46000 ) ;
+    - VSSPLL ( u_clkgen.u_pll VSSPLL ) + USE GROUND
+      + ROUTED M8 1600 + SHAPE STRIPE ( 29000 36200 ) ( 29000 46000 ) ;
 END SPECIALNETS
 NETS 3 ;
     - ref_clk ( PIN ref_clk ) ( u_clkgen.u_pll ref_clk ) ( bypass_mux B1 ) + USE SIGNAL
