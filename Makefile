@@ -237,9 +237,13 @@ VIEW_FILES = $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_
 stage_name = $(patsubst place,3_place,$(patsubst cts,4_cts,$(patsubst route,5_route,$(patsubst gds,6_final,$(1)))))
 stage_database = $(if $(filter final,$(1)),$(FINAL_RESULTS)/6_final.odb,$(RESULTS)/$(call stage_name,$(1)).odb)
 VIEWS_SDC = $(VIEWS_DIR)/$(LEVEL)_views.sdc
-slow_VIEW_LIBS = $(SLOW_LIBS)
-typical_VIEW_LIBS = $(TYPICAL_LIBS)
-fast_VIEW_LIBS = $(FAST_LIBS)
+# the top's views also read its PLL and slice at the same corner
+zle_top_slow_VIEW_LIBS = views/clk_pll_ss.lib $(SLICE_VIEWS)/zle_slice_slow.lib
+zle_top_typical_VIEW_LIBS = views/clk_pll_tt.lib $(SLICE_VIEWS)/zle_slice_typical.lib
+zle_top_fast_VIEW_LIBS = views/clk_pll_ff.lib $(SLICE_VIEWS)/zle_slice_fast.lib
+slow_VIEW_LIBS = $(SLOW_LIBS) $($(LEVEL)_slow_VIEW_LIBS)
+typical_VIEW_LIBS = $(TYPICAL_LIBS) $($(LEVEL)_typical_VIEW_LIBS)
+fast_VIEW_LIBS = $(FAST_LIBS) $($(LEVEL)_fast_VIEW_LIBS)
 
 write_view = TIMING_LIBS="$($(1)_VIEW_LIBS)" DATABASE=$(call stage_database,$(VIEWS_STAGE)) \
   CLOCK_TREE_BUILT=$(if $(filter place,$(VIEWS_STAGE)),0,1) VIEWS_SDC=$(abspath $(VIEWS_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -345,6 +349,32 @@ flat-timing-fails:
 	  { tail $(FLAT_CASE_DIR)/missing.log; echo "flat timing failed the missing net's case for another reason"; exit 1; }
 	@grep '^flat timing: ' $(FLAT_CASE_DIR)/missing.log
 	@echo "flat timing failed the partition copy with a loaded net left out of its parasitics, as it must"
+
+# hand-off
+# For each level: GDS, abstract, a timing view for each corner, the netlist
+# and SPEF written from the final database, and the constraints of each mode
+# with their queries and mean arrivals resolved. The slice's files are those
+# that the top was built and timed with.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_MODES = func shift
+handoff_sdc = SIGNOFF_MODE=$(2) TIMING_LIBS="$(SLOW_LIBS) $($(1)_slow_VIEW_LIBS)" \
+  DATABASE=$(abspath $(BUILD))/$(1)/results/asap7/$(1)/$(call level_variant,$(1))/6_final.odb \
+  MODE_SDC=$(abspath $($(1)_SDC)) RESOLVED_SDC=$(abspath $(HANDOFF_DIR))/$(1)/$(1)_$(2).sdc \
+  $(call layout_session,flow/write_sdc.tcl) > $(HANDOFF_DIR)/$(1)_$(2)_sdc.log 2>&1 || { tail $(HANDOFF_DIR)/$(1)_$(2)_sdc.log; exit 1; }
+handoff_level = mkdir -p $(HANDOFF_DIR)/$(1) && \
+  cp $(BUILD)/$(1)/final.gds $(FLAT_DIR)/$(1).v $(FLAT_DIR)/$(1).spef $(HANDOFF_DIR)/$(1)/ && \
+  cp $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) $(HANDOFF_DIR)/$(1)/ && \
+  $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)) && ) true
+
+.PHONY: handoff
+handoff: $(foreach level,zle_slice zle_top,$(FLAT_DIR)/$(level).v $(FLAT_DIR)/$(level).spef)
+	$(MAKE) --no-print-directory views LEVEL=zle_top
+	rm -rf $(HANDOFF_DIR)
+	$(call handoff_level,zle_slice)
+	$(call handoff_level,zle_top)
+	rm -f $(HANDOFF_DIR)/*_sdc.log
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
+	@echo "hand-off files of both levels in $(HANDOFF_DIR)"
 
 # clock tree of a routed level
 # Skew is held to the tree's own target in the level's flow settings. The
@@ -472,13 +502,16 @@ signoff:
 # checked for router DRC violations and taken through its ECO and GDS merge,
 # whose final database gives its views and the netlist that is proved against
 # the RTL, and the top through placement. The top's scan shift through every
-# chain, the early sign-off on each placed DEF and the slack gate follow. The
-# first stage that fails stops the run, and each stage's time goes to
+# chain, the early sign-off on each placed DEF and the slack gate follow, and
+# then the top's CI_TOP_STAGES: its clock tree, routing with the router DRC
+# check, and its ECO and GDS merge with the ring check on the routed metal.
+# The first stage that fails stops the run, and each stage's time goes to
 # build/ci/stage_times.txt.
 CI_DIR = $(BUILD)/ci
 CI_SLICE_STAGES ?= place cts route final
 CI_SLICE_LAST = $(lastword $(CI_SLICE_STAGES))
 CI_SLICE_DATABASE = $(abspath $(call stage_database,$(CI_SLICE_LAST)))
+CI_TOP_STAGES ?= cts route final
 define newline
 
 
@@ -517,6 +550,11 @@ ci-flow:
 	$(call ci_stage,top scan shift,scan-shift scan-shift-fails LEVEL=zle_top)
 	$(call ci_stage,early sign-off,-j 2 early-slice early-top)
 	$(call ci_stage,slack gate,slack-gate)
+	$(foreach stage,$(CI_TOP_STAGES),$(call ci_stage,top $(stage),$(stage)-top VIEWS_STAGE=$(CI_SLICE_LAST))$(newline))
+	$(if $(filter route,$(CI_TOP_STAGES)),$(call ci_stage,top router DRC check,check-route LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST)))
+	$(if $(filter final,$(CI_TOP_STAGES)),$(call ci_stage,top ECO router DRC check,check-route LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST) \
+	  ROUTE_DRC=$(abspath $(BUILD))/zle_top/reports/asap7/zle_top/eco/5_route_drc.rpt))
+	$(if $(filter final,$(CI_TOP_STAGES)),$(call ci_stage,routed top PLL ring check,check-pll-ring-routed LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST)))
 	@echo "ci-flow: passed"; cat $(CI_DIR)/stage_times.txt
 
 # early sign-off on the placed DEFs
