@@ -25,6 +25,8 @@ module zle_clkgen (
   logic                    lock_stable;
   logic                    gate_reset_n;
   logic                    gate_enable;
+  logic                    core_ready;
+  logic                    core_reset_enable;
   logic                    core_reset_source_n;
   logic                    core_reset_first_n;
   logic                    core_reset_second_n;
@@ -92,7 +94,22 @@ module zle_clkgen (
   );
 
   // core reset
-  assign core_reset_source_n = rst_n & (scan_mode | (lock_stable & ~core_hold));
+  // The scan bypass is an OR cell of its own, so that scan_mode at 1 blocks the lock and
+  // hold terms by case analysis. Written as logic, it was merged into one and-or cell with
+  // rst_n, and the lock counter stayed timed into the core reset's clears in shift.
+  assign core_ready = lock_stable & ~core_hold;
+
+  OR2x2_ASAP7_75t_R u_core_reset_bypass (
+    .A(scan_mode),
+    .B(core_ready),
+    .Y(core_reset_enable)
+  );
+
+  AND2x2_ASAP7_75t_R u_core_reset_gate (
+    .A(rst_n),
+    .B(core_reset_enable),
+    .Y(core_reset_source_n)
+  );
 
   // six stages on the ungated clock leave the core at least three gated edges in reset after
   // the gate opens, and clear themselves from any start state while the lock is qualified

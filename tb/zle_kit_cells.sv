@@ -1,3 +1,13 @@
+module AND2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A & B;
+
+endmodule
+
 module AO22x2_ASAP7_75t_R (
   input  logic A1,
   input  logic A2,
@@ -25,6 +35,16 @@ module INVx1_ASAP7_75t_R (
 );
 
   assign Y = ~A;
+
+endmodule
+
+module OR2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
 
 endmodule
 
