@@ -173,7 +173,7 @@ Every buffer is written only while its sender holds a credit for it, so none can
 
 A unit that receives credits starts from none and gets them from the unit that holds the buffer, in the cycles after reset, as the slices do. The write buffer is the exception, since its credits and its entry state are both in ``zle_ingress``.
 
-The response buffer of a media port raises ``mediaN_rsp_ready`` from the count before the edge's transfer, while at least two entries are free. It takes one response a cycle while the responses drain.
+The response buffer of a media port raises ``mediaN_rsp_ready`` from the count before the edge's transfer, while at least two entries are free. It takes one response a cycle while the responses drain. The entry next in line loads on every edge while it is free, and ``mediaN_rsp_valid`` moves only the write pointer, so that the valid pin reaches no clock gate (run top-22).
 
 Write buffer
 ------------
@@ -187,7 +187,7 @@ In the testbench run ``wbuf_miss`` about 9 cycles of a reservation's life are sp
 Host response output
 --------------------
 
-A read response leaves through the host output register and a skid register beside it, both at the west pins next to the response data bits, with the response's valid, ready and tag pins halfway along those bits. ``host_rsp_ready`` reaches only registers there: the output register's clock gates, its valid, the skid register's valid and the register that reports a transferred response to the idle status. The elided and media queues see only the skid register's valid, a register, and never the ready pin.
+A read response leaves through the host output register and a skid register beside it, both at the west pins next to the response data bits, with the response's valid, ready and tag pins halfway along those bits. ``host_rsp_ready`` reaches only registers there: the output register's data mux, its valid, the skid register's valid and the register that reports a transferred response to the idle status. The elided and media queues see only the skid register's valid, a register, and never the ready pin.
 
 While the skid register is empty, the queues hand on a response in every cycle that they hold one, and the round robin between them advances. The response enters the output register at that edge when the output register is empty or ``host_rsp_ready`` is high, so an idle port adds no cycle to a response. Otherwise it enters the skid register, which is then full, and the queues stop from the next cycle. When ``host_rsp_ready`` is high with the skid register full, the output register takes the skid register's line and the queues start again in the next cycle, so responses still leave one a cycle while the host takes them. The output register holds its line while ``host_rsp_ready`` is low through its clock gates, not a data mux, and loads whenever ``host_rsp_valid`` is low or ``host_rsp_ready`` is high. The skid register loads while it is empty and the output register is full, whatever the queues hold, so that its clock gates see only registers at the pins.
 

@@ -178,15 +178,13 @@ module zle_expand
   assign out_load = ~out_valid | host_rsp_ready;
   assign out_next = skid_valid ? skid_line : {out_tag, out_data};
 
-  zle_gated_reg #(
-    .WIDTH(HOST_TAG_W + DATA_W)
-  ) u_out (
-    .clk(clk),
-    .enable(out_load),
-    .test_enable(scan_en),
-    .d(out_next),
-    .q({host_rsp_tag, host_rsp_data})
-  );
+  // The register holds through its data input rather than a clock gate, because the ready
+  // pin arrives too late for a gate that takes the clock ahead of the flops.
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      {host_rsp_tag, host_rsp_data} <= out_next;
+    end
+  end
 
   assign host_rsp_valid = out_valid;
 

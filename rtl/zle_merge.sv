@@ -582,14 +582,15 @@ module zle_merge
     logic [HEAD_GROUPS-1:0][BUFFER_DEPTH-1:0] head_select;
     logic [MEDIA_TAG_W+DATA_W-1:0]            head_line;
 
-    // The entry that the next response will take is armed a cycle ahead, so the valid pin
-    // reaches its clock gates through one gate.
+    // The entry that the next response will take is armed a cycle ahead and takes the pins
+    // in every cycle while armed, so the valid pin reaches no clock gate and moves only the
+    // write pointer. An armed entry is always free, since ready falls while one is left.
     for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : g_entry
       zle_gated_reg #(
         .WIDTH(MEDIA_TAG_W + DATA_W)
       ) u_entry (
         .clk(clk),
-        .enable(media_rsp_valid[port] & armed[entry]),
+        .enable(armed[entry]),
         .test_enable(scan_en),
         .d({media_rsp_tag[port], media_rsp_data[port]}),
         .q(buffer_entry[port][entry])
