@@ -316,7 +316,7 @@ flat_session = CORNER=$(1) CORNER_LIBS="$($(1)_FLAT_LIBS)" TYPICAL_ONLY_CELLS="$
 flat_files = TOP=$(1) PARTITION=$(2) PARTITION_COPIES=$(3) TOP_NETLIST=$(abspath $(4)) TOP_SPEF=$(abspath $(5)) \
   PARTITION_NETLIST=$(abspath $(6)) PARTITION_SPEF=$(abspath $(7)) TIMING_SDC=$(abspath $(8)) MODES="$(9)"
 FLAT_FILES = $(call flat_files,zle_top,zle_slice,8,$(FLAT_DIR)/zle_top.v,$(FLAT_DIR)/zle_top.spef,\
-  $(FLAT_DIR)/zle_slice.v,$(FLAT_DIR)/zle_slice.spef,constraints/zle_top.sdc,func shift)
+  $(FLAT_DIR)/zle_slice.v,$(FLAT_DIR)/zle_slice.spef,constraints/zle_top.sdc,func shift capture)
 
 .PHONY: flat-timing flat-timing-fails
 flat-timing: $(foreach level,zle_slice zle_top,$(FLAT_DIR)/$(level).v $(FLAT_DIR)/$(level).spef)
@@ -356,7 +356,7 @@ flat-timing-fails:
 # with their queries and mean arrivals resolved. The slice's files are those
 # that the top was built and timed with.
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
 handoff_sdc = SIGNOFF_MODE=$(2) TIMING_LIBS="$(SLOW_LIBS) $($(1)_slow_VIEW_LIBS)" \
   DATABASE=$(abspath $(BUILD))/$(1)/results/asap7/$(1)/$(call level_variant,$(1))/6_final.odb \
   MODE_SDC=$(abspath $($(1)_SDC)) RESOLVED_SDC=$(abspath $(HANDOFF_DIR))/$(1)/$(1)_$(2).sdc \

@@ -2,6 +2,9 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
+if {$mode ni {func shift capture}} {
+  error "SIGNOFF_MODE is $mode, not func, shift or capture"
+}
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # clock
@@ -22,14 +25,16 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
-# Function holds scan_en low and shift holds it high.
+# Function and capture hold scan_en low, shift holds it high.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 
   # The scan inputs are held low in function.
   set_case_analysis 0 [get_ports {scan_in[*]}]
-} else {
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # boundary
@@ -52,7 +57,7 @@ set_output_delay {*}$outside -min 0 $hub_outputs
 set_output_delay {*}$outside -max [expr {$period * 60 / 100.0}] $hub_outputs
 
 # scan chains
-if {$mode eq "shift"} {
+if {$mode ne "func"} {
   set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
   set_input_delay {*}$outside -max [expr {$period * 40 / 100.0}] [get_ports {scan_in[*]}]
 }

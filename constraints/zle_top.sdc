@@ -2,6 +2,9 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
+if {$mode ni {func shift capture}} {
+  error "SIGNOFF_MODE is $mode, not func, shift or capture"
+}
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # pll and bypass mux
@@ -25,6 +28,9 @@ if {$mode eq "func"} {
   create_clock -name hclk -period $fabric_period [get_ports hclk]
   set core_source $pll_clock
 } else {
+  # Shift and capture run both domains on 10 ns test clocks. They stay two
+  # clocks, so that the AHB ports and the fabric chain count from the fabric
+  # registers' own arrival.
   set core_clock scan_clk
   set core_period 10000
   set fabric_period 10000
@@ -45,7 +51,8 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
-# Function holds scan_mode and scan_en low, shift holds both high.
+# Function holds scan_mode and scan_en low, shift holds both high, and capture
+# holds scan_mode high and scan_en low.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
@@ -57,9 +64,12 @@ if {$mode eq "func"} {
   # analysis already blocks it, but the timer's multiple-clock check does not
   # see that, so the arc is cut to keep ref_clk off the core registers.
   set_disable_timing -from B1 -to Y $bypass_mux
-} else {
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # boundary
@@ -159,6 +169,10 @@ set_false_path -hold -from $pll_lock
 # The register crossing is a toggle handshake through two-stage synchronizers,
 # with its data held until the far side has taken it. Each path is bounded to
 # one core period so that the data settles before the toggle is seen.
+# Capture keeps the same bound and no hold check, because the capture
+# procedure pulses one domain at a time, a tester period apart, so no path
+# between the domains launches and captures on one pulse. The two trees are
+# not balanced to each other, so a pulse on both at once is not allowed.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks $core_clock] -to [get_clocks hclk]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks $core_clock]
 set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks hclk]
@@ -170,7 +184,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks $core_clock]
 # release is taken as asynchronous and bounded like the crossings above. One
 # core period keeps the gate's enable and the core reset's first stage within
 # one cycle of each other. The bound also covers scan_out[34], which the lock
-# counter drives in function, where nothing reads it.
+# counter drives through its lockup latch on ref_clk in function, where
+# nothing reads it.
 if {$mode eq "func"} {
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks ref_clk] -to [get_clocks $core_clock]
   set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks $core_clock]

@@ -114,7 +114,7 @@ Later changes
      - The PLL lock clock gate took ``scan_en`` as its test enable. In capture, with ``scan_en`` low, the gate followed the lock qualifier and could block the core domain's capture pulse.
      - high
      - The lock gate's test enable is ``scan_mode``, and capture mode is part of the specification. Its constraints and a capture cycle in the scan shift simulation are not built yet.
-     - Open. The lock gate's test enable is ``scan_mode`` in the RTL, and the scan shift simulations of both levels have a capture cycle, on the top with ``ref_clk`` and ``hclk`` on one test clock (commit bb93bd6). Capture-mode constraints are not built yet.
+     - Open. The lock gate's test enable is ``scan_mode`` in the RTL. The test-mode trees of the two domains are not balanced to each other. On the routed top of top-22 at the slow corner the core registers take the test clock at about 1,350 to 1,385 ps and the fabric registers at about 81 to 96 ps, so a capture pulse on both clocks at once fails hold on all 38 crossing endpoints from ``hclk`` into the core domain, by up to -1,208 ps. The capture procedure therefore pulses one domain at a time, and the scan shift simulations of both levels capture that way, on the top ``ref_clk`` first and then ``hclk``. Both pass on top-22, each on the netlist written from its level's placed database, with the top's slices from the slice's final netlist. The constraints of both levels have a capture mode, in which the paths between the domains keep the bound of shift and have no hold check. The sign-off configurations run the modes that the specification's limits give, function and shift, so capture is timed by the project's flat timing (top-23). In a timing session of the routed top of top-22 in capture the worst hold was -814.4 ps, from the lock counter's last flop to ``scan_out[34]``, the same as in shift, and the slice held with +26.6 ps.
    * - DR-18
      - A flush writeback of a page and a later eviction writeback of the same page were both in flight. The media controller performed them in reverse order and kept the older vector. Found by the message model.
      - high

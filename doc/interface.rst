@@ -43,7 +43,7 @@ Clocks, resets and test
      - in, out
      - Chains 0 to 31 are slice ``s`` chain ``c`` at index ``4*s + c``. Chains 32 to 34 are the top's core-domain chains and chain 35 is its fabric-domain chain.
 
-The core domain is reset while ``rst_n`` is low, while the register bit ``CORE_HOLD`` is set, and until the PLL's lock output has been high for 64 consecutive reference cycles. The core clock is gated, glitch-free, until lock has been stable for those 64 cycles, and it keeps running through a reset from ``rst_n`` or ``CORE_HOLD``. The modes are function (``scan_mode`` = 0, ``scan_en`` = 0), shift (``scan_mode`` = 1, ``scan_en`` = 1) and capture (``scan_mode`` = 1, ``scan_en`` = 0). With ``scan_mode`` set each domain's reset comes straight from its pin and the lock term is ignored.
+The core domain is reset while ``rst_n`` is low, while the register bit ``CORE_HOLD`` is set, and until the PLL's lock output has been high for 64 consecutive reference cycles. The core clock is gated, glitch-free, until lock has been stable for those 64 cycles, and it keeps running through a reset from ``rst_n`` or ``CORE_HOLD``. The modes are function (``scan_mode`` = 0, ``scan_en`` = 0), shift (``scan_mode`` = 1, ``scan_en`` = 1) and capture (``scan_mode`` = 1, ``scan_en`` = 0). With ``scan_mode`` set each domain's reset comes straight from its pin and the lock term is ignored. In capture only one of ``ref_clk`` and ``hclk`` may be pulsed on a tester edge, with the other held low, because the test-mode clock trees of the two domains are not balanced to each other. Both may be pulsed in turn, a tester period or more apart.
 
 Host ports
 ----------

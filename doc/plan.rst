@@ -249,7 +249,7 @@ Modes
      - ``ref_clk`` through the bypass, clock gates at their functional enables except the lock gate, which ``scan_mode`` holds open, resets straight from the pins
      - ``hclk`` at 100 MHz, reset straight from ``hresetn``
 
-Every flop is a scan flop except the stages of reset and data synchronizers. With ``scan_mode`` set, each domain's reset comes straight from its pin, so shifted data never resets a chain. The bypass in each reset synchronizer is one and-or cell rather than a mux from synthesis, which would add a consensus term and keep the pin in the fan-in of the synchronized reset in function. Chains do not cross clock domains. There are 36 chains: four in each slice, three in the top's core domain and one in its fabric domain, numbered as in the Interface document (Clocks, resets and test). Every clock gate is an ICG whose test enable is ``scan_en``, except the lock gate, whose test enable is ``scan_mode``. Function and shift have timing constraints. Capture mode has none yet, and the scan shift simulation does not yet run a capture cycle.
+Every flop is a scan flop except the stages of reset and data synchronizers. With ``scan_mode`` set, each domain's reset comes straight from its pin, so shifted data never resets a chain. The bypass in each reset synchronizer is one and-or cell rather than a mux from synthesis, which would add a consensus term and keep the pin in the fan-in of the synchronized reset in function. The core reset's source, ``rst_n`` and either ``scan_mode`` or the qualified lock, is an OR and an AND cell that synthesis keeps, so that case analysis on ``scan_mode`` blocks the lock term in test modes. A chain whose last flops shift on a clock branch of their own ends on a lockup latch on that branch, open while its clock is low, so that its scan output changes half a shift period after that edge: chain 34 ends on the lock counter's flops, on ``ref_clk`` beside the PLL, and on the latch ``scan_out_34_lockup``. Chains do not cross clock domains. There are 36 chains: four in each slice, three in the top's core domain and one in its fabric domain, numbered as in the Interface document (Clocks, resets and test). Every clock gate is an ICG whose test enable is ``scan_en``, except the lock gate, whose test enable is ``scan_mode``. The test-mode trees of the core and fabric domains are not balanced to each other, so a capture pulse drives one domain's test clock while the other is held low, and a pattern may pulse both in turn, a tester period apart. All three modes have timing constraints, and in each the paths between the domains are bounded with no hold check. Sign-off runs function and shift, the modes of the specification's limits, and the flat timing of both levels runs all three. The scan shift simulation captures with one pulse a domain, on the top ``ref_clk`` first and then ``hclk``.
 
 Sizing
 ------
@@ -479,7 +479,7 @@ The elided read that hits the vector cache is the latency budget. The request tr
      - host output register at the pins
      - about 200 um and the 512-bit expansion
 
-The host output registers hold while ``host_rsp_ready`` is low through their clock gate, not a data mux, to keep the pin path short, and a skid register beside them takes the response that the queues hand on in that cycle, so that the ready pin reaches only registers at the pins (Top-level units, Host response output). Every slice's port corner is at a hub corner, so the path to the farthest slice is the path to the farthest hub corner, and the spans above are for that corner. The SRAM timing views are typical only, so their figures carry the 10% derate and are estimates.
+The host output registers hold while ``host_rsp_ready`` is low through a data mux, since clock gates take the clock near the root of their branch, ahead of the port registers' mean arrival from which the port budget counts (run top-19), and a skid register beside them takes the response that the queues hand on in that cycle, so that the ready pin reaches only registers at the pins (Top-level units, Host response output). Every slice's port corner is at a hub corner, so the path to the farthest slice is the path to the farthest hub corner, and the spans above are for that corner. The SRAM timing views are typical only, so their figures carry the 10% derate and are estimates.
 
 .. list-table:: SRAM stages (estimate, ps)
    :header-rows: 1
@@ -564,4 +564,4 @@ The static IR drop limit of 2% per rail is shared between the levels, since thei
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8c08b0c. A later change to ``rtl/`` needs a reason from a sign-off or layout report, a review finding or a failing test, and its commit message names it. Changes already known to be due are the host output register's hold, whose clock gates sit early on the tree and miss their gating check from ``host_rsp_ready`` (run top-19), and whatever the write acceptance with misses (DR-9) is decided to need.
+The RTL is frozen at commit 8c08b0c. A later change to ``rtl/`` needs a reason from a sign-off or layout report, a review finding or a failing test, and its commit message names it. Changes made since, each with its report, are the host output register's hold by a data mux and the media response buffers' entry enable without the valid pin, whose clock gates sat early on the tree and missed their gating checks from ``host_rsp_ready`` and ``media*_rsp_valid`` (runs top-19 and top-22), and the core reset's source term in two kept cells, so that ``scan_mode`` blocks the lock term for the timer as it does in the logic (flat timing of run top-22, shift removal -768.5 ps), all in run top-23. What the write acceptance with misses (DR-9) needs is still to be decided.

@@ -167,6 +167,7 @@ foreach domain $domains {
 # chains
 # A scan output that the netlist ties low is taken off its tie cell and put
 # on the last flop's QN net.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set count 0
 foreach chain [lsort -integer [dict keys $chain_flops]] {
@@ -180,6 +181,28 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
       [$inst findITerm QN] connect $previous
     }
   }
+
+  # lockup latch
+  # A chain that ends on a flop of a domain's later clock would change its
+  # scan output on that clock's short branch, about a nanosecond ahead of the
+  # first clock's mean arrival that the port budget counts from, and miss
+  # hold there. The chain ends on a latch instead, on the flop's clock net and
+  # open while that clock is low, so the output changes half a shift period
+  # later.
+  set last [lindex $members end]
+  set lockup_note ""
+  if {[lindex [dict get $owner [$last getName]] 1] > 0} {
+    set lockup [odb::dbInst_create $block $lockup_master "scan_out_${chain}_lockup"]
+    [$lockup findITerm D] connect $previous
+    [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
+    set previous [odb::dbNet_create $block "scan_out_${chain}_lockup_out"]
+    [$lockup findITerm Q] connect $previous
+    $lockup setLocation {*}[$last getLocation]
+    $lockup setPlacementStatus PLACED
+    set lockup_note " lockup [$lockup getName]"
+    puts "scan stitch: chain $chain ends on [$last getName], closed by the lockup latch [$lockup getName] on [[[$last findITerm CLK] getNet] getName]"
+  }
+
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie_net [$port getNet]
   $port disconnect
@@ -193,7 +216,7 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
       odb::dbNet_destroy $tie_net
     }
   }
-  puts $report "chain $chain length [llength $members]"
+  puts $report "chain $chain length [llength $members]$lockup_note"
   foreach inst $members {
     puts $report "  [$inst getName]"
   }

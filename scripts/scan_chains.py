@@ -9,8 +9,9 @@ INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 CLOCK_MUX = re.compile(r"^AO22x\d+_ASAP7_75t_\w+$")
 TIE = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_\w+$")
-TRACED_CELLS = (SCAN_FLOP, BUFFER, INVERTER, CLOCK_GATE, CLOCK_MUX, TIE)
-OUTPUT_PINS = {"QN", "Y", "GCLK", "H", "L"}
+LOCKUP = re.compile(r"^DLLx\d+_ASAP7_75t_\w+$")
+TRACED_CELLS = (SCAN_FLOP, BUFFER, INVERTER, CLOCK_GATE, CLOCK_MUX, TIE, LOCKUP)
+OUTPUT_PINS = {"QN", "Q", "Y", "GCLK", "H", "L"}
 PLAIN_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 
 
@@ -193,6 +194,7 @@ def trace_chain(index, design):
     net = ("", f"scan_out[{index}]")
     flops = []
     pins = []
+    lockups = []
     inverted = 0
     while True:
         net, key = design.driver_of(net, pins)
@@ -212,23 +214,30 @@ def trace_chain(index, design):
         elif INVERTER.match(cell):
             inverted += 1
             net = cell_pins.get("A")
+        elif LOCKUP.match(cell):
+            # a latch open while its clock is low, which passes the bit ahead of it within the same cycle
+            lockups.append((key, len(flops)))
+            net = cell_pins.get("D")
         else:
             sys.exit(f"chain {index}: {name_of(key)} ({cell}) drives the chain")
         if net is None or len(flops) > len(design.cells):
             sys.exit(f"chain {index}: broken at {name_of(key)}")
     flops.reverse()
     pins.reverse()
-    return flops, inverted, pins
+    lockups = [(key, len(flops) - after) for key, after in reversed(lockups)]
+    return flops, inverted, pins, lockups
 
 
-def stitched_order(path):
+def stitched_order(path, lockups=None):
     chains = {}
     current = None
     for line in open(path):
-        heading = re.match(r"^chain (\d+) length (\d+)", line)
+        heading = re.match(r"^chain (\d+) length (\d+)(?: lockup (\S+))?\s*$", line)
         if heading:
             current = int(heading.group(1))
             chains[current] = []
+            if lockups is not None:
+                lockups[current] = heading.group(3)
         elif line.strip() and current is not None:
             chains[current].append(line.strip().replace("\\", ""))
     return chains
@@ -261,6 +270,7 @@ def main():
     parser.add_argument("--partition-report", type=pair, action="append", default=[],
                         help="MODULE=REPORT, the partition's own stitch report, to compare")
     parser.add_argument("--scope", default="dut", help="the bench's path to the top instance")
+    parser.add_argument("--clocks", required=True, help="clock ports in the order of the bench's clock bits, such as ref_clk,hclk")
     parser.add_argument("--list", required=True, help="chain table for reading")
     parser.add_argument("--bench", required=True, help="SystemVerilog include for the shift bench")
     args = parser.parse_args()
@@ -298,13 +308,19 @@ def main():
 
     # the database's chains against the order of the stitch steps
     if args.stitch_report:
-        stitched = stitched_order(args.stitch_report)
+        stitched_lockups = {}
+        stitched = stitched_order(args.stitch_report, stitched_lockups)
         for index in chains:
             if traced[index][2]:
                 continue
             names = [name for (_, name), _ in traced[index][0]]
             if stitched.get(index) != names:
                 print(f"chain {index}: the netlist's order differs from the stitch report", file=sys.stderr)
+                failed = True
+            lockup_names = [name for (_, name), _ in traced[index][3]]
+            reported = [stitched_lockups[index]] if stitched_lockups.get(index) else []
+            if lockup_names != reported:
+                print(f"chain {index}: lockup latches {lockup_names} in the netlist, {reported} in the stitch report", file=sys.stderr)
                 failed = True
     partition_orders = {name: stitched_order(path) for name, path in args.partition_report}
     for index in chains:
@@ -334,7 +350,9 @@ def main():
         failed = True
 
     # clocks in shift
-    # Every flop of a chain must shift on one clock port.
+    # Every flop of a chain must shift on one clock port. A lockup latch must
+    # take the clock of the flop ahead of it, through the same clock gates, so
+    # that it opens half a cycle after that flop's edge.
     clocks = {}
     paths = {}
     for index in chains:
@@ -343,18 +361,49 @@ def main():
             gates, root = design.clock_path(key)
             paths[key] = gates
             roots.add(root)
+        for key, position in traced[index][3]:
+            gates, root = design.clock_path(key)
+            roots.add(root)
+            if position == 0:
+                print(f"chain {index}: the lockup latch {name_of(key)} has no flop ahead of it", file=sys.stderr)
+                failed = True
+                continue
+            ahead = traced[index][0][position - 1][0]
+            ahead_gates, ahead_root = design.clock_path(ahead)
+            if (gates, root) != (ahead_gates, ahead_root):
+                print(f"chain {index}: the lockup latch {name_of(key)} is clocked from {name_of(root)} through {[name_of(gate) for gate in gates]}, "
+                      f"the flop ahead of it {name_of(ahead)} from {name_of(ahead_root)} through {[name_of(gate) for gate in ahead_gates]}", file=sys.stderr)
+                failed = True
         if len(roots) != 1 or next(iter(roots))[0] != "" or design.ports.get(next(iter(roots))[1], ("",))[0] != "input":
             print(f"chain {index}: shifts on {sorted(name_of(root) for root in roots)}, not on one clock port", file=sys.stderr)
             failed = True
         clocks[index] = ", ".join(sorted(name_of(root) for root in roots))
 
+    # capture pulses one clock at a time, so every clock port must carry a chain
+    clock_ports = args.clocks.split(",")
+    if len(set(clock_ports)) != len(clock_ports):
+        sys.exit(f"--clocks names a port twice: {args.clocks}")
+    for index in chains:
+        if clocks[index] not in clock_ports:
+            print(f"chain {index}: shifts on {clocks[index]}, which is not among the bench's clocks {clock_ports}", file=sys.stderr)
+            failed = True
+    for port in clock_ports:
+        if port not in clocks.values():
+            print(f"clock {port}: no chain shifts on it", file=sys.stderr)
+            failed = True
+
     with open(args.list, "w") as table:
         for index in chains:
-            flops, inverted, pins = traced[index]
+            flops, inverted, pins, lockups = traced[index]
             through = f" through {' and '.join(name_of(pin) for pin in pins)}" if pins else ""
             table.write(f"chain {index} length {len(flops)} inversions {inverted} clock {clocks[index]}{through}\n")
+            latches = {}
+            for key, position in lockups:
+                latches.setdefault(position, []).append(key)
             for position, (key, after) in enumerate(flops):
                 table.write(f"  {position} {name_of(key)} {after}\n")
+                for latch in latches.get(position + 1, []):
+                    table.write(f"  lockup {name_of(latch)}\n")
 
     # bench include
     # A flop's stored value reaches the scan output inverted 'after' times.
@@ -373,6 +422,10 @@ def main():
         bench.write("localparam int CHAIN_PORT [CHAINS] = '{" + ", ".join(str(index) for index in chains) + "};\n")
         bench.write("localparam int LENGTH [CHAINS] = '{" + ", ".join(str(len(traced[index][0])) for index in chains) + "};\n")
         bench.write("localparam bit INVERTED [CHAINS] = '{" + ", ".join(str(traced[index][1] % 2) for index in chains) + "};\n")
+        bench.write(f"localparam int CLOCKS = {len(clock_ports)};\n")
+        bench.write("localparam string CLOCK_NAME [CLOCKS] = '{" + ", ".join(f'"{port}"' for port in clock_ports) + "};\n")
+        chain_clocks = (clock_ports.index(clocks[index]) if clocks[index] in clock_ports else -1 for index in chains)
+        bench.write("localparam int CHAIN_CLOCK [CHAINS] = '{" + ", ".join(str(clock) for clock in chain_clocks) + "};\n")
         bench.write("\n")
         bench.write("task automatic expected_capture(output logic [MAX_LENGTH-1:0] value [CHAINS], output logic [MAX_LENGTH-1:0] decided [CHAINS]);\n")
         bench.write("  logic open;\n")
@@ -390,9 +443,10 @@ def main():
         bench.write("endtask\n")
 
     for index in chains:
-        flops, inverted, pins = traced[index]
+        flops, inverted, pins, lockups = traced[index]
         through = f", through {pins[0][0]}" if pins else ""
-        print(f"chain {index}: {len(flops)} flops, {inverted} inversions, shifts on {clocks[index]}{through}")
+        closed = "".join(f", lockup latch {name_of(key)} after flop {position - 1}" for key, position in lockups)
+        print(f"chain {index}: {len(flops)} flops, {inverted} inversions, shifts on {clocks[index]}{through}{closed}")
     if failed:
         sys.exit(1)
 

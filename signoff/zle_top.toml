@@ -127,10 +127,10 @@ reason = "PLL lock clears the reference-clock lock synchronizer at once, so that
 
 [[crossing]]
 scheme = "other"
-from = ["u_clkgen.lock_count[6]"]
+from = ["u_clkgen.lock_count[6]", "scan_out_34_lockup"]
 to = ["scan_out[34]"]
 modes = ["func"]
-reason = "the lock counter closes the last core scan chain, so in function scan_out[34] shows the counter's top bit on ref_clk, and nothing reads the scan outputs in function"
+reason = "the lock counter closes the last core scan chain through its lockup latch on ref_clk, so in function scan_out[34] shows the counter's top bit on ref_clk, and nothing reads the scan outputs in function"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -152,3 +152,8 @@ reason = "held from the toggle until the far side takes them, which it does only
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the register block treats sequential and non-sequential transfers alike, so only HTRANS[1], which marks an active transfer, is read"
+
+[[allow]]
+what = "latch"
+names = ["scan_out_34_lockup"]
+reason = "lockup latch at the end of scan chain 34, whose last flops (the lock counter) shift on the reference clock's short branch. It is open while that clock is low, so scan_out[34] changes half a shift period after the counter's edge, clear of the hold window that counts from the core clock's mean arrival"

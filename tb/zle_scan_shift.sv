@@ -10,16 +10,23 @@ module zle_scan_shift;
   localparam int MISS_LIMIT = 10;
 
   logic clk = 1'b0;
+  logic [CLOCKS-1:0] pulsed = '1;
   logic scan_en = 1'b1;
   logic [SCAN_PORTS-1:0] scan_in = '0;
   wire [SCAN_PORTS-1:0] scan_out;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
+  // test clocks
+  // Every shift edge pulses every clock. 'pulsed' changes only while clk is
+  // low, so a held clock never sees a partial pulse.
+  wire [CLOCKS-1:0] clocks = clk ? pulsed : '0;
+
   zle_scan_dut #(
-    .PORTS(SCAN_PORTS)
+    .PORTS(SCAN_PORTS),
+    .CLOCKS(CLOCKS)
   ) dut (
-    .clk(clk),
+    .clk(clocks),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -27,7 +34,7 @@ module zle_scan_shift;
 
   // shift length under test
   // +shift_offset=N shifts N cycles more than each chain's length (N = -1 is one too few), and
-  // +no_capture keeps scan_en high through the capture clock. The check must catch both.
+  // +no_capture keeps scan_en high through the capture pulses. The check must catch both.
   int offset = 0;
   bit no_capture;
   int shift_length [CHAINS];
@@ -87,12 +94,15 @@ module zle_scan_shift;
   endfunction
 
   // one shift phase
-  // At each falling edge the output shows the state after 'cycle' shift edges, and the next
-  // input bit is set up for the rising edge. The bits held before the phase are compared
-  // where 'decided' is set.
+  // A quarter period after each falling edge the output shows the state after 'cycle' shift
+  // edges, and the next input bit is set up for the rising edge. The bits held before the
+  // phase are compared where 'decided' is set. A chain that ends on a lockup latch changes its
+  // output at the falling edge itself, so the outputs are not read at that edge.
   task automatic shift(string phase, logic [SHIFT_CYCLES-1:0] pattern [CHAINS], logic [MAX_LENGTH-1:0] first [CHAINS], logic [MAX_LENGTH-1:0] decided [CHAINS]);
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       @(negedge clk);
+      pulsed = '1;
+      #(PERIOD_NS / 4.0);
       for (int chain = 0; chain < CHAINS; chain++) begin
         int length = shift_length[chain];
         if (cycle >= length) begin
@@ -108,6 +118,8 @@ module zle_scan_shift;
   logic [MAX_LENGTH-1:0] contents [CHAINS];
   logic [MAX_LENGTH-1:0] captured [CHAINS];
   logic [MAX_LENGTH-1:0] decided [CHAINS];
+  logic [MAX_LENGTH-1:0] next [CHAINS];
+  logic [MAX_LENGTH-1:0] next_decided [CHAINS];
   logic [MAX_LENGTH-1:0] every [CHAINS];
   logic [MAX_LENGTH-1:0] none [CHAINS];
 
@@ -144,36 +156,50 @@ module zle_scan_shift;
     $display("%0d scan outputs compared in the zeros, ones and load phases, no miss", checked);
 
     // capture
-    // One clock with scan_en low. Each flop must then hold its D, or its old value where a
-    // clock gate is closed.
-    @(negedge clk);
-    scan_en = no_capture;
-    #(PERIOD_NS / 4.0);
-    expected_capture(captured, decided);
+    // One pulse a clock with scan_en low, in the order of the clock bits, since the domains'
+    // clock trees are not balanced to each other. The flops of the pulsed clock must then
+    // hold their D, or their old value where a clock gate is closed, and every other flop
+    // keeps what was shifted in. A later pulse sees the flops that an earlier one loaded.
     held(load_pattern, contents);
-    changed = 0;
-    unknown = 0;
-    undecided = 0;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      automatic int chain_changed = 0;
-      for (int position = 0; position < LENGTH[chain]; position++) begin
-        if (!decided[chain][position]) begin
-          undecided++;
-        end else if ($isunknown(captured[chain][position])) begin
-          unknown++;
-        end else if (captured[chain][position] !== contents[chain][position]) begin
-          chain_changed++;
+    captured = contents;
+    decided = every;
+    for (int clock = 0; clock < CLOCKS; clock++) begin
+      @(negedge clk);
+      scan_en = no_capture;
+      pulsed = '0;
+      pulsed[clock] = 1'b1;
+      #(PERIOD_NS / 4.0);
+      expected_capture(next, next_decided);
+      changed = 0;
+      unknown = 0;
+      undecided = 0;
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        automatic int chain_changed = 0;
+        if (CHAIN_CLOCK[chain] != clock) begin
+          continue;
         end
+        for (int position = 0; position < LENGTH[chain]; position++) begin
+          if (!next_decided[chain][position]) begin
+            undecided++;
+          end else if ($isunknown(next[chain][position])) begin
+            unknown++;
+          end else if (next[chain][position] !== contents[chain][position]) begin
+            chain_changed++;
+          end
+        end
+        changed += chain_changed;
+        if (chain_changed == 0) begin
+          misses++;
+          $error("chain %0d: the capture on %s changes no bit that a pure shift would give, so it cannot be seen", CHAIN_PORT[chain], CLOCK_NAME[clock]);
+        end
+        captured[chain] = next[chain];
+        decided[chain] = next_decided[chain];
       end
-      changed += chain_changed;
-      if (chain_changed == 0) begin
-        misses++;
-        $error("chain %0d: the capture changes no bit that a pure shift would give, so it cannot be seen", CHAIN_PORT[chain]);
-      end
+      $display("capture on %s: %0d flops take a value other than a pure shift's, %0d take an unknown, %0d behind a clock gate with an unknown enable",
+               CLOCK_NAME[clock], changed, unknown, undecided);
+      stop_on_misses("capture");
+      @(posedge clk);
     end
-    $display("capture: %0d flops take a value other than a pure shift's, %0d take an unknown, %0d behind a clock gate with an unknown enable", changed, unknown, undecided);
-    stop_on_misses("capture");
-    @(posedge clk);
     #(PERIOD_NS / 4.0);
     scan_en = 1'b1;
 

@@ -1,14 +1,15 @@
 module zle_scan_dut #(
-  parameter int PORTS = 4
+  parameter int PORTS = 4,
+  parameter int CLOCKS = 1
 ) (
-  input  logic             clk,
-  input  logic             scan_en,
-  input  logic [PORTS-1:0] scan_in,
-  output logic [PORTS-1:0] scan_out
+  input  logic [CLOCKS-1:0] clk,
+  input  logic              scan_en,
+  input  logic [PORTS-1:0]  scan_in,
+  output logic [PORTS-1:0]  scan_out
 );
 
   zle_slice u_slice (
-    .clk(clk),
+    .clk(clk[0]),
     .rst_n(1'b1),
     .scan_en(scan_en),
     .scan_in(scan_in),

@@ -1,20 +1,22 @@
 module zle_scan_dut #(
-  parameter int PORTS = 36
+  parameter int PORTS = 36,
+  parameter int CLOCKS = 2
 ) (
-  input  logic             clk,
-  input  logic             scan_en,
-  input  logic [PORTS-1:0] scan_in,
-  output logic [PORTS-1:0] scan_out
+  input  logic [CLOCKS-1:0] clk,
+  input  logic              scan_en,
+  input  logic [PORTS-1:0]  scan_in,
+  output logic [PORTS-1:0]  scan_out
 );
 
   // test mode
-  // Both scan clocks run on the test clock, scan_mode selects the reference
-  // input in the PLL bypass mux and opens the core clock gate, and both resets
-  // are held inactive at their pins.
+  // Each domain has its own test clock, in the order of zle_top_SCAN_CLOCKS in
+  // the checks' make include. scan_mode selects the reference input in the PLL
+  // bypass mux and opens the core clock gate, and both resets are held
+  // inactive at their pins.
   zle_top u_top (
-    .ref_clk(clk),
+    .ref_clk(clk[0]),
     .rst_n(1'b1),
-    .hclk(clk),
+    .hclk(clk[1]),
     .hresetn(1'b1),
     .core_clk_out(),
     .core_rst_n_out(),
