@@ -101,16 +101,20 @@ sim-unknowns-fails:
 # The chains are traced in the netlist written from the placed database, and
 # compared with the stitch step's order. The kit has simulation models of its
 # RVT cells only. The LVT and SLVT cells have the same function, so their
-# models are the RVT ones under the other names.
+# models are the RVT ones under the other names. SCAN_CLOCKS lists the clock
+# ports in the order of the bench's clock bits, which is also the order of the
+# capture pulses.
 zle_slice_SCAN_CHAINS = 0-3
 zle_slice_SCAN_BENCH = tb/zle_scan_shift.sv tb/zle_scan_shift_slice.sv
 zle_slice_SCAN_SCOPE = dut.u_slice
+zle_slice_SCAN_CLOCKS = clk
 
 # The top's chains 0 to 31 run through the slices, which are simulated from
 # the slice's own netlist of its final database, as flat timing reads it.
 zle_top_SCAN_CHAINS = 0-35
 zle_top_SCAN_BENCH = tb/zle_scan_shift.sv tb/zle_scan_shift_top.sv
 zle_top_SCAN_SCOPE = dut.u_top
+zle_top_SCAN_CLOCKS = ref_clk,hclk
 zle_top_SCAN_PARTITIONS = zle_slice=$(FLAT_DIR)/zle_slice.v
 zle_top_SCAN_PARTITION_REPORTS = zle_slice=$(abspath $(BUILD))/zle_slice/reports/asap7/zle_slice/base/scan_chains.txt
 zle_top_SCAN_MODELS = views/clk_pll.sv
@@ -132,6 +136,7 @@ scan-chains: $(if $($(LEVEL)_SCAN_BENCH),$(STITCHED) $(SCAN_PARTITION_NETLISTS))
 	@test -n "$($(LEVEL)_SCAN_BENCH)" || { echo "$(LEVEL) has no scan shift bench"; exit 1; }
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains.py $(STITCHED) --top $(LEVEL) --chains $($(LEVEL)_SCAN_CHAINS) --scope $($(LEVEL)_SCAN_SCOPE) \
+	  --clocks $($(LEVEL)_SCAN_CLOCKS) \
 	  $(foreach partition,$($(LEVEL)_SCAN_PARTITIONS),--partition $(partition)) \
 	  $(foreach report,$($(LEVEL)_SCAN_PARTITION_REPORTS),--partition-report $(report)) \
 	  --stitch-report $(REPORTS)/scan_chains.txt --list $(SCAN_DIR)/chains.txt --bench $(SCAN_DIR)/scan_chains.svh
@@ -140,7 +145,7 @@ scan-shift: scan-chains $(THRESHOLD_MODELS)
 	start=$$(date +%s); $(scan_sim) 2>&1 | tee $(SCAN_DIR)/run.log; status=$$?; \
 	  echo "scan shift of $(LEVEL): $$(( $$(date +%s) - start )) s"; exit $$status
 
-# one shift too few, and a capture clock with scan_en still high
+# one shift too few, and capture pulses with scan_en still high
 scan-shift-fails: scan-chains $(THRESHOLD_MODELS)
 	@for wrong in +shift_offset=-1 +no_capture; do \
 	  start=$$(date +%s); \
