@@ -96,12 +96,6 @@ modes = ["shift"]
 reason = "with scan_mode set each domain's reset comes straight from its pin, which the tester holds"
 
 [[crossing]]
-scheme = "other"
-from = ["u_regs.core_hold"]
-modes = ["shift"]
-reason = "with scan_mode set the core reset comes from rst_n alone; CORE_HOLD is masked by scan_mode in the gate that forms the core reset, and stays only in that gate's fan-in"
-
-[[crossing]]
 scheme = "reset"
 from = ["regs_rst_n", "u_clkgen.u_fabric_reset_sync.second_stage*"]
 reason = "each domain's reset clears the other half of the register crossing through a reset synchronizer, the core's from its register reset stage"
@@ -127,7 +121,7 @@ reason = "PLL lock clears the reference-clock lock synchronizer at once, so that
 
 [[crossing]]
 scheme = "other"
-from = ["u_clkgen.lock_count[6]", "scan_out_34_lockup"]
+from = ["scan_out_34_lockup"]
 to = ["scan_out[34]"]
 modes = ["func"]
 reason = "the lock counter closes the last core scan chain through its lockup latch on ref_clk, so in function scan_out[34] shows the counter's top bit on ref_clk, and nothing reads the scan outputs in function"
