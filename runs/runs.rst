@@ -421,3 +421,30 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not read
      - not given
      - `top-21 <top-21-scan-enable-supply.rst>`_
+   * - top-22
+     - routed, after the ECO
+     - -269.7
+     - -676.9
+     - -273.9
+     - 297 edges by 316 tracks, then 295 by 307
+     - 0
+     - not given
+     - `top-22 <top-22-whole-signoff.rst>`_
+   * - top-22
+     - sign-off (drc stopped)
+     - -239.9
+     - -468.1
+     - -22.7
+     - 
+     - not ended
+     - 
+     - `top-22 <top-22-whole-signoff.rst>`_
+   * - top-23
+     - routed, after the ECO
+     - -203.9
+     - -288.4
+     - -145.7
+     - 329 edges by 332 tracks, then 311 by 329
+     - 0
+     - not given
+     - `top-23 <top-23-port-gates-shift.rst>`_
