@@ -97,7 +97,7 @@ Every port path now limits the top. A path from a pin to a register with no logi
 Sign-off subsets
 ----------------
 
-In the work tree, where the lock check has nothing to compare with:
+In the work tree, where the lock check has nothing to compare with. The timing subset (``--only slack,electrical,clocks,sdc,constrained,exceptions -j 4``) ran beside the subset of top-22.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,7 @@ In the work tree, where the lock check has nothing to compare with:
      - pass, 7 of 7, with the lockup latch listed
    * - crossings
      - first 11 of 13: the shift-mode entry for ``CORE_HOLD`` and the lock counter's name in ``scan_out[34]``'s entry matched no crossing any more. With the entry naming the latch and the ``CORE_HOLD`` entry removed, pass, 12 of 12
+   * - slack
+     - 38 of 49 items. Setup -199.1 ps slow (2,533 endpoints), -72.3 ps typical, -5.0 ps fast, from ``host_cmp_ready`` and ``host_rsp_ready`` into their pin registers; hold -75.9, -66.6 and -59.1 ps in function and -78.3 ps slow in shift, from ``host_cmp_ready`` into ``u_dist``; output setup -74.2 ps at ``core_rst_n_out``. No removal or output hold item misses in shift, and nothing fails under the recovery row, which is removed
+   * - electrical
+     - 9 of 13 items: 8 slew misses at the slow corner and 3 at the typical, at the write buffer's clock gates' scan-enable pins (worst 0.356 ns against 0.32 ns), against 23 in top-22
