@@ -6,7 +6,7 @@ The slice and the top were built from synthesis on the sources of commit 73194e1
 Sign-off
 --------
 
-``signoff run signoff/zle_top.toml -j 6`` was started at 01:59 UTC. Beside it ran the flat timing and hand-off below, a build of the top to placement and to the clock tree in two work trees on 4 threads, the top of top-23 to GDS on 4 threads with its scan shift simulations, and two sign-off subsets on that build. No run was stopped by the memory limit. At 04:52 the drc check had cut the die into 744 windows and finished 150 of them in two and a half hours, about one window a minute, so it would have needed another eight to ten hours. The run was stopped there, and the checks that it had not reported were run as a subset on the same layout (``--only macros,routing,ir,clocks,sdc,constrained,exceptions,levels,goals,faults,record,lvs -j 6 --out build/so_top22_rest``). drc was not run to its end.
+``signoff run signoff/zle_top.toml -j 6`` was started at 01:59 UTC. Beside it ran the flat timing and hand-off below, a build of the top to placement and to the clock tree in two work trees on 4 threads, the top of top-23 to GDS on 4 threads with its scan shift simulations, and two sign-off subsets on that build. No run was stopped by the memory limit. At 04:52 the drc check had cut the die into 744 windows and finished 150 of them in two and a half hours, about one window a minute, so it would have needed another eight to ten hours. The run was stopped there, and the checks that it had not reported were started as a subset on the same layout (``--only macros,routing,ir,clocks,sdc,constrained,exceptions,levels,goals,faults,record,lvs -j 6 --out build/so_top22_rest``). drc was not run to its end.
 
 .. list-table::
    :header-rows: 1
@@ -56,10 +56,14 @@ Sign-off
      - not ended
      - 
      - 150 of 744 windows in 2.5 hours
-   * - macros, routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record, lvs
-     - see below
+   * - macros
+     - pass
+     - 3,476
+     - 11 of 11, in the subset run
+   * - routing, ir, clocks, sdc, constrained, exceptions, levels, goals, faults, record, lvs
+     - not reported
      - 
-     - from the subset run
+     - the subset run had not reported them after 1 hour 55 minutes, with the constraint audits of each mode at about 45 minutes of CPU, and it was stopped to land the results
 
 The two shift misses are the flat timing's findings below, and top-23 removes both. The output setup miss has a row now. The forwarded clock, which the flow and the flat timing report at -273.9 and -197.6 ps, is not timed as data by the sign-off, and the hold row is written to the sign-off's own figures.
 
