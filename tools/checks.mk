@@ -54,9 +54,10 @@ equiv-stitched: $(STITCHED)
 	mkdir -p $(VERIF)/equiv_$(LEVEL)_stitched/inputs
 	$(call reference,$(LEVEL),$(VERIF)/equiv_$(LEVEL)_stitched/inputs/reference.v,--remove-port scan_out) \
 	  > $(VERIF)/equiv_$(LEVEL)_stitched/reference.log 2>&1
-	sed -e '/^ *scan_out,$$/d' -e '/^ *output \[[0-9]*:0\] scan_out;$$/d' -e '/^ *assign scan_out\[[0-9]*\] = /d' \
+	perl -0pe 's/,\n *scan_out\);/);/; s/^ *scan_out,\n//m; s/^ *output (\[[0-9]+:0\]) scan_out;$$/ wire $$1 scan_out;/m' \
 	  $(STITCHED) > $(VERIF)/equiv_$(LEVEL)_stitched/inputs/netlist.v
-	@! grep -qw scan_out $(VERIF)/equiv_$(LEVEL)_stitched/inputs/netlist.v || { echo "scan_out is still in the netlist copy"; exit 1; }
+	@perl -0ne 'exit(/\bmodule $(LEVEL) \([^;]*\bscan_out\b/ || /^ *output .*\bscan_out;/m || !/^ *wire \[[0-9]+:0\] scan_out;/m)' \
+	  $(VERIF)/equiv_$(LEVEL)_stitched/inputs/netlist.v || { echo "scan_out is still a port of the netlist copy"; exit 1; }
 	$(call equiv_job,$(VERIF)/equiv_$(LEVEL)_stitched,constants: {scan_en: 0})
 	@$(call prove,$(VERIF)/equiv_$(LEVEL)_stitched,0,stitched $(LEVEL) against the RTL)
 
