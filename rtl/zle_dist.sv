@@ -177,6 +177,9 @@ module zle_dist
   logic [1:0]                            cmp_head;
   logic [1:0]                            cmp_tail;
   logic [2:0]                            cmp_count;
+  logic [2:0]                            cmp_count_kept;
+  logic [2:0]                            cmp_count_popped;
+  logic [1:0]                            cmp_head_next;
   logic [2:0]                            cmp_credits;
   logic [2:0]                            cmp_credits_base;
   logic                                  cmp_open_q;
@@ -547,6 +550,11 @@ module zle_dist
   assign cmp_load = ~cmp_valid | host_cmp_ready;
   assign cmp_pop = cmp_load & (cmp_count != '0);
   assign cmp_credits_base = cmp_credits + 3'(cmp_return);
+  // host_cmp_ready arrives late in the cycle: it only selects between
+  // counts that are made without it
+  assign cmp_count_kept = cmp_count + 3'(cmp_merge_valid);
+  assign cmp_count_popped = cmp_count_kept - 3'd1;
+  assign cmp_head_next = cmp_head + 2'd1;
 
   always_ff @(posedge clk) begin
     if (cmp_merge_valid) begin
@@ -568,9 +576,11 @@ module zle_dist
       cmp_valid <= 1'b0;
       cmp_done <= 1'b0;
     end else begin
-      cmp_head <= cmp_head + 2'(cmp_pop);
+      if (cmp_pop) begin
+        cmp_head <= cmp_head_next;
+      end
       cmp_tail <= cmp_tail + 2'(cmp_merge_valid);
-      cmp_count <= cmp_count + 3'(cmp_merge_valid) - 3'(cmp_pop);
+      cmp_count <= cmp_pop ? cmp_count_popped : cmp_count_kept;
       cmp_credits <= cmp_credits_base - 3'(write_grant != '0);
       cmp_open_q <= (write_grant != '0) ? cmp_credits_base > 3'd1 : cmp_credits_base != '0;
       cmp_return <= cmp_pop;
