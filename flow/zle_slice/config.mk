@@ -59,7 +59,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/zle_slice/place_post.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/zle_slice/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/zle_slice/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# SLVT clock buffers: the slice's insertion at the slow corner fell from a
+# mean of 468 to 286 ps in a trial tree on the placed slice (run top-24),
+# which the top's port paths gain a tenth of through the derates.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -buf_list {$(CTS_BUF_LIST)}
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -106,6 +106,14 @@ foreach inst [$block getInsts] {
   set grid_y1 [expr {max($grid_y1, [$box yMax])}]
 }
 set root [driver_of [[$slice findITerm clk] getNet]]
+# The gate is the RTL's ICGx2 in RVT. Its output drives the whole core tree,
+# and with the RVT cell it took 140 to 165 ps at the slow corner (run top-24),
+# so it becomes the larger SLVT gate of the same function and pins.
+set gate_cell [[ord::get_db] findMaster $::env(CORE_GATE_CELL)]
+if {$gate_cell eq "NULL" || ![string match ICG* [$gate_cell getName]]} {
+  error "clock cells: no clock gate cell $::env(CORE_GATE_CELL)"
+}
+$root swapMaster $gate_cell
 fix_cell_near $root [expr {($grid_x0 + $grid_x1) / 2.0 / $dbu}] [expr {($grid_y0 + $grid_y1) / 2.0 / $dbu}]
 puts "clock cells: clock root [$root getName] ([[$root getMaster] getName]) at [$root getLocation]"
 

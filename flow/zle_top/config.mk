@@ -96,10 +96,20 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/zle_top/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/zle_top/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+# The tree is built of SLVT buffers. Port paths lose a tenth of the tree's
+# insertion to the derates, and with RVT buffers the port registers were
+# clocked about 1.3 ns after the PLL; SLVT took the core gate's input from
+# 538 to 268 ps and the mean of the registers from 1,400 to about 950 ps in
+# trial trees on the placed top of top-23 (run top-24).
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export CORE_GATE_CELL = ICGx4_ASAP7_75t_SL
+export TRUNK_END_CELL = BUFx16f_ASAP7_75t_SL
 # No tree is held back to spare hold cells, which made the core tree end
 # 343 ps later than it could (run top-08).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -no_tree_balance -buf_list {$(CTS_BUF_LIST)}
+# The tree is built without looking at the data paths (-no_timing). Built by
+# timing, it put the whole core tree about 500 ps later than it needed to be,
+# up to 46 buffers deep, which the port budgets then followed (run top-24).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -no_tree_balance -no_timing -buf_list {$(CTS_BUF_LIST)}
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

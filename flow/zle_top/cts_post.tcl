@@ -10,6 +10,33 @@ foreach iterm $::detached_syncs {
 }
 puts "clock tree: [llength $::detached_syncs] synchronizer pins on [$gate_input_net getName] with the gate"
 
+# trunk end
+# The tree builder ends the trunk at the hub's corner, where the channels
+# meet, and leaves the last 150 um or so to the gate and its synchronizers
+# as one wire, whose slew at the gate cost about 100 ps (run top-24). One
+# buffer halfway along that wire drives the gate and the synchronizers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate [$block findInst $::clock_root_name]
+foreach iterm [$gate_input_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set trunk_driver [$iterm getInst]
+  }
+}
+lassign [$trunk_driver getLocation] driver_x driver_y
+lassign [$gate getLocation] gate_x gate_y
+set trunk_gap [expr {(abs($gate_x - $driver_x) + abs($gate_y - $driver_y)) / double($dbu)}]
+if {$trunk_gap > 60} {
+  set trunk_x [expr {($driver_x + $gate_x) / 2.0 / $dbu}]
+  set trunk_y [expr {($driver_y + $gate_y) / 2.0 / $dbu}]
+  set trunk_end [insert_buffer -buffer_cell $::env(TRUNK_END_CELL) -net [get_nets [string map {\\ {}} [$gate_input_net getName]]] \
+    -location [list $trunk_x $trunk_y] -buffer_name trunk_end -net_name trunk_end]
+  puts [format "clock tree: trunk end buffer %s at (%.1f, %.1f), %.1f um from %s to the gate" \
+    [get_full_name $trunk_end] $trunk_x $trunk_y $trunk_gap [$trunk_driver getName]]
+} else {
+  puts [format "clock tree: trunk ends %.1f um from the gate, no buffer" $trunk_gap]
+}
+
 # repair against the built tree
 # Port budgets count from the clock's mean arrival at the registers, which the
 # constraints read only once the tree is built.
