@@ -189,7 +189,7 @@ Clocks
      - 10 ns
      - shift, capture
 
-``core_clk`` and ``hclk`` are asynchronous. The lock qualifier counts on ``ref_clk`` and reaches the core domain through a synchronizer. The PLL output drives one bypass mux, then the lock clock gate, and then the core clock tree, whose root is at the die centre. The gate and the synchronizers that share its input (the lock's and the core reset's) stand together at the die centre, on the trunk from the mux, so that they are not balanced against the tree behind the gate (run top-12). The slice sees only its port ``clk``. The partners on the core clock get ``core_clk_out`` and ``core_rst_n_out`` from the top. ``core_clk_out`` is taken from the tree at the mean arrival of the port registers' clock, and this balance is set at clock tree synthesis. Uncertainty is 25 ps for setup, PLL jitter included, and 8 ps for hold, in every mode.
+``core_clk`` and ``hclk`` are asynchronous. The lock qualifier counts on ``ref_clk`` and reaches the core domain through a synchronizer. The PLL output drives one bypass mux, then the lock clock gate, and then the core clock tree, whose root is at the die centre. The gate and the synchronizers that share its input (the lock's and the core reset's) stand together at the die centre, on the trunk from the mux, so that they are not balanced against the tree behind the gate (run top-12). Both levels build their trees of SLVT buffers, and the top's core gate is the SLVT ``ICGx4`` cell, with one buffer on the trunk's last stretch beside it; the top's tree is built without regard to data paths, so that it stays as short as its sinks allow, since every port path loses a tenth of the tree's insertion to the derates (run top-24). The slice sees only its port ``clk``. The partners on the core clock get ``core_clk_out`` and ``core_rst_n_out`` from the top. ``core_clk_out`` is taken from the tree at the mean arrival of the port registers' clock, and this balance is set at clock tree synthesis. Uncertainty is 25 ps for setup, PLL jitter included, and 8 ps for hold, in every mode.
 
 Resets
 ------
@@ -564,4 +564,4 @@ The static IR drop limit of 2% per rail is shared between the levels, since thei
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8c08b0c. A later change to ``rtl/`` needs a reason from a sign-off or layout report, a review finding or a failing test, and its commit message names it. Changes made since, each with its report, are the host output register's hold by a data mux and the media response buffers' entry enable without the valid pin, whose clock gates sat early on the tree and missed their gating checks from ``host_rsp_ready`` and ``media*_rsp_valid`` (runs top-19 and top-22), and the core reset's source term in two kept cells, so that ``scan_mode`` blocks the lock term for the timer as it does in the logic (flat timing of run top-22, shift removal -768.5 ps), all in run top-23. What the write acceptance with misses (DR-9) needs is still to be decided.
+The RTL is frozen at commit 8c08b0c. A later change to ``rtl/`` needs a reason from a sign-off or layout report, a review finding or a failing test, and its commit message names it. Changes made since, each with its report, are the host output register's hold by a data mux and the media response buffers' entry enable without the valid pin, whose clock gates sat early on the tree and missed their gating checks from ``host_rsp_ready`` and ``media*_rsp_valid`` (runs top-19 and top-22), and the core reset's source term in two kept cells, so that ``scan_mode`` blocks the lock term for the timer as it does in the logic (flat timing of run top-22, shift removal -768.5 ps), all in run top-23, and the completion count in ``zle_dist``, where ``host_cmp_ready`` now only selects between two counts made ahead of it, after the worst setup path of top-23's sign-off ran through the count's adder (-199.1 ps, run top-24). What the write acceptance with misses (DR-9) needs is still to be decided.

@@ -448,3 +448,39 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - 0
      - not given
      - `top-23 <top-23-port-gates-shift.rst>`_
+   * - slice-11
+     - routed, after the ECO, SLVT tree
+     - 13.8
+     - 0
+     - 8.7
+     - not given
+     - 0
+     - not given
+     - `top-24 <top-24-tree-insertion.rst>`_
+   * - top-24
+     - routed, after the ECO, tree by timing
+     - -206.4
+     - -664.2
+     - -196.3
+     - 264 edges by 276 tracks, then 229 by 243
+     - 0
+     - not given
+     - `top-24 <top-24-tree-insertion.rst>`_
+   * - top-24
+     - routed, after the ECO
+     - -97.8
+     - -117.0
+     - -137.1
+     - 227 edges by 234 tracks, then 257 by 263
+     - 0
+     - not given
+     - `top-24 <top-24-tree-insertion.rst>`_
+   * - top-24
+     - sign-off timing subset
+     - -82.6
+     - -91.6
+     - -71.6
+     - 
+     - not run
+     - 
+     - `top-24 <top-24-tree-insertion.rst>`_
