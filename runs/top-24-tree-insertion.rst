@@ -70,7 +70,7 @@ Clock tree synthesis alone, on the placed top of top-23 (first five rows) and of
      - 950
      - 16,217
 
-``-distance_between_buffers 80`` changed nothing on the trunk, whose buffers can stand only in the channels, and ``-sink_clustering_size 40`` gave more hold buffers (15,768) for no gain; neither is kept. With the slice's SLVT views the slices' pins move later by as much as the slice gained, since the top's own registers now set the tree's length.
+On this run's placement without timing, ``-load_ratio 1.2`` gave a later mean (974.9 ps) and ``-max_skew 40`` the same tree as 25. ``-distance_between_buffers 80`` changed nothing on the trunk, whose buffers can stand only in the channels, and ``-sink_clustering_size 40`` gave more hold buffers (15,768) for no gain; neither is kept. With the slice's SLVT views the slices' pins move later by as much as the slice gained, since the top's own registers now set the tree's length.
 
 Slice
 -----
@@ -170,5 +170,7 @@ Sign-off timing subset
      - 40 of 49 items. Setup -82.6 ps slow (1,878 endpoints, 91.6 ns in all), -2.0 ps typical (6 endpoints), none fast; hold -71.6, -62.4 and -60.9 ps in function, -75.4, -62.8 and -62.6 ps in shift, host inputs into their pin registers. Output setup passes (``core_rst_n_out``, -74.2 ps in top-23), and its pending row is removed
    * - electrical
      - 7 of 13 items: 12 slew misses at the slow corner, 9 typical, 7 fast, at the scan-enable pins of the write buffer's staging register gates and the merge stage's (worst 0.550 ns against 0.32 ns)
+   * - structure, equiv, rtl, crossings, placement, macros
+     - pass: 7 of 7, 6 of 6, 6 of 6, 12 of 12, 4 of 4 and 11 of 11 items, in a second subset run (``-j 4``, 18 minutes)
    * - clocks
      - not reported when this record was written: its constraint audit sessions were still running after 75 minutes
