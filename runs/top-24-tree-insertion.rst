@@ -113,6 +113,11 @@ The top was built from synthesis in a work tree on 8 threads with the new slice 
 
 A trial ECO with ``repair_design`` ahead of the setup repair, for the slew misses below, found 51 slew violations and 199 long wires on the routed top, inserted 211 buffers and resized 197 cells; after its detailed route (0 violations) setup was -135.5 ps and TNS -140.8 ns, 38 ps worse than without it, so the ECO stays as it was and the slew misses stay listed.
 
+Own checks
+----------
+
+On the same build: the PLL ring check passes on the placed and on the routed top, the router DRC check finds 0 violations at both levels, the slice's floorplan check passes, the slack gate lists every placed miss (top -539.8 ps setup and -8.0 ps hold placed, before the tree), and the channel check fails on three lane arms (486, 644 and 579 nets against 450). The clock tree check fails at both levels and utilization passes at both (see the slice section; top 63.3%).
+
 Flat timing
 -----------
 
