@@ -77,6 +77,8 @@ Slice
 
 The slice was rebuilt from its placed database with the SLVT tree (``make final LEVEL=zle_slice`` on 8 threads, 2 minutes 10 seconds from the clock tree). Its own figures after the ECO: setup +13.8 ps, hold +8.7 ps (+24.0 ps and +10.5 ps before). Its views give a clock tree path of 276 to 307 ps at the slow corner, against 438 to 515 ps. The own clock tree check reads 247.1 to 282.0 ps, skew 34.9 ps with the SRAM clock pins and 27.9 ps without (42.1 ps before), and utilization 69.2% after routing, which passes the check's 70%.
 
+A whole sign-off of the slice on this layout (``signoff run signoff/zle_slice.toml -j 4``, started in the work tree) had reported, when this record was written: placement, size, grid, structure, design, lvs, crossings, equiv, slack (36 of 36 items), corners, power, routing, exceptions, constrained, clocks, sdc and ir pass; bench open, 14 of 15 items, on ``wbuf_miss`` (0.656). The rest had not reported.
+
 Layout
 ------
 
