@@ -96,7 +96,7 @@ A transfer happens at a rising edge of the core clock at which both valid and re
 
 A read tag must not be reused until its response has transferred, and a write tag must not be reused until its completion has transferred. Read and write tags are separate spaces. Responses and completions come in any order.
 
-``host_rd_ready`` and ``host_wr_ready`` are low while the core domain is in reset, and stay low after it until firmware sets ``CTRL.HOST_ENABLE``. They also fall when the unit cannot take another request (a slice without credit, or for a real write no free write buffer entry), which blocks the lane in order.
+``host_rd_ready`` and ``host_wr_ready`` are low while the core domain is in reset, and stay low after it until firmware sets ``CTRL.HOST_ENABLE``. They also fall when the unit cannot take another request (a slice without credit, or for a real write no free write buffer entry), which blocks the lane in order. How many of them the top's queues take before ready falls is free.
 
 Address fields of a line address ``A``:
 
@@ -186,7 +186,7 @@ Ordering and collisions
    * - media tag
      - Unique among the requests outstanding on one port by construction.
    * - host response port
-     - Responses of elided reads and of media reads are merged round-robin. The order between reads is free.
+     - Responses of elided reads and of media reads are merged round-robin. The order between reads is free. While ``host_rsp_ready`` is held low, a read's wait has no bound.
 
 Media ports
 -----------
@@ -348,13 +348,13 @@ The register slave is AHB-Lite on ``hclk``. Only 32-bit accesses (``ahb_hsize`` 
      - core
      - RW
      - 0
-     - [0] ``HOST_ENABLE``
+     - [0] ``HOST_ENABLE``. Clearing it closes the host ports again, and requests already accepted are answered.
    * - 0x104
      - ``STATE``
      - core
      - RO
-     - 0
-     - [0] reset sweep busy, [1] flush busy, [2] clear busy, [3] idle (no host request held in the unit)
+     - 0x8 once the sweep has ended and nothing is held
+     - [0] reset sweep busy, [1] flush busy, [2] clear busy, [3] idle: every accepted read has had its response and every accepted write its completion, and no write buffer entry is in use
    * - 0x108
      - ``VT_BASE``
      - core
@@ -396,7 +396,7 @@ The register slave is AHB-Lite on ``hclk``. Only 32-bit accesses (``ahb_hsize`` 
      - core
      - RW
      - 0
-     - [31:0] high half. Writing it loads ``{DICT_HI, DICT_LO}`` into entry ``DICT_INDEX`` of every slice and then increments ``DICT_INDEX``. The write completes once every slice has taken the load, so it holds the bus while a slice has no write credit. A slice whose table waits for chunks holds its credits until firmware pushes more, and firmware cannot push while the bus is held, so only a fabric reset ends such a write. Firmware keeps the free-chunk FIFO filled before it loads the dictionary in traffic.
+     - [31:0] high half. Writing it loads ``{DICT_HI, DICT_LO}`` into entry ``DICT_INDEX`` of every slice and then increments ``DICT_INDEX``, from 0xFF to 0. The write completes once every slice has taken the load, so it holds the bus while a slice has no write credit. A slice whose table waits for chunks holds its credits until firmware pushes more, and firmware cannot push while the bus is held, so a fabric reset ends such a write, and so does a core reset, with ERROR. Firmware keeps the free-chunk FIFO filled before it loads the dictionary in traffic.
    * - 0x130
      - ``FREE_PUSH``
      - core
@@ -410,14 +410,14 @@ The register slave is AHB-Lite on ``hclk``. Only 32-bit accesses (``ahb_hsize`` 
      - 0
      - [6:0] chunks in the FIFO
 
-Fabric registers answer with no wait state. An access to a core register crosses into the core domain and back, with wait states. While the core domain is in reset such an access completes at once with ERROR and no effect. A read of a write-only register returns 0.
+Bits outside the fields read as 0, and writes to them are ignored. Fabric registers answer with no wait state. An access to a core register crosses into the core domain and back, with wait states. While the core domain is in reset such an access completes at once with ERROR and no effect. A read of a write-only register returns 0.
 
 ``FLUSH`` writes back every dirty cached vector in every slice and clears its dirty bit. Host requests may continue meanwhile, and a vector dirtied after its set was passed stays dirty. ``CLEAR`` must be used only while ``HOST_ENABLE`` is 0 and no vector is cached, that is before the first enable after a reset. Cached vectors are not changed by it.
 
 Resets
 ------
 
-A core reset, from ``rst_n``, ``CORE_HOLD`` or loss of PLL lock, clears every queue, the pending-update tables, the write buffer, the free-chunk FIFO, the core registers and the media credits. Cached vectors are lost, dirty ones too, so firmware flushes before a planned reset. ``core_rst_n_out`` is low for the whole reset, and the partners drop their transfers in flight with it. It falls with the reset synchronizer's output, without waiting for a core clock edge, as do the port handshakes, so it is low from power-on and at once after a loss of lock. It rises three core clock edges after the synchronizer releases. After the release each slice sweeps its 256 sets for 256 cycles, writing invalid meta words and a zero dictionary, and ``STATE`` shows the sweep busy. Firmware then loads the dictionary, the bases and the free-chunk FIFO, and sets ``HOST_ENABLE``, after which the host ports accept requests.
+A core reset, from ``rst_n``, ``CORE_HOLD`` or loss of PLL lock, clears every queue, the pending-update tables, the write buffer, the free-chunk FIFO, the core registers and the media credits. Cached vectors are lost, dirty ones too, so firmware flushes before a planned reset. ``core_rst_n_out`` is low for the whole reset, and the partners drop their transfers in flight with it. It falls with the reset synchronizer's output, without waiting for a core clock edge, as do the port handshakes, so it is low from power-on and at once after a loss of lock. It rises three core clock edges after the synchronizer releases. The synchronizer has six stages, on the core clock ahead of the lock gate. After the release each slice sweeps its 256 sets for 256 cycles, writing invalid meta words and a zero dictionary, and ``STATE`` shows the sweep busy. Firmware then loads the dictionary, the bases and the free-chunk FIFO, and sets ``HOST_ENABLE``, after which the host ports accept requests.
 
 A fabric reset alone resets the AHB slave, ``CORE_CTRL`` and the fabric half of the register crossing, and through a synchronizer the core half as well. It does not touch ``PLL_CFG``, the core registers or host and media traffic. An access caught in the crossing by either reset takes effect at most once and is never repeated. While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. It holds ``ahb_hreadyout`` low for two ``hclk`` edges after ``hresetn`` rises, until its synchronizer releases it, so the first access after the reset waits and is not lost.
 
@@ -426,7 +426,7 @@ To change the PLL configuration, firmware sets ``CORE_HOLD``, writes ``PLL_CFG``
 Performance
 -----------
 
-The unit accepts one read and one write per cycle while traffic spreads across the slices. A read of a zero or pattern line whose vector is cached, with no other traffic, returns in at most 10 cycles: the response valid is first sampled high at the 10th rising edge after the edge at which the request transferred.
+The unit accepts one read and one write per cycle while traffic spreads across the slices, that is, while the slice of each request is drawn uniformly at random. A read of a zero or pattern line whose vector is cached, with no other traffic, returns in at most 10 cycles: the response valid is first sampled high at the 10th rising edge after the edge at which the request transferred.
 
 Partition ports
 ---------------

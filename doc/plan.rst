@@ -3,7 +3,7 @@ Tobermory-ZLT elision unit
 
 ``zle_top`` is the zero- and pattern-line elision unit of a CXL memory-expansion controller. It sits between the CXL transaction layer on the west edge and two DDR5-5600 media controllers on the east edge. For every 4 KB page it keeps a zero plane and a pattern plane, with one bit per 64-byte line. A zero line reads as 64 zero bytes and a pattern line reads as the page's 64-bit dictionary value repeated eight times, so neither costs a media access. All other lines are real and live in a 4 KB media chunk that the page owns.
 
-The unit is built on ASAP7 and runs at 1.4 GHz (0.714 ns) at SS, 0.63 V and 100 C, from an integrated PLL. It accepts one read and one write per cycle while traffic spreads across its slices, and a read of a zero or pattern line whose vector is cached returns within 10 cycles. What is seen at the ports and registers, including the outcome of requests that meet on one address or resource, is specified in the Interface document and is not repeated here. The slice pipeline has a specification of its own, and the protocol models are described with the models.
+The unit is built on ASAP7 and runs at 1.4 GHz (0.714 ns) at SS, 0.63 V and 100 C, from an integrated PLL. It accepts one read and one write per cycle while traffic spreads across its slices, that is, while the slice of each request is drawn uniformly at random, and a read of a zero or pattern line whose vector is cached returns within 10 cycles. What is seen at the ports and registers, including the outcome of requests that meet on one address or resource, is specified in the Interface document and is not repeated here. The slice pipeline has a specification of its own, and the protocol models are described with the models.
 
 Levels
 ------

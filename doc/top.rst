@@ -248,7 +248,6 @@ Details beyond the Interface document
 -------------------------------------
 
 - A table line written by ``CMD.CLEAR`` carries kind 7 in its media tag, with slice 0 and the low 18 bits of the page in [17:0], which is unique among the requests outstanding on a port.
-- ``STATE.IDLE`` is set when every accepted read has had its response transfer, every accepted write has had its completion transfer and no write buffer entry is in use.
 - A chunk written to ``FREE_PUSH`` lands in a register beside the free-chunk FIFO in the hub and enters the FIFO at the next edge, where ``FREE_COUNT`` starts to count it. Pushes reach the core through the crossing, several cycles apart, so the refusal of a push to a full FIFO still sees every earlier push.
 - A chunk request goes to the allocator as a one-cycle request when it reaches the head of its slice's request queue, and its beat credit returns at once. The allocator's grant waits while the slice is taking a vector fill.
 - A vector request keeps its page, {vector tag, set, slice}, in the address field of its request queue entry, so that every media address is the base times 64 plus that field.
