@@ -70,4 +70,7 @@ export SETUP_SLACK_MARGIN = 0
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/zle_slice/route_pre.tcl
 
+# final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_slack.tcl
+
 export SKIP_REPORT_METRICS ?= 0

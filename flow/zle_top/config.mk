@@ -136,6 +136,7 @@ export SCAN_ENABLE_FANOUT = 12
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/zle_top/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_slack.tcl
 
 # GDS merge
 # The PLL is delivered as an abstract with no layout of its own, and the
