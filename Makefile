@@ -182,6 +182,41 @@ check-route-fails:
 	  echo "check-route passed a DRC report with a violation"; exit 1; \
 	else echo "check-route failed the DRC report with a violation, as it must"; fi
 
+# final slack of a routed level against signoff/pending
+# The flow's final report gives the worst slack of each check at the slow and
+# fast corners, in function mode only. A negative one passes only under a row
+# for exactly that item: the sign-off's LEVEL:slack:ITEM or, for a miss that
+# the sign-off's own timing does not show, the project's
+# final_slack/LEVEL/ITEM. The typical corner, shift mode, pulse width and
+# minimum period are left to the sign-off. The slice's final constraints are
+# those of its ECO, which also time the scan enable and scan inputs that
+# function mode holds constant.
+FINAL_REPORTS = $(abspath $(LEVEL_DIR))/reports/asap7/$(LEVEL)/$(FINAL_VARIANT)
+
+.PHONY: slack-gate slack-gate-fails
+slack-gate:
+	python3 scripts/check_slack.py --pending signoff/pending $(LEVEL)=$(FINAL_REPORTS)/6_final_slack.rpt
+
+# Misses that the case's rows list for the top must pass there and fail at
+# the slice, whose only row is of another corner. A wildcard row and a report
+# without the fast corner must fail.
+SLACK_CASE = tests/cases/slack_bad
+SLACK_CASE_DIR = $(BUILD)/checks/slack
+slack_case = python3 scripts/check_slack.py --pending $(SLACK_CASE)/$(1) $(2)=$(SLACK_CASE)/$(3) > $(SLACK_CASE_DIR)/$(4).log 2>&1
+# must fail: pending, level, report, log, message, what the case holds
+slack_case_fails = if $(call slack_case,$(1),$(2),$(3),$(4)); then echo "check_slack passed $(6)"; exit 1; fi; \
+  grep -q '$(5)' $(SLACK_CASE_DIR)/$(4).log || { cat $(SLACK_CASE_DIR)/$(4).log; echo "check_slack failed $(6) for another reason"; exit 1; }; \
+  grep -E '^(MISS|check_slack)' $(SLACK_CASE_DIR)/$(4).log; echo "check_slack failed $(6), as it must"
+
+slack-gate-fails:
+	@mkdir -p $(SLACK_CASE_DIR)
+	@$(call slack_case,pending,zle_top,6_final_slack.rpt,listed) || \
+	  { cat $(SLACK_CASE_DIR)/listed.log; echo "check_slack failed misses that the case's rows list"; exit 1; }
+	@grep -E '^(LISTED|check_slack)' $(SLACK_CASE_DIR)/listed.log
+	@$(call slack_case_fails,pending,zle_slice,6_final_slack.rpt,unlisted,MISS: zle_slice setup/func/SS,misses with no row of their own)
+	@$(call slack_case_fails,pending_wildcard,zle_top,6_final_slack.rpt,wildcard,covers more than one item,a wildcard row)
+	@$(call slack_case_fails,pending,zle_top,6_final_slack_slow_only.rpt,slow_only,has no timed,a report without the fast corner)
+
 # the top's channels and PLL ring, on its placed DEF
 TOP_RESULTS = $(abspath $(BUILD))/zle_top/results/asap7/zle_top/base
 TOP_LEFS = $(LEFS) $(zle_top_LEFS)
@@ -500,13 +535,14 @@ signoff:
 # The layout checks are first run on their bad cases. Each level then goes as
 # far as its flow is known to go: the slice through CI_SLICE_STAGES, routed,
 # checked for router DRC violations and taken through its ECO and GDS merge,
-# whose final database gives its views and the netlist that is proved against
-# the RTL, and the top through placement. The top's scan shift through every
-# chain, the early sign-off on each placed DEF and the slack gate follow, and
-# then the top's CI_TOP_STAGES: its clock tree, routing with the router DRC
-# check, and its ECO and GDS merge with the ring check on the routed metal.
-# The first stage that fails stops the run, and each stage's time goes to
-# build/ci/stage_times.txt.
+# with the slack gate on its final report, whose final database gives its
+# views and the netlist that is proved against the RTL, and the top through
+# placement. The top's scan shift through every chain and the early sign-off
+# on each placed DEF follow, and then the top's CI_TOP_STAGES: its clock
+# tree, routing with the router DRC check, and its ECO and GDS merge with the
+# ring check on the routed metal and the slack gate. A level whose stages end
+# before its final report fails the slack gate. The first stage that fails
+# stops the run, and each stage's time goes to build/ci/stage_times.txt.
 CI_DIR = $(BUILD)/ci
 CI_SLICE_STAGES ?= place cts route final
 CI_SLICE_LAST = $(lastword $(CI_SLICE_STAGES))
@@ -528,7 +564,7 @@ ci_listed = @start=$$(date +%s) && echo "ci-flow: $(1)" && \
   { $(MAKE) --no-print-directory $(3) || { grep -q '^$(2) ' signoff/pending && echo "ci-flow: $(1) failed, listed as $(2) in signoff/pending"; }; } && \
   echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/stage_times.txt
 
-.PHONY: ci-flow early-slice early-top slack-gate slack-gate-fails
+.PHONY: ci-flow early-slice early-top
 ci-flow:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/stage_times.txt
@@ -539,6 +575,7 @@ ci-flow:
 	$(call ci_stage,slice placed report and floorplan check,placed-report LEVEL=zle_slice)
 	$(foreach stage,$(filter-out place,$(CI_SLICE_STAGES)),$(call ci_stage,slice $(stage),$(stage)-slice)$(newline))
 	$(if $(filter route,$(CI_SLICE_STAGES)),$(call ci_stage,slice router DRC check,check-route LEVEL=zle_slice))
+	$(call ci_stage,slice slack gate,slack-gate LEVEL=zle_slice)
 	$(call ci_stage,slice views,views-slice VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top synthesis,synth-top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top floorplan,floorplan-top VIEWS_STAGE=$(CI_SLICE_LAST))
@@ -549,12 +586,12 @@ ci-flow:
 	$(call ci_listed,slice equivalence,equiv_zle_slice,equiv LEVEL=zle_slice STITCHED_DATABASE=$(CI_SLICE_DATABASE))
 	$(call ci_stage,top scan shift,scan-shift scan-shift-fails LEVEL=zle_top)
 	$(call ci_stage,early sign-off,-j 2 early-slice early-top)
-	$(call ci_stage,slack gate,slack-gate)
 	$(foreach stage,$(CI_TOP_STAGES),$(call ci_stage,top $(stage),$(stage)-top VIEWS_STAGE=$(CI_SLICE_LAST))$(newline))
 	$(if $(filter route,$(CI_TOP_STAGES)),$(call ci_stage,top router DRC check,check-route LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST)))
 	$(if $(filter final,$(CI_TOP_STAGES)),$(call ci_stage,top ECO router DRC check,check-route LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST) \
 	  ROUTE_DRC=$(abspath $(BUILD))/zle_top/reports/asap7/zle_top/eco/5_route_drc.rpt))
 	$(if $(filter final,$(CI_TOP_STAGES)),$(call ci_stage,routed top PLL ring check,check-pll-ring-routed LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST)))
+	$(call ci_stage,top slack gate,slack-gate LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
 	@echo "ci-flow: passed"; cat $(CI_DIR)/stage_times.txt
 
 # early sign-off on the placed DEFs
@@ -568,24 +605,6 @@ early-top:
 	@mkdir -p $(CI_DIR)
 	@$(call early,zle_top,top)
 
-# placed slack of each level against signoff/pending
-# Placed setup slack down to -36 ps, 5% of the core period, meets the
-# placement target and is left to the clock tree and routing.
-PLACED_SETUP_TARGET_PS = -36
-slack-gate:
-	python3 scripts/check_slack.py --pending signoff/pending --setup-target $(PLACED_SETUP_TARGET_PS) \
-	  zle_slice=$(BUILD)/zle_slice/reports/asap7/zle_slice/base/placed_timing.txt \
-	  zle_top=$(BUILD)/zle_top/reports/asap7/zle_top/base/placed_timing.txt
-
-# A negative setup slack that the case's rows list for the top only must fail
-# at the slice and pass at the top.
-slack-gate-fails:
-	@if python3 scripts/check_slack.py --pending tests/cases/slack_bad/pending --setup-target $(PLACED_SETUP_TARGET_PS) \
-	  zle_slice=tests/cases/slack_bad/placed_timing.txt; then \
-	  echo "check_slack passed a negative slack that no row lists"; exit 1; \
-	else echo "check_slack failed the negative slack, as it must"; fi
-	python3 scripts/check_slack.py --pending tests/cases/slack_bad/pending --setup-target $(PLACED_SETUP_TARGET_PS) \
-	  zle_top=tests/cases/slack_bad/placed_timing.txt
 include tools/checks.mk
 
 # continuous integration

@@ -1,72 +1,84 @@
 #!/usr/bin/env python3
-"""Fail on negative setup or hold slack in a level's placed timing report that signoff/pending does not list."""
-
 import argparse
 import fnmatch
 import os
-import re
 import sys
 
-# The placed report times the function mode at the slow corner, so its worst
-# slacks stand for these items of the sign-off check 'slack'.
-ITEMS = {"max": "setup/func/slow", "min": "hold/func/slow"}
+# the flow's corners by the sign-off's names
+CORNERS = {"slow": "SS", "fast": "FF"}
+
+# The sign-off counts latch checks as setup and hold.
+KINDS = {"latch_setup": "setup", "latch_hold": "hold"}
+
+# checks that every corner of a level's report must give
+REQUIRED = ("setup", "output_setup", "hold", "output_hold")
+MODE = "func"
 
 
 def read_report(path):
     if not os.path.exists(path):
         raise SystemExit("check_slack: no report %s" % path)
     slacks = {}
-    for line in open(path):
-        match = re.match(r"^worst slack (max|min) (\S+)\s*$", line)
-        if match:
-            if match.group(1) in slacks:
-                raise SystemExit("check_slack: %s gives the worst %s slack twice" % (path, match.group(1)))
-            try:
-                slacks[match.group(1)] = float(match.group(2))
-            except ValueError:
-                raise SystemExit("check_slack: %s: unreadable slack '%s'" % (path, match.group(2)))
-    for kind in ITEMS:
-        if kind not in slacks:
-            raise SystemExit("check_slack: %s has no worst %s slack" % (path, kind))
+    seen = set()
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 4:
+            raise SystemExit("check_slack: %s:%d: unreadable line '%s'" % (path, number, line.strip()))
+        kind, mode, corner, value = words
+        if corner not in CORNERS:
+            raise SystemExit("check_slack: %s:%d: corner %s has no sign-off name" % (path, number, corner))
+        if (kind, mode, corner) in seen:
+            raise SystemExit("check_slack: %s:%d: %s %s %s is given twice" % (path, number, kind, mode, corner))
+        seen.add((kind, mode, corner))
+        item = "%s/%s/%s" % (KINDS.get(kind, kind), mode, CORNERS[corner])
+        if value == "none":
+            raise SystemExit("check_slack: %s:%d: no timed %s path" % (path, number, item))
+        try:
+            slack = float(value)
+        except ValueError:
+            raise SystemExit("check_slack: %s:%d: unreadable slack '%s'" % (path, number, value))
+        # an unconstrained design reports an infinite slack
+        if abs(slack) > 1e6:
+            raise SystemExit("check_slack: %s:%d: slack %s is no timed path" % (path, number, value))
+        slacks[item] = min(slack, slacks.get(item, slack))
+    for corner in CORNERS.values():
+        for kind in REQUIRED:
+            item = "%s/%s/%s" % (kind, MODE, corner)
+            if item not in slacks:
+                raise SystemExit("check_slack: %s has no timed %s path" % (path, item))
     return slacks
 
 
 def read_pending(path):
-    rows = []
     if not os.path.exists(path):
-        return rows
-    for number, line in enumerate(open(path), 1):
+        raise SystemExit("check_slack: no pending list %s" % path)
+    rows = {}
+    for line in open(path):
         words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        parts = words[0].split(":")
-        if len(parts) not in (1, 2, 3):
-            raise SystemExit("check_slack: %s:%d: unreadable key %s" % (path, number, words[0]))
-        rows.append((parts, words[0]))
+        if words and not words[0].startswith("#"):
+            rows[words[0]] = " ".join(words[1:])
     return rows
 
 
-def covering_row(rows, level, item):
-    # placed_slack_LEVEL is the project's own row for a placed miss that
-    # routing has already closed, so no sign-off row stands for it
-    for parts, key in rows:
-        if len(parts) == 1 and key == "placed_slack_" + level:
-            return key
-    for parts, key in rows:
-        if len(parts) < 2 or parts[1] != "slack":
-            continue
-        if not fnmatch.fnmatchcase(level, parts[0]):
-            continue
-        if len(parts) == 2 or fnmatch.fnmatchcase(item, parts[2]):
-            return key
-    return None
+def broad_rows(rows, level):
+    # A slack row names one item, as the sign-off does. A row for the whole
+    # check or with a wildcard covers any figure of any item, so it is refused.
+    broad = []
+    for key in rows:
+        parts = key.split(":")
+        if len(parts) >= 2 and parts[1] == "slack" and fnmatch.fnmatchcase(level, parts[0]):
+            if len(parts) != 3 or "*" in key:
+                broad.append(key)
+        elif key.startswith("final_slack/") and "*" in key:
+            broad.append(key)
+    return broad
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
-    parser.add_argument("--setup-target", type=float, default=0.0, metavar="PS",
-                        help="worst placed setup slack that meets the placement target")
     parser.add_argument("reports", nargs="+", metavar="LEVEL=REPORT")
     args = parser.parse_args()
     rows = read_pending(args.pending)
@@ -75,21 +87,21 @@ def main():
         level, _, path = entry.partition("=")
         if not level or not path:
             raise SystemExit("check_slack: give LEVEL=REPORT, not %s" % entry)
+        for key in broad_rows(rows, level):
+            misses.append("%s in %s covers more than one item of %s; list each item that misses" % (key, args.pending, level))
         slacks = read_report(path)
-        for kind, item in ITEMS.items():
-            slack = slacks[kind]
+        for item, slack in sorted(slacks.items()):
             print("%s %s: %.2f" % (level, item, slack))
+            # a miss that only the flow's timing shows takes the project's own row
+            keys = ["%s:slack:%s" % (level, item), "final_slack/%s/%s" % (level, item)]
+            listed = [key for key in keys if key in rows]
             if slack >= 0:
-                continue
-            # placed setup slack within the target is left to the clock tree and routing
-            if kind == "max" and slack >= args.setup_target:
-                print("TARGET: %s %s %.2f is within the placement target of %.2f" % (level, item, slack, args.setup_target))
-                continue
-            key = covering_row(rows, level, item)
-            if key:
-                print("LISTED: %s %s %.2f, under %s in %s" % (level, item, slack, key, args.pending))
+                for key in listed:
+                    print("NOTE: %s %s passes, and %s still lists it" % (level, item, key))
+            elif listed:
+                print("LISTED: %s %s %.2f, under %s: %s" % (level, item, slack, listed[0], rows[listed[0]][:120]))
             else:
-                misses.append("%s %s is %.2f, and %s lists no %s:slack row for it" % (level, item, slack, args.pending, level))
+                misses.append("%s %s is %.2f, and %s has no row %s or %s" % (level, item, slack, args.pending, keys[0], keys[1]))
     for miss in misses:
         print("MISS: " + miss)
     print("check_slack: %s, %d misses" % ("FAIL" if misses else "PASS", len(misses)))
