@@ -259,6 +259,34 @@ synth-slvt-fails:
 	  echo "synthesis passed an all-SLVT netlist"; exit 1; \
 	else grep "SLVT share" $(BUILD)/checks/slvt_share/log.txt; echo "the SLVT share check stopped synthesis, as it must"; fi
 
+# SLVT share of a routed level
+# The final DEF's cells with logic are counted. Taps, fill and decap are left
+# out, and so are macros, so the top counts its own cells and the slice's
+# cells count at the slice.
+SLVT_SHARE_MAX = 25
+
+.PHONY: check-slvt check-slvt-fails
+check-slvt:
+	python3 scripts/check_slvt.py --level $(LEVEL) --max $(SLVT_SHARE_MAX) --def $(FINAL_RESULTS)/6_final.def --lef $(LEVEL_LEFS)
+
+# Ten cells with two SLVT among them and SLVT fill, taps and decap must pass,
+# and ten with three SLVT, RVT fill and taps and three macros must fail.
+SLVT_CASE = tests/cases/slvt_share
+SLVT_CASE_DIR = $(BUILD)/checks/slvt
+slvt_case = python3 scripts/check_slvt.py --level part --max $(SLVT_SHARE_MAX) --def $(SLVT_CASE)/$(1).def --lef $(LEFS) \
+  > $(SLVT_CASE_DIR)/$(1).log 2>&1
+
+check-slvt-fails:
+	@mkdir -p $(SLVT_CASE_DIR)
+	@$(call slvt_case,routed_within) || \
+	  { cat $(SLVT_CASE_DIR)/routed_within.log; echo "check_slvt failed two SLVT cells of ten"; exit 1; }
+	@grep '^slvt: ' $(SLVT_CASE_DIR)/routed_within.log
+	@if $(call slvt_case,routed_over); then echo "check_slvt passed three SLVT cells of ten"; exit 1; fi
+	@grep -q 'over $(SLVT_SHARE_MAX)%' $(SLVT_CASE_DIR)/routed_over.log || \
+	  { cat $(SLVT_CASE_DIR)/routed_over.log; echo "check_slvt failed three SLVT cells of ten for another reason"; exit 1; }
+	@grep -E '^(slvt|MISS): ' $(SLVT_CASE_DIR)/routed_over.log
+	@echo "check_slvt failed three SLVT cells of ten, as it must"
+
 # hand-off views of a hardened level
 # An abstract and a timing view for each corner, each view in a session of its
 # own, since with several corners loaded every view takes the slow corner's
@@ -491,7 +519,8 @@ check-utilization-fails:
 	@grep '^utilization: zle_top' $(UTILIZATION_CASE_DIR)/top_crowded.log
 	@echo "the utilization check failed the west strip at 80%, as it must"
 
-# the three checks on both routed levels, each run whatever the others give
+# flat timing, and the clock tree, utilization and SLVT share of both routed
+# levels, each run whatever the others give
 .PHONY: routed-checks
 routed-checks:
 	@status=0; \
@@ -499,6 +528,7 @@ routed-checks:
 	for level in zle_slice zle_top; do \
 	  $(MAKE) --no-print-directory check-clock-tree LEVEL=$$level || status=1; \
 	  $(MAKE) --no-print-directory check-utilization LEVEL=$$level || status=1; \
+	  $(MAKE) --no-print-directory check-slvt LEVEL=$$level || status=1; \
 	done; \
 	exit $$status
 
@@ -535,14 +565,15 @@ signoff:
 # The layout checks are first run on their bad cases. Each level then goes as
 # far as its flow is known to go: the slice through CI_SLICE_STAGES, routed,
 # checked for router DRC violations and taken through its ECO and GDS merge,
-# with the slack gate on its final report, whose final database gives its
-# views and the netlist that is proved against the RTL, and the top through
-# placement. The top's scan shift through every chain and the early sign-off
-# on each placed DEF follow, and then the top's CI_TOP_STAGES: its clock
-# tree, routing with the router DRC check, and its ECO and GDS merge with the
-# ring check on the routed metal and the slack gate. A level whose stages end
-# before its final report fails the slack gate. The first stage that fails
-# stops the run, and each stage's time goes to build/ci/stage_times.txt.
+# with the slack gate and the SLVT share on its final database, which gives
+# its views and the netlist that is proved against the RTL, and the top
+# through placement. The top's scan shift through every chain and the early
+# sign-off on each placed DEF follow, and then the top's CI_TOP_STAGES: its
+# clock tree, routing with the router DRC check, and its ECO and GDS merge
+# with the ring check on the routed metal, the slack gate and the SLVT share.
+# A level whose stages end before its final report fails both. The first
+# stage that fails stops the run, and each stage's time goes to
+# build/ci/stage_times.txt.
 CI_DIR = $(BUILD)/ci
 CI_SLICE_STAGES ?= place cts route final
 CI_SLICE_LAST = $(lastword $(CI_SLICE_STAGES))
@@ -568,7 +599,8 @@ ci_listed = @start=$$(date +%s) && echo "ci-flow: $(1)" && \
 ci-flow:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/stage_times.txt
-	$(call ci_stage,checks on bad cases,check-floorplan-fails check-channels-fails check-pll-ring-fails check-route-fails slack-gate-fails)
+	$(call ci_stage,checks on bad cases,check-floorplan-fails check-channels-fails check-pll-ring-fails check-route-fails slack-gate-fails \
+	  check-slvt-fails)
 	$(call ci_stage,slice synthesis,synth-slice)
 	$(call ci_stage,slice floorplan,floorplan-slice)
 	$(call ci_stage,slice placement,place-slice)
@@ -576,6 +608,7 @@ ci-flow:
 	$(foreach stage,$(filter-out place,$(CI_SLICE_STAGES)),$(call ci_stage,slice $(stage),$(stage)-slice)$(newline))
 	$(if $(filter route,$(CI_SLICE_STAGES)),$(call ci_stage,slice router DRC check,check-route LEVEL=zle_slice))
 	$(call ci_stage,slice slack gate,slack-gate LEVEL=zle_slice)
+	$(call ci_stage,slice SLVT share,check-slvt LEVEL=zle_slice)
 	$(call ci_stage,slice views,views-slice VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top synthesis,synth-top VIEWS_STAGE=$(CI_SLICE_LAST))
 	$(call ci_stage,top floorplan,floorplan-top VIEWS_STAGE=$(CI_SLICE_LAST))
@@ -592,6 +625,7 @@ ci-flow:
 	  ROUTE_DRC=$(abspath $(BUILD))/zle_top/reports/asap7/zle_top/eco/5_route_drc.rpt))
 	$(if $(filter final,$(CI_TOP_STAGES)),$(call ci_stage,routed top PLL ring check,check-pll-ring-routed LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST)))
 	$(call ci_stage,top slack gate,slack-gate LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
+	$(call ci_stage,top SLVT share,check-slvt LEVEL=zle_top VIEWS_STAGE=$(CI_SLICE_LAST))
 	@echo "ci-flow: passed"; cat $(CI_DIR)/stage_times.txt
 
 # early sign-off on the placed DEFs
