@@ -214,7 +214,7 @@ Fill and writeback
 
 ``zle_fill`` has two fill slots and two writeback slots, and one beat buffer for the writeback being sent. A miss allocates a fill slot. The slot sends ``MREQ_VEC_READ`` at once, or, while a writeback of the same page is outstanding, waits until that writeback is acknowledged. The three beats of the fill arrive in consecutive cycles and fill the slot, which then offers a fill op to the internal op register.
 
-A dirty victim is copied into the beat buffer at the decision and its page into a writeback slot. The three beats of ``MREQ_VEC_WRITE`` go out in consecutive cycles once three beat credits are held. The slot is freed by ``MRSP_VEC_WRITE_ACK``. A miss whose dirty victim's page already has a writeback outstanding replays, so two writebacks of one page are never outstanding.
+A dirty victim is copied into the beat buffer at the decision and its page into a writeback slot. The three beats of ``MREQ_VEC_WRITE`` go out in consecutive cycles once three beat credits are held, and while the writeback waits for them, fill and table requests wait too, so that the credits returned gather for it. The slot is freed by ``MRSP_VEC_WRITE_ACK``. A miss whose dirty victim's page already has a writeback outstanding replays, so two writebacks of one page are never outstanding.
 
 A way is a victim only when it has no live table entry and no fill pending. An empty eligible way is taken first, otherwise the first eligible way from a pointer that moves past each way installed. When no way of the set is eligible, the miss replays.
 

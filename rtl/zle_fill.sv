@@ -266,11 +266,13 @@ module zle_fill
     end
   end
 
-  // a writeback starts only with credit for all three beats, which go back to back
+  // A writeback starts only with credit for all three beats, which go back to back. While
+  // one waits to start, fills and the table's requests wait too, so that the credits that
+  // come back gather for it.
   assign send_wb_next = wb_beat_q != 2'd0;
   assign send_wb_first = !send_wb_next & wb_send_any & credit_beats_q;
-  assign send_fill = !send_wb_next & !send_wb_first & fill_send_any & credit_any_q;
-  assign send_put = !send_wb_next & !send_wb_first & !fill_send_any & put_req_valid & credit_any_q;
+  assign send_fill = !send_wb_next & !wb_send_any & fill_send_any & credit_any_q;
+  assign send_put = !send_wb_next & !wb_send_any & !fill_send_any & put_req_valid & credit_any_q;
   assign send_any = send_wb_next | send_wb_first | send_fill | send_put;
   assign put_req_take = send_put;
   assign credit_d = credit_q + CREDIT_W'(mreq_credit) - CREDIT_W'(send_any);
