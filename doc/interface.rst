@@ -412,7 +412,7 @@ The register slave is AHB-Lite on ``hclk``. Only 32-bit accesses (``ahb_hsize`` 
 
 Fabric registers answer with no wait state. An access to a core register crosses into the core domain and back, with wait states. While the core domain is in reset such an access completes at once with ERROR and no effect. A read of a write-only register returns 0.
 
-``FLUSH`` writes back every dirty cached vector in every slice and clears its dirty bit. Host requests may continue meanwhile, and a vector dirtied after its set was passed stays dirty. ``CLEAR`` must be used only while ``HOST_ENABLE`` is 0 and no vector is cached, that is before the first enable after a reset. Cached vectors are not changed by it.
+``FLUSH`` writes back every dirty cached vector in every slice and clears its dirty bit. Host requests may continue meanwhile, and a vector dirtied after its set was passed stays dirty. When ``STATE[1]`` clears, media have acknowledged every write whose completion transferred before ``FLUSH`` was written, and the table line of its page that records it. A real write that waits for a chunk keeps ``STATE[1]`` set until the free-chunk FIFO grants one, so firmware keeps the FIFO filled before a flush, or pushes chunks while it runs. ``CLEAR`` must be used only while ``HOST_ENABLE`` is 0 and no vector is cached, that is before the first enable after a reset. Cached vectors are not changed by it.
 
 Resets
 ------

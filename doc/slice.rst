@@ -136,7 +136,7 @@ An op completes, replays, or (a miss) installs its page and replays. A host op w
    * - dictionary load
      - complete (the entry was written in P2)
    * - flush command
-     - starts the flush sweep, or replays while one runs
+     - starts a flush, or replays while one runs
 
 A repeat write counts its own line among the page's pattern lines, so a repeat of B over the page's only pattern line of index A is stored as real.
 
@@ -160,7 +160,7 @@ Elided read responses and write completions share the slice's response port and 
 
 The slice follows the top's queue with a register of the kinds of the responses sent and not yet credited back, oldest first. Every credit after the first ``RSP_CREDITS`` after reset retires the oldest, and the first ones arrive while the reset sweep runs, before any response is sent.
 
-A write in P3 answers at once when it has a credit and no completion waits. Otherwise it completes into one of ``HELD_DONES`` (4) held completions, which keep the tag, and its queue entry and write credit are freed at once. Only when all four are taken does it replay. An elided read in P3 answers at once when it has a credit, is under the read limit and no other response waits. Otherwise it completes into one of ``HELD_READS`` (4) held read responses, which keep the kind, the tag and the dictionary entry, and its queue entry is freed. Only when all four are taken does it replay. The last flush step answers only when no completion waits, and otherwise retries.
+A write in P3 answers at once when it has a credit and no completion waits. Otherwise it completes into one of ``HELD_DONES`` (4) held completions, which keep the tag, and its queue entry and write credit are freed at once. Only when all four are taken does it replay. An elided read in P3 answers at once when it has a credit, is under the read limit and no other response waits. Otherwise it completes into one of ``HELD_READS`` (4) held read responses, which keep the kind, the tag and the dictionary entry, and its queue entry is freed. Only when all four are taken does it replay. The flush's done op answers only when no completion waits, and otherwise retries.
 
 The oldest held read is sent when a credit and room under the read limit are there and the op in P3 is not a host write or a flush step, which may answer in that cycle. The oldest held completion is sent when a credit is there and no held read is sent. When both wait, they are sent in turn. While a completion is held, P3 sends nothing, since every answer from P3 needs the held completions empty. Every choice is made from registers, not from the decision.
 
@@ -175,7 +175,7 @@ The oldest held read is sent when a credit and room under the read limit are the
    * - the oldest held completion
      - a completion is held, a credit is free, and no held read is sent
    * - the op in P3's answer
-     - nothing is held ahead of it, a credit is free, and a write completes, the last flush step passes, or an elided read under the limit completes
+     - nothing is held ahead of it, a credit is free, and a write completes, the flush's done op passes, or an elided read under the limit completes
 
 Pending-update table
 --------------------
@@ -218,7 +218,7 @@ A dirty victim is copied into the beat buffer at the decision and its page into 
 
 A way is a victim only when it has no live table entry and no fill pending. An empty eligible way is taken first, otherwise the first eligible way from a pointer that moves past each way installed. When no way of the set is eligible, the miss replays.
 
-The internal op register takes fills first, then the table's grants and acknowledges, then the flush sweep's steps. It loads only while empty, so that the lookup's issue decision does not reach the table's selection, and internal ops issue at most every second cycle.
+The internal op register takes fills first, then the table's grants and acknowledges, then the flush's steps and its done op. It loads only while empty, so that the lookup's issue decision does not reach the table's selection, and internal ops issue at most every second cycle.
 
 The media request register sends at most one beat a cycle, each against one beat credit (four once the top has returned them): writeback beats first, then fill requests, then the table's requests. ``mreq_id`` is the table entry of a line request or chunk request, the fill slot of a vector read and the writeback slot of a vector write. Responses are registered at the pins and routed by kind and id.
 
@@ -235,7 +235,7 @@ Reset sweep
 Flush
 -----
 
-A flush command passes the pipeline and starts the flush sweep in ``zle_fill``, which offers one flush step for every way of every set (1,024 steps) through the internal op register, after fills, acknowledges and grants. A step of a valid, dirty way without fill pending writes the vector back and clears its dirty bit. It needs a free writeback slot and beat buffer and no writeback of the page outstanding, and otherwise retries. The last step sends ``RSP_FLUSH_DONE``, which needs a response credit and no held completion. A flush command that arrives while a sweep runs replays until the sweep ends.
+A flush command passes the pipeline and starts a flush in ``zle_fill``. The flush owes media the writes ordered before it: at its start it marks every live write entry of the table, including writes that wait for a chunk, and every live writeback slot, and it marks each writeback allocated until its sweep has passed the last way. A mark goes when its entry is freed or its writeback acknowledged. The sweep offers no step while a marked entry is live, so every marked write is in its vector before the first step. It then offers one flush step for every way of every set (1,024 steps) through the internal op register, after fills, acknowledges and grants. A step of a valid, dirty way without fill pending writes the vector back and clears its dirty bit. It needs a free writeback slot and beat buffer and no writeback of the page outstanding, and otherwise retries. Once the last way is passed and no marked writeback is left, a done op (id 1) passes the pipeline and sends ``RSP_FLUSH_DONE``, which needs a response credit and no held completion, and otherwise retries. A flush command that arrives while a flush runs replays until it ends.
 
 Pipeline model
 --------------

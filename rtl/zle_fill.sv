@@ -75,6 +75,7 @@ module zle_fill
   input  logic                    flush_start,
   input  logic                    flush_step,
   input  logic                    flush_retry,
+  input  logic                    flush_wait,
   output logic                    flush_active
 );
 
@@ -139,6 +140,8 @@ module zle_fill
   logic                    wb_free_any;
   logic [SLOT_W-1:0]       wb_free_slot;
   logic [SLOTS-1:0]        wb_live;
+  logic [SLOTS-1:0]        wb_owed_q;
+  logic                    flush_drain_q;
   logic                    wb_busy_q;
   logic [1:0]              wb_beat_q;
   logic [SLOT_W-1:0]       wb_slot_q;
@@ -356,6 +359,20 @@ module zle_fill
         wb_page_q[i] <= wb_page;
       end
     end
+
+    // A writeback that the flush owes to media: live when the flush starts, or allocated
+    // before its sweep has passed the last way. Each leaves the mark at its acknowledge.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wb_owed_q[i] <= 1'b0;
+      end else if (wb_alloc & (wb_free_slot == SLOT_W'(i))) begin
+        wb_owed_q[i] <= flush_active & !flush_drain_q;
+      end else if (vec_write_ack & (mrsp_id_q[SLOT_W-1:0] == SLOT_W'(i))) begin
+        wb_owed_q[i] <= 1'b0;
+      end else if (flush_start) begin
+        wb_owed_q[i] <= wb_live[i];
+      end
+    end
   end
 
   // internal op register: fills, then the table's grants and acknowledges, then the flush sweep
@@ -385,7 +402,7 @@ module zle_fill
   assign iop_load = !iop_valid;
   assign take_fill = iop_load & fill_ready_any;
   assign take_put = iop_load & !fill_ready_any & put_op_valid;
-  assign take_flush = iop_load & !fill_ready_any & !put_op_valid & flush_active & !flush_inflight_q;
+  assign take_flush = iop_load & !fill_ready_any & !put_op_valid & flush_active & !flush_inflight_q & !flush_wait & !(flush_drain_q & (wb_owed_q != '0));
   assign put_op_take = take_put;
 
   always_ff @(posedge clk) begin
@@ -421,27 +438,35 @@ module zle_fill
       iop_grant <= 1'b0;
       iop_addr <= {VTAG_W'(0), flush_set_q, LINE_W'(0)};
       iop_way <= flush_way_q;
-      iop_id <= '0;
+      iop_id <= ENTRY_IDX_W'(flush_drain_q);
       iop_chunk <= '0;
     end
   end
 
   // flush sweep over every way of every set
+  // The sweep starts once the table holds no write that the flush owes. After the last
+  // way, the done op, marked by id 1, waits until the owed writebacks are acknowledged and
+  // then passes the pipeline to answer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_active <= 1'b0;
+      flush_drain_q <= 1'b0;
       flush_inflight_q <= 1'b0;
       flush_set_q <= '0;
       flush_way_q <= '0;
     end else begin
       if (flush_start) begin
         flush_active <= 1'b1;
+        flush_drain_q <= 1'b0;
         flush_set_q <= '0;
         flush_way_q <= '0;
+      end else if (flush_step & flush_drain_q) begin
+        flush_active <= 1'b0;
+        flush_drain_q <= 1'b0;
       end else if (flush_step) begin
         {flush_set_q, flush_way_q} <= {flush_set_q, flush_way_q} + 1'b1;
         if ((&flush_set_q) & (&flush_way_q)) begin
-          flush_active <= 1'b0;
+          flush_drain_q <= 1'b1;
         end
       end
 

@@ -30,6 +30,9 @@ module zle_put
   input  logic [ENTRY_IDX_W-1:0]  done_index,
   input  logic [CHUNK_W-1:0]      grant_chunk,
 
+  input  logic                    flush_start,
+  output logic                    flush_wait,
+
   input  logic                    rsp_read_done,
   input  logic                    rsp_write_ack,
   input  logic                    rsp_grant,
@@ -118,6 +121,8 @@ module zle_put
   logic [CHUNK_COUNT_W-1:0] chunk_out_q;
   logic                     chunk_room;
   logic                     chunk_held;
+  logic [SLICE_ENTRIES-1:0] owed_q;
+  logic [SLICE_ENTRIES-1:0] owed_d;
 
   assign chunk_room = chunk_out_q < CHUNK_COUNT_W'(CHUNK_REQUESTS);
 
@@ -287,6 +292,26 @@ module zle_put
       chunk_out_q <= '0;
     end else begin
       chunk_out_q <= chunk_out_q + CHUNK_COUNT_W'(chunk_held) - CHUNK_COUNT_W'(rsp_grant);
+    end
+  end
+
+  // writes that a flush owes to media
+  // A flush marks every live write entry, which holds a write whose completion has been
+  // returned, and its sweep waits until they have all retired, so that the vectors it
+  // writes back carry them. Entries allocated later are not marked, so the wait ends.
+  always_comb begin
+    for (int i = 0; i < SLICE_ENTRIES; i++) begin
+      owed_d[i] = flush_start ? live[i] & !read_q[i] : owed_q[i] & live[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_q <= '0;
+      flush_wait <= 1'b0;
+    end else begin
+      owed_q <= owed_d;
+      flush_wait <= owed_d != '0;
     end
   end
 

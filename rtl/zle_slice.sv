@@ -154,6 +154,7 @@ module zle_slice
   logic                    flush_start;
   logic                    flush_step;
   logic                    flush_retry;
+  logic                    flush_wait;
   logic                    flush_active;
 
   logic                    dict_clear_valid;
@@ -338,6 +339,8 @@ module zle_slice
     .grant_done(grant_done),
     .done_index(done_index),
     .grant_chunk(grant_chunk),
+    .flush_start(flush_start),
+    .flush_wait(flush_wait),
     .rsp_read_done(rsp_read_done),
     .rsp_write_ack(rsp_write_ack),
     .rsp_grant(rsp_grant),
@@ -417,6 +420,7 @@ module zle_slice
     .flush_start(flush_start),
     .flush_step(flush_step),
     .flush_retry(flush_retry),
+    .flush_wait(flush_wait),
     .flush_active(flush_active)
   );
 

@@ -707,7 +707,7 @@ module zle_vcache
   logic flushcmd_ok;
   logic flush_op;
   logic flush_dirty;
-  logic flush_last;
+  logic flush_final;
   logic flush_wb;
   logic rd_complete;
   logic wr_complete;
@@ -767,12 +767,13 @@ module zle_vcache
   assign dict_ok = p3_valid & (p3_kind == K_DICT);
   assign flushcmd_ok = p3_valid & (p3_kind == K_FLUSHCMD) & !flush_active;
 
-  // flush: write back a dirty way and clear its dirty bit
+  // flush: a sweep step writes back a dirty way and clears its dirty bit; the done op,
+  // which follows the sweep, answers
   assign flush_op = p3_valid & (p3_kind == K_FLUSH);
   assign flush_dirty = victim_dirty & !v3_meta[META_FILL_PENDING];
-  assign flush_last = (&p3_addr[LINE_W +: SET_W]) & (&p3_way);
-  assign flush_wb = flush_op & flush_dirty & wb_ready & !victim_wb_match;
-  assign flush_step = flush_op & (!flush_dirty | flush_wb) & (!flush_last | answer_ok);
+  assign flush_final = p3_id[0];
+  assign flush_wb = flush_op & !flush_final & flush_dirty & wb_ready & !victim_wb_match;
+  assign flush_step = flush_op & (flush_final ? answer_ok : (!flush_dirty | flush_wb));
   assign flush_retry = flush_op & !flush_step;
 
   assign rd_complete = rd_elided_ok | rd_held | rd_real_ok;
@@ -1141,7 +1142,7 @@ module zle_vcache
   end
 
   // response register at the pins
-  assign send_rsp = rd_elided_ok | held_send | done_send | w_direct | (flush_step & flush_last);
+  assign send_rsp = rd_elided_ok | held_send | done_send | w_direct | (flush_step & flush_final);
   assign credit_d = credit_q + CREDIT_W'(rsp_credit) - CREDIT_W'(send_rsp);
 
   always_ff @(posedge clk) begin
