@@ -160,7 +160,7 @@ module zle_merge
   logic [1:0]             clear_pending;
   logic [1:0]             clear_go;
   logic [1:0]             clear_ack;
-  logic [5:0]             clear_outstanding;
+  logic [PAGE_W-1:0]      clear_unacked;
 
   // response buffers at the east pins
   logic [1:0][BUFFER_DEPTH-1:0][MEDIA_TAG_W+DATA_W-1:0] buffer_entry;
@@ -532,7 +532,9 @@ module zle_merge
 
   // clear engine
   // Even pages go to port 0 and odd pages to port 1, since the table base is a multiple of
-  // 64 lines. Each port counts down the pages it has left.
+  // 64 lines. Each port counts down the pages it has left to send, and the engine counts
+  // down the acknowledges it waits for, from the number of pages, since the requests
+  // outstanding on a port have no bound.
   always_ff @(posedge clk) begin
     clear_pages <= vt_pages;
   end
@@ -545,7 +547,7 @@ module zle_merge
       clear_left[1] <= '0;
       clear_page[0] <= '0;
       clear_page[1] <= '0;
-      clear_outstanding <= '0;
+      clear_unacked <= '0;
     end else if (clear_start & ~clear_busy) begin
       clear_busy <= 1'b1;
       clear_pending[0] <= clear_pages != '0;
@@ -554,15 +556,15 @@ module zle_merge
       clear_left[1] <= clear_pages >> 1;
       clear_page[0] <= PAGE_W'(0);
       clear_page[1] <= PAGE_W'(1);
-      clear_outstanding <= '0;
+      clear_unacked <= clear_pages;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         clear_pending[port] <= clear_go[port] ? (clear_left[port] != PAGE_W'(1)) : (clear_left[port] != '0);
         clear_left[port] <= clear_left[port] - PAGE_W'(clear_go[port]);
         clear_page[port] <= clear_page[port] + PAGE_W'(2 * clear_go[port]);
       end
-      clear_outstanding <= clear_outstanding + 6'(clear_go[0]) + 6'(clear_go[1]) - 6'(clear_ack[0]) - 6'(clear_ack[1]);
-      if (clear_pending == '0 && clear_outstanding == '0) begin
+      clear_unacked <= clear_unacked - PAGE_W'(2'(clear_ack[0]) + 2'(clear_ack[1]));
+      if (clear_unacked == '0) begin
         clear_busy <= 1'b0;
       end
     end
