@@ -111,7 +111,7 @@ No other stall or bypass exists. The counterexamples below show what each rule p
 Decision
 ~~~~~~~~
 
-An op completes, replays, or (a miss) installs its page and replays. A host op whose page has fill pending, or whose line has a live table entry, replays.
+An op completes, replays, or (a miss) installs its page and replays. A host op whose page has fill pending, or whose line has a live table entry or is reserved for another op (see Request queue and replay), replays.
 
 .. list-table::
    :header-rows: 1
@@ -146,6 +146,8 @@ Request queue and replay
 The queue has ``RD_CREDITS`` read entries and ``WR_CREDITS`` write entries. An entry is taken when its first beat leaves the input register and freed when its op completes. A two-beat write becomes eligible when its value has arrived. Dictionary loads and flush commands take write entries too, so every write-lane transfer holds one write credit until it completes.
 
 An entry is marked issued while its op is in the replay register or the pipeline, and a replay clears the mark. The replay register takes reads and writes in turn, each by round robin over its eligible entries. It holds the entry, the op and the address, and the op's tag, write buffer entry and value are read from the entry in the L1 cycle. A replayed op is eligible again at once, so a blocked request retries until what it waits for has changed.
+
+A host op that replays while its line has a live table entry, or is reserved for another op, waits on its line, and its entry is marked waiting until the op completes. A pointer over the read entries and one over the write entries each move one entry a cycle and stop at a waiting entry until its op completes. One of the two entries they stop at is the holder, the two kinds in turn while both pointers stop at one. Once the holder's op reaches P3, its line is reserved for it: every other host op of the line behind it replays as if the line had a live entry, so the holder takes the line at its first pass through P3 after the entry that it found there retires. The holder's turn ends, and the next holder is chosen, when its completion reaches the queue. The line match is made in P2 and registered with the op, as the table's is. A waiting op therefore becomes the holder after at most 2 × ``RD_CREDITS`` − 1 (39) turns of other entries, ``WR_CREDITS`` being the same: at most one turn of each other entry of its own kind, and one of the other kind before each of those and before its own, with at most one cycle for each entry its pointer passes. The holder completes at its first pass through P3 as holder, or, if its line has a live entry then, at its first pass after that entry retires, unless it also waits for something other than its line (its page's fill, a free table entry, a held response or a response credit). A write that follows an older write of its page starts to wait on its line only once that write has completed.
 
 Writes to one page leave the queue in the order they were accepted. A new write records the newest older write to its page still in the queue, and it is eligible only while that write is issued or done. Such a write never issues straight from the input register. When a write of a page replays in P3, every younger write of that set in P2, P1 or the L1 cycle is taken back to the queue, and so is a write of the set in the replay register in the next cycle. Reads are not ordered against writes in the queue.
 
@@ -468,7 +470,7 @@ These reductions keep the run under five minutes.
 - Flush, dictionary loads and the reset sweep. The dictionary is fixed.
 - The victim is the lowest eligible way and the table sends its lowest ready entry first, in the cycle after it becomes ready, where the RTL uses a rotating pointer, round robin and a candidate register. Both choices are among those the RTL can make, and the candidate's cycle of delay is one that media may add anyway.
 - The speculative SRAM read of an op that does not issue, which changes no state the model holds.
-- The direct path of new writes from the write input register, the held-ways match in the L1 cycle (the model matches in P1), the internal op register that loads only while empty (the model reloads it in the cycle it issues), the candidate taken at allocation and the internal op chosen a cycle ahead, the read response limit, and the held read responses and completions. These are not yet in the model, so the results above do not cover them.
+- The direct path of new writes from the write input register, the held-ways match in the L1 cycle (the model matches in P1), the internal op register that loads only while empty (the model reloads it in the cycle it issues), the candidate taken at allocation and the internal op chosen a cycle ahead, the read response limit, the held read responses and completions, and the line reservation. These are not yet in the model, so the results above do not cover them.
 
 What had to be decided
 ~~~~~~~~~~~~~~~~~~~~~~

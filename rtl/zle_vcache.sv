@@ -212,6 +212,7 @@ module zle_vcache
   logic [PLANE_W-1:0]      p3_plane;
   logic [META_W-1:0]       p3_meta;
   logic                    p3_busy;
+  logic                    p3_holder;
   logic [DICT_IDX_W-1:0]   p3_dict_used;
   logic                    p3_adjacent;
 
@@ -591,6 +592,18 @@ module zle_vcache
   assign dict_load_value = p2_value;
   assign busy_addr = p2_addr;
 
+  // line reservation, described where it is formed below
+  logic [RD_CREDITS-1:0]   wait_rd_q;
+  logic [WR_CREDITS-1:0]   wait_wr_q;
+  logic                    hold_valid_q;
+  logic                    hold_write_q;
+  logic [QIDX_W-1:0]       rd_turn_q;
+  logic [QIDX_W-1:0]       wr_turn_q;
+  logic                    p2_holder;
+  logic                    hold_done;
+  logic                    res_valid_q;
+  logic [SLICE_ADDR_W-1:0] res_addr_q;
+
   logic [63:0] p3_line_bit;
   logic        p3_line_zero;
   logic        p3_line_pattern;
@@ -651,7 +664,8 @@ module zle_vcache
     p3_line_pattern <= snoop2 ? |(u_plane[PLANE_W-1:VALUE_W] & p2_line_bit) : |(way_pattern & p2_sel);
     p3_pattern_free <= snoop2 ? ~|u_plane[PLANE_W-1:VALUE_W] : |(way_free & p2_sel);
     p3_hash_used <= v2_meta[META_DICT_VALID] & (v2_meta[META_DICT_LO +: DICT_IDX_W] == p2_hash);
-    p3_busy <= busy | (alloc_now & (p3_addr == p2_addr));
+    p3_busy <= busy | (alloc_now & (p3_addr == p2_addr)) | (p3_valid & p3_holder & (p3_addr == p2_addr)) | (res_valid_q & !hold_done & (res_addr_q == p2_addr) & !p2_holder);
+    p3_holder <= p2_holder & is_host(p2_kind);
     p3_adjacent <= write_u & (p3_addr[LINE_W +: SET_W] == p2_addr[LINE_W +: SET_W]);
     p3_adj_zero <= adj_zero;
     same_line <= p2_addr[LINE_W-1:0] == p1_addr[LINE_W-1:0];
@@ -786,6 +800,96 @@ module zle_vcache
   assign kill1 = squash & p1_valid & is_host_write(p1_kind) & (p1_addr[LINE_W +: SET_W] == p3_addr[LINE_W +: SET_W]);
   assign kill0 = squash & q_go & is_host_write(q_kind) & (q_addr[LINE_W +: SET_W] == p3_addr[LINE_W +: SET_W]);
   assign killw = squash & wnew_go & (wnew_addr[LINE_W +: SET_W] == p3_addr[LINE_W +: SET_W]);
+
+  // line reservation
+  // A host op that replays while its line has a live entry, or is reserved for another op,
+  // marks its queue entry as waiting until the op completes. A pointer over the read
+  // entries and one over the write entries each step one entry a cycle and stop at a
+  // waiting entry until its op completes. One of the two entries they stop at is the
+  // holder, the two lanes in turn while both have one. Once the holder's op reaches P3,
+  // its line is reserved for it: every other host op of the line behind it replays as if
+  // the line had a live entry, so the holder takes the line when the entry that it found
+  // there retires. The holder's turn ends when its completion reaches the queue. The line
+  // match is made in P2 and registered into p3_busy, and nothing here waits for the
+  // decision.
+  logic rd_turn_waits;
+  logic wr_turn_waits;
+  logic rd_turn_done;
+  logic wr_turn_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_rd_q <= '0;
+      wait_wr_q <= '0;
+    end else begin
+      for (int i = 0; i < RD_CREDITS; i++) begin
+        wait_rd_q[i] <= (wait_rd_q[i] | (host & p3_busy & (p3_kind == K_READ) & (p3_qidx == QIDX_W'(i)))) & !rd_done[i];
+      end
+      for (int i = 0; i < WR_CREDITS; i++) begin
+        wait_wr_q[i] <= (wait_wr_q[i] | (host & p3_busy & (p3_kind != K_READ) & (p3_qidx == QIDX_W'(i)))) & !wr_done[i];
+      end
+    end
+  end
+
+  // an entry whose completion reaches the queue in this cycle no longer waits
+  always_comb begin
+    rd_turn_waits = 1'b0;
+    rd_turn_done = 1'b0;
+    wr_turn_waits = 1'b0;
+    wr_turn_done = 1'b0;
+    for (int i = 0; i < RD_CREDITS; i++) begin
+      rd_turn_waits = rd_turn_waits | ((rd_turn_q == QIDX_W'(i)) & wait_rd_q[i] & !rd_done[i]);
+      rd_turn_done = rd_turn_done | ((rd_turn_q == QIDX_W'(i)) & rd_done[i]);
+    end
+    for (int i = 0; i < WR_CREDITS; i++) begin
+      wr_turn_waits = wr_turn_waits | ((wr_turn_q == QIDX_W'(i)) & wait_wr_q[i] & !wr_done[i]);
+      wr_turn_done = wr_turn_done | ((wr_turn_q == QIDX_W'(i)) & wr_done[i]);
+    end
+  end
+
+  assign hold_done = hold_valid_q & (hold_write_q ? wr_turn_done : rd_turn_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_turn_q <= '0;
+      wr_turn_q <= '0;
+      hold_valid_q <= 1'b0;
+      hold_write_q <= 1'b0;
+    end else begin
+      if (!rd_turn_waits) begin
+        rd_turn_q <= (rd_turn_q == QIDX_W'(RD_CREDITS - 1)) ? '0 : rd_turn_q + 1'b1;
+      end
+      if (!wr_turn_waits) begin
+        wr_turn_q <= (wr_turn_q == QIDX_W'(WR_CREDITS - 1)) ? '0 : wr_turn_q + 1'b1;
+      end
+      if (hold_valid_q) begin
+        hold_valid_q <= hold_write_q ? wr_turn_waits : rd_turn_waits;
+      end else begin
+        hold_valid_q <= rd_turn_waits | wr_turn_waits;
+        if (rd_turn_waits | wr_turn_waits) begin
+          hold_write_q <= wr_turn_waits & (!hold_write_q | !rd_turn_waits);
+        end
+      end
+    end
+  end
+
+  assign p2_holder = hold_valid_q & (hold_write_q ? ((p2_kind != K_READ) & (p2_qidx == wr_turn_q)) : ((p2_kind == K_READ) & (p2_qidx == rd_turn_q)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid_q <= 1'b0;
+    end else if (p3_valid & p3_holder) begin
+      res_valid_q <= 1'b1;
+    end else if (hold_done | !hold_valid_q) begin
+      res_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p3_valid & p3_holder) begin
+      res_addr_q <= p3_addr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
