@@ -165,7 +165,7 @@ Every buffer is written only while its sender holds a credit for it, so none can
    * - media queue
      - ``zle_expand``
      - 4 x 512 bits
-     - credits to ``zle_merge``, loop of 5 cycles through the read data registers at the east pins and in the corridor
+     - credits to ``zle_merge``, loop of 4 cycles through the read data registers at the east pins and in the corridor, with the credit back to the count at the east pins in one cycle
    * - skid register
      - ``zle_expand``
      - 1 x (12 + 512) bits

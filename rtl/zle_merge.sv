@@ -179,7 +179,6 @@ module zle_merge
   logic [1:0]                                           bus_request;
   logic [1:0]                                           bus_grant;
   logic                                                 bus_last;
-  logic                                                 md_credit_q;
   logic                                                 md_stage_valid;
   logic                                                 md_stage_port;
   logic [HOST_TAG_W-1:0]                                md_stage_tag;
@@ -694,13 +693,14 @@ module zle_merge
   assign bus_grant[1] = bus_request[1] & (~bus_request[0] | ~bus_last);
 
   // The line is registered at the east pins and again in the north corridor, halfway to
-  // the expansion.
+  // the expansion. The media queue's credit reaches the count from the expansion's register
+  // in one cycle, so a line's credit is back four cycles after its grant, and the queue's
+  // four entries carry one line a cycle.
   always_ff @(posedge clk) begin
     if (!east_rst_n) begin
       bus_last <= 1'b0;
       md_stage_valid <= 1'b0;
       md_valid <= 1'b0;
-      md_credit_q <= 1'b0;
       read_credits <= '0;
     end else begin
       if (bus_grant != '0) begin
@@ -708,8 +708,7 @@ module zle_merge
       end
       md_stage_valid <= bus_grant != '0;
       md_valid <= md_stage_valid;
-      md_credit_q <= md_credit;
-      read_credits <= read_credits + 3'(md_credit_q) - 3'(bus_grant != '0);
+      read_credits <= read_credits + 3'(md_credit) - 3'(bus_grant != '0);
     end
   end
 

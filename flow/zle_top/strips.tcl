@@ -282,13 +282,14 @@ proc port_stage {ports} {
 # Fences hold the registers whose place the data flow fixes, with the logic
 # that feeds only them. The write buffer, the media port registers and the
 # landing, issue and response buffer stages of the media ports fill the east
-# strip beside the media data pins. Port 1's landing register sits at the east
-# end of the north strip, where its beats come from the hub northward. The
-# second stage of the host write data and the media read data toward the host
-# sit in the corridor above the hub, halfway along their way, with the read
-# data's valid and tag and the relay register of the media queue's credit on
-# its way back. The read stage's port select stays in the east strip, beside
-# the two ports' stages, so that one line rather than two runs up the strip.
+# strip beside the media data pins, with the count of the media queue's
+# credits beside the read grant that it gates. Port 1's landing register sits
+# at the east end of the north strip, where its beats come from the hub
+# northward. The second stage of the host write data and the media read data
+# toward the host sit in the corridor above the hub, halfway along their way,
+# with the read data's valid and tag. The read stage's port select stays in
+# the east strip, beside the two ports' stages, so that one line rather than
+# two runs up the strip.
 # The elided queue of the expansion sits in the north strip at the end of the
 # channel between the north-west and north slots, where the wire from the
 # merge at the hub's centre to the host output registers is split between its
@@ -319,11 +320,11 @@ set host_band [list [expr {$core_x0 + $lane}] [expr {$hub_y0 - 50.0}] [expr {$co
 fence east_units [list [list [expr {$grid_x1 + $lane}] $east_y0 [expr {$core_x1 - $lane}] $core_y1]] \
   {u_wbuf.* u_merge.g_buffer* u_merge.g_issue* u_merge.g_landing?0?.* u_merge.issue_* u_merge.media_req_*
    u_merge.wbuf_read_* u_merge.back_* u_merge.buffer_* u_merge.response_ready* u_merge.fill_beat_out*
-   u_merge.fill_last* u_merge.g_md_stage* u_merge.md_stage_* u_merge.u_md_data._*} {media*}
+   u_merge.fill_last* u_merge.g_md_stage* u_merge.md_stage_* u_merge.u_md_data._* u_merge.read_credits*} {media*}
 fence north_east_units [list [list [expr {$grid_x1 - 30.0 - $lane}] [expr {$grid_y1 + $lane}] [expr {$grid_x1 - $lane}] [expr {$grid_y1 + $lane + 15.0}]]] \
   {u_merge.g_landing?1?.*}
 fence corridor_units [list [list $hub_x0 [expr {$grid_y1 + $lane}] $hub_x1 [expr {$core_y1 - $lane}]]] \
-  {u_ingress.u_w2.* u_merge.u_md_data.* u_merge.md_valid* u_merge.md_tag* u_merge.md_credit_q*}
+  {u_ingress.u_w2.* u_merge.u_md_data.* u_merge.md_valid* u_merge.md_tag*}
 fence north_channel_units [list [list [expr {$hub_x0 - $lane - 30.0}] [expr {$grid_y1 + $lane}] [expr {$hub_x0 - $lane}] [expr {$grid_y1 + $lane + 25.0}]]] \
   {u_expand.el_* u_expand.md_owed* u_expand.md_credit*}
 # the response's output and skid registers, found from its pins
