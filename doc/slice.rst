@@ -156,9 +156,9 @@ The read and write credits are pulses from registers. After reset the slice owes
 Responses
 ---------
 
-Elided read responses and write completions share the slice's response port and its ``RSP_CREDITS`` credits. The top keeps a slice's responses in one queue and takes them in order, so a completion waits behind every read response queued ahead of it, and read responses wait for the host's read response port, which reads from media share. To keep write completions, and with them the write credits, moving, at most ``READ_LIMIT`` (1) of the responses that hold a credit may be a read response.
+Elided read responses and write completions share the slice's response port and its ``RSP_CREDITS`` credits. The top keeps a slice's read responses and completions in two queues and returns a credit for every response it takes. Read responses wait there for the host's read response port, which reads from media share. To keep write completions, and with them the write credits, moving while read responses wait, at most ``READ_LIMIT`` (1) of the responses that hold a credit may be a read response, as the slice counts them.
 
-The slice follows the top's queue with a register of the kinds of the responses sent and not yet credited back, oldest first. Every credit after the first ``RSP_CREDITS`` after reset retires the oldest, and the first ones arrive while the reset sweep runs, before any response is sent.
+The slice counts with a register of the kinds of the responses sent and not yet credited back, oldest first. Every credit after the first ``RSP_CREDITS`` after reset is taken to retire the oldest, and the first ones arrive while the reset sweep runs, before any response is sent. Since the top takes the two kinds from separate queues, a credit may belong to a younger response of the other kind, so the count is an estimate, exact again whenever every response sent has been credited.
 
 A write in P3 answers at once when it has a credit and no completion waits. Otherwise it completes into one of ``HELD_DONES`` (4) held completions, which keep the tag, and its queue entry and write credit are freed at once. Only when all four are taken does it replay. An elided read in P3 answers at once when it has a credit, is under the read limit and no other response waits. Otherwise it completes into one of ``HELD_READS`` (4) held read responses, which keep the kind, the tag and the dictionary entry, and its queue entry is freed. Only when all four are taken does it replay. The last flush step answers only when no completion waits, and otherwise retries.
 
@@ -171,7 +171,7 @@ The oldest held read is sent when a credit and room under the read limit are the
    * - response register loads
      - when
    * - the oldest held read
-     - a read is held, a credit is free, no read response is in the top's queue, P3 holds no host write or flush step, and either no completion is held or the last held response sent was a completion
+     - a read is held, a credit is free, the slice counts no read response among those holding a credit, P3 holds no host write or flush step, and either no completion is held or the last held response sent was a completion
    * - the oldest held completion
      - a completion is held, a credit is free, and no held read is sent
    * - the op in P3's answer
@@ -488,5 +488,5 @@ These points are not settled by the Interface document. The model and the RTL fo
 The three points below are in the RTL alone (see What the model leaves out).
 
 - A new write issues straight from its input register only when it follows no queued write of its page, and never in the cycle after a write replays, so that page order holds without a new check.
-- Read responses hold at most one of the four response credits, because the top's response queue of a slice is in order and a write completion behind read responses holds its write credit.
+- Read responses hold at most one of the four response credits, as the slice counts them, so that read responses that wait for the host's read port do not stop write completions, and with them the write credits.
 - An elided read or a write that cannot answer completes into a held response rather than replaying or waiting in the queue. A request that waits in the queue needs five cycles from its release to reach the decision again, and a write that waits holds its write credit.

@@ -28,7 +28,7 @@ Edges count from the edge at which a request transfers at the host pins, which i
      - slice input register to slice response register
    * - 8
      - ``zle_dist``
-     - response merge register, at the hub's centre. A response that finds its slice's response queue empty takes part in the merge in the cycle it arrives.
+     - response merge register, at the hub's centre. A response that finds its queue empty takes part in its merge in the cycle it arrives.
    * - 9
      - ``zle_expand``
      - elided queue entry (expansion input register)
@@ -134,10 +134,10 @@ Every buffer is written only while its sender holds a credit for it, so none can
      - ``zle_dist``
      - 8
      - credits to ``zle_ingress``, up to two a cycle, loop of 5 cycles
-   * - response queue, per slice
+   * - response queues, per slice
      - ``zle_dist``
-     - 4
-     - ``RSP_CREDITS`` to the slice
+     - 4 read responses and 4 completions
+     - ``RSP_CREDITS`` (4) to the slice for both, one back for each response taken
    * - completion queue at the west pins
      - ``zle_dist``
      - 4
@@ -207,11 +207,11 @@ Arbitration
      - the two oldest writes
      - Both leave in one cycle when they go to different slices that can take them. A write never passes an older write to its own slice. Dictionary loads and flush commands go ahead of queued host writes to a slice.
    * - read response merge
-     - the eight slices' response queues
-     - round robin among slices whose head is a read response, while the elided queue has credit
+     - the eight slices' read response queues
+     - round robin among slices that hold a read response, while the elided queue has credit
    * - completion merge
-     - the eight slices' response queues
-     - round robin among slices whose head is a write completion. A flush completion is taken at once.
+     - the eight slices' completion queues
+     - round robin among slices whose completion queue's head is a write completion. A flush completion is taken at once.
    * - media port
      - the eight slices' request queues, and the clear engine
      - round robin, one request a cycle on each port, with a port credit. The clear engine goes first. Each port reads the write buffer on its own read port, so a line write never waits for the other port.

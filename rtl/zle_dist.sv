@@ -77,10 +77,15 @@ module zle_dist
   } wr_entry_t;
 
   typedef struct packed {
-    logic [1:0]            kind;
+    logic                  pattern;
     logic [HOST_TAG_W-1:0] tag;
     logic [VALUE_W-1:0]    value;
-  } rsp_entry_t;
+  } rsp_read_t;
+
+  typedef struct packed {
+    logic                  flush;
+    logic [HOST_TAG_W-1:0] tag;
+  } rsp_write_t;
 
   // merge order after a grant, for each slice the slices that go ahead of it
   function automatic logic [SLICES-1:0][SLICES-1:0] ahead_after(input logic [SLICES-1:0] grant);
@@ -150,20 +155,23 @@ module zle_dist
   logic [SLICES-1:0]                     flush_done;
 
   // responses
-  rsp_entry_t                            rsp_queue [SLICES][RSP_CREDITS];
-  logic [SLICES-1:0][RSP_PTR_W-1:0]      rsp_head;
-  logic [SLICES-1:0][RSP_PTR_W-1:0]      rsp_tail;
-  logic [SLICES-1:0][RSP_PTR_W:0]        rsp_count;
-  rsp_entry_t [SLICES-1:0]               rsp_next;
-  logic [SLICES-1:0]                     rsp_next_valid;
+  rsp_read_t                             rsp_reads [SLICES][RSP_CREDITS];
+  rsp_write_t                            rsp_writes [SLICES][RSP_CREDITS];
+  logic [SLICES-1:0][RSP_PTR_W-1:0]      rsp_read_head;
+  logic [SLICES-1:0][RSP_PTR_W-1:0]      rsp_read_tail;
+  logic [SLICES-1:0][RSP_PTR_W:0]        rsp_read_count;
+  logic [SLICES-1:0][RSP_PTR_W-1:0]      rsp_write_head;
+  logic [SLICES-1:0][RSP_PTR_W-1:0]      rsp_write_tail;
+  logic [SLICES-1:0][RSP_PTR_W:0]        rsp_write_count;
+  rsp_read_t [SLICES-1:0]                rsp_read_next;
+  rsp_write_t [SLICES-1:0]               rsp_write_next;
   logic [SLICES-1:0]                     read_request;
   logic [SLICES-1:0]                     write_request;
   logic [SLICES-1:0]                     read_grant;
   logic [SLICES-1:0]                     write_grant;
-  logic [SLICES-1:0]                     rsp_take;
   logic [SLICES-1:0][2:0]                rsp_owed;
-  rsp_entry_t                            read_pick;
-  rsp_entry_t                            write_pick;
+  rsp_read_t                             read_pick;
+  rsp_write_t                            write_pick;
   logic [EL_CREDIT_W-1:0]                el_credits;
   logic [EL_CREDIT_W-1:0]                el_credits_base;
   logic                                  el_open_q;
@@ -421,61 +429,88 @@ module zle_dist
   end
 
   // slice responses
-  // Every response is written at the tail. One that finds its slice's queue empty can also
-  // win the merge in the cycle it arrives, which the elided read latency needs, and then
-  // leaves the queue in the same cycle. Whether the queue holds a response, and the kind at
-  // its head, are registered, so that the merge starts from flops and the slice's pins.
+  // Each slice's read responses and write completions wait in two queues, each in order,
+  // so that neither kind waits behind the other. The slice's RSP_CREDITS cover both, and
+  // a credit goes back for every response taken, at most one a cycle, as the slice sends.
+  // Every response is written at its queue's tail. One that finds its queue empty can also
+  // win its merge in the cycle it arrives, which the elided read latency needs, and then
+  // leaves the queue in the same cycle. Whether a queue holds a response, and whether the
+  // completion queue's head is a flush's, are registered, so that the merges start from
+  // flops and the slice's pins.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_rsp
-    rsp_entry_t         rsp_incoming;
-    logic               rsp_push;
+    rsp_read_t          rsp_read_in;
+    rsp_write_t         rsp_write_in;
+    logic               in_read;
+    logic               read_push;
+    logic               write_push;
+    logic               write_take;
     logic [3:0]         rsp_owed_total;
-    logic [RSP_PTR_W:0] rsp_count_in;
-    logic               held_q;
-    logic [1:0]         held_kind_q;
-    logic [1:0]         next_kind;
-    logic [1:0]         kind;
+    logic [RSP_PTR_W:0] read_count_in;
+    logic [RSP_PTR_W:0] write_count_in;
+    logic               read_held_q;
+    logic               write_held_q;
+    logic               flush_head_q;
+    logic               flush_head;
+    logic               flush_head_next;
 
-    assign rsp_incoming = '{kind: slice_rsp_kind[slice], tag: slice_rsp_tag[slice], value: slice_rsp_value[slice]};
-    assign rsp_next[slice] = held_q ? rsp_queue[slice][rsp_head[slice]] : rsp_incoming;
-    assign rsp_next_valid[slice] = held_q | slice_rsp_valid[slice];
-    assign kind = held_q ? held_kind_q : slice_rsp_kind[slice];
-    assign read_request[slice] = rsp_next_valid[slice] & ((kind == RSP_READ_ZERO) | (kind == RSP_READ_PATTERN)) & el_open_q;
-    assign write_request[slice] = rsp_next_valid[slice] & (kind == RSP_WRITE_DONE) & cmp_open_q;
-    assign flush_done[slice] = rsp_next_valid[slice] & (kind == RSP_FLUSH_DONE);
-    assign rsp_take[slice] = read_grant[slice] | write_grant[slice] | flush_done[slice];
-    assign rsp_push = slice_rsp_valid[slice];
-    assign rsp_owed_total = {1'b0, rsp_owed[slice]} + 4'(rsp_take[slice]);
-    assign rsp_count_in = rsp_count[slice] + (RSP_PTR_W+1)'(rsp_push);
+    assign in_read = (slice_rsp_kind[slice] == RSP_READ_ZERO) | (slice_rsp_kind[slice] == RSP_READ_PATTERN);
+    assign rsp_read_in = '{pattern: slice_rsp_kind[slice] == RSP_READ_PATTERN, tag: slice_rsp_tag[slice], value: slice_rsp_value[slice]};
+    assign rsp_write_in = '{flush: slice_rsp_kind[slice] == RSP_FLUSH_DONE, tag: slice_rsp_tag[slice]};
+    assign read_push = slice_rsp_valid[slice] & in_read;
+    assign write_push = slice_rsp_valid[slice] & ~in_read;
 
-    // kind at the head after this cycle, formed for both outcomes of the merge
+    assign rsp_read_next[slice] = read_held_q ? rsp_reads[slice][rsp_read_head[slice]] : rsp_read_in;
+    assign rsp_write_next[slice] = write_held_q ? rsp_writes[slice][rsp_write_head[slice]] : rsp_write_in;
+    assign flush_head = write_held_q ? flush_head_q : rsp_write_in.flush;
+    assign read_request[slice] = (read_held_q | read_push) & el_open_q;
+    assign write_request[slice] = (write_held_q | write_push) & ~flush_head & cmp_open_q;
+    assign flush_done[slice] = (write_held_q | write_push) & flush_head;
+    assign write_take = write_grant[slice] | flush_done[slice];
+    assign rsp_owed_total = {1'b0, rsp_owed[slice]} + 4'(read_grant[slice]) + 4'(write_take);
+    assign read_count_in = rsp_read_count[slice] + (RSP_PTR_W+1)'(read_push);
+    assign write_count_in = rsp_write_count[slice] + (RSP_PTR_W+1)'(write_push);
+
+    // flush flag at the completion queue's head after this cycle, formed for both outcomes
+    // of the merge
     always_comb begin
-      if (rsp_take[slice]) begin
-        next_kind = (rsp_count[slice] > (RSP_PTR_W+1)'(1)) ? rsp_queue[slice][rsp_head[slice] + RSP_PTR_W'(1)].kind : slice_rsp_kind[slice];
+      if (write_take) begin
+        flush_head_next = (rsp_write_count[slice] > (RSP_PTR_W+1)'(1)) ? rsp_writes[slice][rsp_write_head[slice] + RSP_PTR_W'(1)].flush : rsp_write_in.flush;
       end else begin
-        next_kind = held_q ? held_kind_q : slice_rsp_kind[slice];
+        flush_head_next = flush_head;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (rsp_push) begin
-        rsp_queue[slice][rsp_tail[slice]] <= rsp_incoming;
+      if (read_push) begin
+        rsp_reads[slice][rsp_read_tail[slice]] <= rsp_read_in;
       end
-      held_kind_q <= next_kind;
+      if (write_push) begin
+        rsp_writes[slice][rsp_write_tail[slice]] <= rsp_write_in;
+      end
+      flush_head_q <= flush_head_next;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        rsp_head[slice] <= '0;
-        rsp_tail[slice] <= '0;
-        rsp_count[slice] <= '0;
-        held_q <= 1'b0;
+        rsp_read_head[slice] <= '0;
+        rsp_read_tail[slice] <= '0;
+        rsp_read_count[slice] <= '0;
+        rsp_write_head[slice] <= '0;
+        rsp_write_tail[slice] <= '0;
+        rsp_write_count[slice] <= '0;
+        read_held_q <= 1'b0;
+        write_held_q <= 1'b0;
         rsp_owed[slice] <= 3'(RSP_CREDITS);
         slice_rsp_credit[slice] <= 1'b0;
       end else begin
-        rsp_head[slice] <= rsp_head[slice] + RSP_PTR_W'(rsp_take[slice]);
-        rsp_tail[slice] <= rsp_tail[slice] + RSP_PTR_W'(rsp_push);
-        rsp_count[slice] <= rsp_take[slice] ? rsp_count_in - (RSP_PTR_W+1)'(1) : rsp_count_in;
-        held_q <= rsp_take[slice] ? rsp_count_in > (RSP_PTR_W+1)'(1) : rsp_count_in != '0;
+        rsp_read_head[slice] <= rsp_read_head[slice] + RSP_PTR_W'(read_grant[slice]);
+        rsp_read_tail[slice] <= rsp_read_tail[slice] + RSP_PTR_W'(read_push);
+        rsp_read_count[slice] <= read_grant[slice] ? read_count_in - (RSP_PTR_W+1)'(1) : read_count_in;
+        read_held_q <= read_grant[slice] ? read_count_in > (RSP_PTR_W+1)'(1) : read_count_in != '0;
+        rsp_write_head[slice] <= rsp_write_head[slice] + RSP_PTR_W'(write_take);
+        rsp_write_tail[slice] <= rsp_write_tail[slice] + RSP_PTR_W'(write_push);
+        rsp_write_count[slice] <= write_take ? write_count_in - (RSP_PTR_W+1)'(1) : write_count_in;
+        write_held_q <= write_take ? write_count_in > (RSP_PTR_W+1)'(1) : write_count_in != '0;
         rsp_owed[slice] <= 3'(rsp_owed_total - 4'(rsp_owed_total != '0));
         slice_rsp_credit[slice] <= rsp_owed_total != '0;
       end
@@ -510,8 +545,8 @@ module zle_dist
     read_pick = '0;
     write_pick = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
-      read_pick = read_pick | (read_grant[slice] ? rsp_next[slice] : '0);
-      write_pick = write_pick | (write_grant[slice] ? rsp_next[slice] : '0);
+      read_pick = read_pick | (read_grant[slice] ? rsp_read_next[slice] : '0);
+      write_pick = write_pick | (write_grant[slice] ? rsp_write_next[slice] : '0);
     end
   end
 
@@ -536,7 +571,7 @@ module zle_dist
 
   always_ff @(posedge clk) begin
     if (read_grant != '0) begin
-      el_pattern <= read_pick.kind == RSP_READ_PATTERN;
+      el_pattern <= read_pick.pattern;
       el_tag <= read_pick.tag;
       el_value <= read_pick.value;
     end

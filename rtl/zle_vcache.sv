@@ -127,9 +127,9 @@ module zle_vcache
   localparam int TAG_LO = LINE_W + SET_W;
   localparam int CREDIT_W = $clog2(RSP_CREDITS + 1);
 
-  // Read responses may hold at most this many of the response credits. The top's
-  // response queue of a slice is in order, so a write completion waits behind every
-  // read response queued ahead of it, and the limit keeps that wait short.
+  // Read responses may hold at most this many of the response credits, as counted below,
+  // so that read responses waiting for the host's read port leave the other credits to
+  // write completions, and with them the write credits.
   localparam int READ_LIMIT = 1;
 
   // elided read responses and write completions that have completed and wait for a credit
@@ -1154,10 +1154,13 @@ module zle_vcache
     end
   end
 
-  // responses queued in the top, oldest first, and how many of them are reads
-  // The top takes a slice's responses in order and returns a credit for each, so every
-  // credit after the first RSP_CREDITS retires the oldest response sent. The first ones
-  // arrive before the reset sweep ends, when no response has been sent.
+  // responses sent and not yet credited, oldest first, and how many of them are reads
+  // The top returns a credit for every response it takes, and every credit after the
+  // first RSP_CREDITS is taken to retire the oldest response sent. The top takes read
+  // responses and completions from queues of their own, so a credit may belong to a
+  // younger response of the other kind, and the count of reads is an estimate, exact
+  // again whenever every response sent has been credited. The first credits arrive
+  // before the reset sweep ends, when no response has been sent.
   logic [CREDIT_W-1:0]    sent_q;
   logic [RSP_CREDITS-1:0] sent_read_q;
   logic [CREDIT_W-1:0]    reads_out_q;
