@@ -120,6 +120,10 @@ module zle_media_model #(
       end else begin
         media_line_reads++;
         media_line_read(req_addr_s, req_tag_s);
+        if (media_hold && media_line_reads >= media_hold_reads) begin
+          media_hold = 1'b0;
+          media_release_cycle = cycle + 1;
+        end
       end
     end else begin
       fail($sformatf("media access to line %h, outside the vector table and the chunk area", req_addr_s));
@@ -256,7 +260,7 @@ module zle_media_model #(
 
       // next response
       if (!rsp_valid || rsp_ready_s === 1'b1) begin
-        index = pick_served();
+        index = media_hold || cycle < media_release_cycle ? -1 : pick_served();
         if (index >= 0 && chance(media_rsp_ready_percent, STREAM)) begin
           presented = served[index];
           served.delete(index);

@@ -81,6 +81,12 @@ package zle_tb_pkg;
   bit hold_armed = 1'b0;
   int unsigned hold_cycles = 200;
 
+  // every media response held until a count of line reads has arrived, then
+  // offered by both ports from the cycle after
+  bit media_hold = 1'b0;
+  longint unsigned media_hold_reads = 0;
+  longint unsigned media_release_cycle = 0;
+
   // media contents, shared by both ports
   line_t media_memory[addr_t];
 
