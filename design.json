@@ -68,6 +68,7 @@
       "+test=workload",
       "+test=wbuf_miss",
       "+test=latency",
+      "+test=spread_rates",
       "+test=resets",
       "+test=pll",
       "+test=hazards",

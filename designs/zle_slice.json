@@ -57,6 +57,7 @@
       "+test=workload",
       "+test=wbuf_miss",
       "+test=latency",
+      "+test=spread_rates",
       "+test=resets",
       "+test=pll",
       "+test=hazards",

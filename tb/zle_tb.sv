@@ -796,6 +796,7 @@ module zle_tb;
       "workload": test_workload();
       "wbuf_miss": test_wbuf_miss();
       "latency": test_latency();
+      "spread_rates": test_spread_rates();
       "resets": test_resets();
       "pll": test_pll();
       "hazards": test_hazards();
@@ -979,6 +980,53 @@ module zle_tb;
       fail($sformatf("elided read hit took %0d cycles, more than 10", worst_read_latency));
     end
     check_quiet("latency");
+  endtask
+
+  // one read and one write offered every cycle, each to a page drawn at random
+  // from 512 cached pages, 64 per slice in distinct sets; reads of zero and
+  // pattern lines, writes of zeros and of loaded repeat values
+  task automatic test_spread_rates();
+    longint unsigned reads_before;
+    longint unsigned writes_before;
+    longint unsigned start;
+    real read_rate;
+    real write_rate;
+    for (int i = 0; i < 64; i++) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        logic [27:0] number = page_at(slice, 4 * i + slice % 4, i + 1);
+        pages.push_back(number);
+        preload_page(number, 24, 64, page_index(number));
+      end
+    end
+    core_reset();
+    start_up();
+    configure(0);
+    warm_pages();
+
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        top_up(4, 1'b1, 1'b1, 0, 50, 50);
+      end
+    join_none
+    core_cycles(200);
+    reads_before = reads_accepted;
+    writes_before = writes_accepted;
+    start = cycle;
+    core_cycles(4000);
+    read_rate = real'(reads_accepted - reads_before) / real'(cycle - start);
+    write_rate = real'(writes_accepted - writes_before) / real'(cycle - start);
+    traffic_on = 1'b0;
+    $display("FIGURE spread_read_accept_rate %0.4f", read_rate);
+    $display("FIGURE spread_write_accept_rate %0.4f", write_rate);
+    if (read_rate < 0.98) begin
+      fail($sformatf("read acceptance %0.4f below 0.98 with pages drawn at random", read_rate));
+    end
+    if (write_rate < 0.98) begin
+      fail($sformatf("write acceptance %0.4f below 0.98 with pages drawn at random", write_rate));
+    end
+    check_quiet("spread_rates");
   endtask
 
   // a page on each slice with a few lines of every kind
