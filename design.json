@@ -69,6 +69,7 @@
       "+test=wbuf_miss",
       "+test=latency",
       "+test=spread_rates",
+      "+test=media_rates",
       "+test=resets",
       "+test=pll",
       "+test=hazards",

@@ -797,6 +797,7 @@ module zle_tb;
       "wbuf_miss": test_wbuf_miss();
       "latency": test_latency();
       "spread_rates": test_spread_rates();
+      "media_rates": test_media_rates();
       "resets": test_resets();
       "pll": test_pll();
       "hazards": test_hazards();
@@ -1027,6 +1028,175 @@ module zle_tb;
       fail($sformatf("write acceptance %0.4f below 0.98 with pages drawn at random", write_rate));
     end
     check_quiet("spread_rates");
+  endtask
+
+  // response channels at the pins: media0, media1 and the host
+  bit rate_watch = 1'b0;
+  longint unsigned watch_cycle = 0;
+  longint unsigned watch_first[3];
+  longint unsigned watch_last[3];
+  int watch_taken[3];
+  int watch_stalls[3];
+
+  function automatic void watch_clear();
+    for (int i = 0; i < 3; i++) begin
+      watch_first[i] = 0;
+      watch_last[i] = 0;
+      watch_taken[i] = 0;
+      watch_stalls[i] = 0;
+    end
+  endfunction
+
+  function automatic void watch_sample(int channel, logic valid, logic ready);
+    if (valid !== 1'b1) begin
+      return;
+    end
+    if (watch_first[channel] == 0) begin
+      watch_first[channel] = watch_cycle;
+    end
+    if (ready === 1'b1) begin
+      watch_taken[channel]++;
+      watch_last[channel] = watch_cycle;
+    end else begin
+      watch_stalls[channel]++;
+    end
+  endfunction
+
+  // cycles from the first response offered to the last taken
+  function automatic longint unsigned watch_span(int channel);
+    return watch_taken[channel] == 0 ? 0 : watch_last[channel] - watch_first[channel] + 1;
+  endfunction
+
+  always @(negedge core_clk_out) begin
+    watch_cycle++;
+    if (rate_watch) begin
+      watch_sample(0, media0_rsp_valid, media0_rsp_ready);
+      watch_sample(1, media1_rsp_valid, media1_rsp_ready);
+      watch_sample(2, host_rsp_valid, host_rsp_ready);
+    end
+  end
+
+  // 64 reads of real lines over 32 pages, the slices in turn, on port 0 or on
+  // alternate ports; media hold every response until the last read has
+  // arrived and then offer one a cycle on each port
+  task automatic held_responses(input string name, input bit both_ports);
+    longint unsigned media_cycles;
+    longint unsigned host_cycles;
+    int media_taken;
+    int ready_low;
+    media_interval = 1;
+    media_delay_min = 1;
+    media_delay_max = 1;
+    watch_clear();
+    rate_watch = 1'b1;
+    media_hold_reads = media_line_reads + 64;
+    media_hold = 1'b1;
+    for (int k = 0; k < 64; k++) begin
+      read(line_address(pages[k % 32], 8 + 2 * (k / 32) + (both_ports ? k % 2 : 0)));
+    end
+    for (int waited = 0; media_hold && waited < 2000; waited++) begin
+      @(posedge core_clk_out);
+    end
+    if (media_hold) begin
+      fail($sformatf("%s: %0d of 64 line reads reached media in 2000 cycles", name,
+                     64 - int'(media_hold_reads - media_line_reads)));
+    end
+    drain(name);
+    rate_watch = 1'b0;
+
+    media_taken = watch_taken[0] + watch_taken[1];
+    ready_low = watch_stalls[0] + watch_stalls[1];
+    if (both_ports) begin
+      longint unsigned first = watch_first[0] < watch_first[1] ? watch_first[0] : watch_first[1];
+      longint unsigned last = watch_last[0] > watch_last[1] ? watch_last[0] : watch_last[1];
+      media_cycles = last - first + 1;
+    end else begin
+      media_cycles = watch_span(0);
+    end
+    host_cycles = watch_span(2);
+    $display("FIGURE %s_media_rsp_cycles %0d", name, media_cycles);
+    $display("FIGURE %s_media_rsp_ready_low_cycles %0d", name, ready_low);
+    $display("FIGURE %s_host_rsp_cycles %0d", name, host_cycles);
+    $display("FIGURE %s_host_rsp_per_cycle %0.3f", name, 64.0 / real'(host_cycles));
+    if (media_taken != 64 || watch_taken[2] != 64) begin
+      fail($sformatf("%s: %0d media and %0d host responses seen, 64 expected", name, media_taken, watch_taken[2]));
+    end
+
+    // two ports offer two responses a cycle to an output that takes one
+    if (!both_ports && (ready_low > 0 || media_cycles > 66)) begin
+      fail($sformatf("%s: 64 media0 responses took %0d cycles from the first offered to the last taken (at most 66), media0_rsp_ready low in %0d",
+                     name, media_cycles, ready_low));
+    end
+    if (host_cycles > 66) begin
+      fail($sformatf("%s: 64 host responses took %0d cycles from the first to the last (at most 66)", name, host_cycles));
+    end
+  endtask
+
+  // reads of real lines every cycle, the slices in turn and the ports
+  // alternating, media answering 20 cycles after each request
+  task automatic sustained_reads();
+    int k = 0;
+    longint unsigned reads_before;
+    longint unsigned start;
+    real read_rate;
+    media_interval = 1;
+    media_delay_min = 20;
+    media_delay_max = 20;
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        while (read_queue.size() < 4) begin
+          int turn = k / slices;
+          read(line_address(pages[slices * (turn % 8) + k % slices], 2 * (turn / 8 % 32) + k % 2));
+          k++;
+        end
+      end
+    join_none
+    core_cycles(200);
+    reads_before = reads_accepted;
+    start = cycle;
+    core_cycles(3000);
+    read_rate = real'(reads_accepted - reads_before) / real'(cycle - start);
+    traffic_on = 1'b0;
+    $display("FIGURE sustained_read_accept_rate %0.4f", read_rate);
+    if (read_rate < 0.98) begin
+      fail($sformatf("sustained: read acceptance %0.4f below 0.98 with every read a media read", read_rate));
+    end
+    drain("sustained");
+  endtask
+
+  // media response rates on 64 cached pages of real lines, eight per slice;
+  // +rate_case picks one case
+  task automatic test_media_rates();
+    string only = "";
+    void'($value$plusargs("rate_case=%s", only));
+    if (only != "" && only != "one_port" && only != "two_ports" && only != "sustained") begin
+      fail($sformatf("unknown rate case '%s'", only));
+      return;
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        logic [27:0] number = page_at(slice, 16 * i + 5, i + 1);
+        pages.push_back(number);
+        preload_page(number, 0, 0, 8'h00);
+      end
+    end
+    core_reset();
+    start_up();
+    configure(0);
+    warm_pages();
+
+    if (only == "" || only == "one_port") begin
+      held_responses("one_port", 1'b0);
+    end
+    if (only == "" || only == "two_ports") begin
+      held_responses("two_ports", 1'b1);
+    end
+    if (only == "" || only == "sustained") begin
+      sustained_reads();
+    end
+    check_quiet("media_rates");
   endtask
 
   // a page on each slice with a few lines of every kind
