@@ -57,6 +57,8 @@
       "+test=workload",
       "+test=wbuf_miss",
       "+test=latency",
+      "+test=spread_rates",
+      "+test=media_rates",
       "+test=resets",
       "+test=pll",
       "+test=hazards",
