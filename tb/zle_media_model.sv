@@ -59,6 +59,7 @@ module zle_media_model #(
     line_t data;
     longint unsigned due;
     longint unsigned held_until;
+    credit_mode_e credit_mode;
   } entry_t;
 
   entry_t waiting[$];
@@ -67,6 +68,8 @@ module zle_media_model #(
   int inflight[addr_t];
   bit tags[logic [23:0]];
   longint unsigned next_service = 0;
+  int credits = SLOTS;
+  longint unsigned credit_times[$];
   bit corrupted = 1'b0;
 
   function automatic void arrive();
@@ -80,6 +83,7 @@ module zle_media_model #(
     entry.data = req_data_s;
     entry.due = 0;
     entry.held_until = 0;
+    entry.credit_mode = media_credit_mode;
     media_requests[PORT]++;
     media_arrivals[req_addr_s].push_back(cycle);
     if (hold_armed && req_write_s && req_addr_s == hold_address) begin
@@ -90,8 +94,14 @@ module zle_media_model #(
       fail($sformatf("media%0d request with unknown fields", PORT));
       return;
     end
-    if (waiting.size() >= SLOTS) begin
+    if (credits == 0) begin
       fail($sformatf("media%0d request sent without a credit", PORT));
+    end else begin
+      credits--;
+    end
+    if (entry.credit_mode == CREDIT_AFTER_ARRIVAL) begin
+      schedule_credit(cycle + media_credit_delay_min
+                      + random_below(media_credit_delay_max - media_credit_delay_min + 1, STREAM));
     end
     if (req_addr_s[0] != 1'(PORT)) begin
       fail($sformatf("media line %h sent to port %0d", req_addr_s, PORT));
@@ -105,6 +115,9 @@ module zle_media_model #(
     if (in_vector_table(req_addr_s, page)) begin
       if (req_write_s) begin
         media_vector_writes++;
+        if (media_vector_writes - media_vector_write_acks > media_vector_writes_peak) begin
+          media_vector_writes_peak = media_vector_writes - media_vector_write_acks;
+        end
         media_vector_write(page, req_data_s);
       end else begin
         media_vector_reads++;
@@ -139,6 +152,14 @@ module zle_media_model #(
     waiting.push_back(entry);
   endfunction
 
+  function automatic void schedule_credit(longint unsigned due);
+    int position = credit_times.size();
+    while (position > 0 && credit_times[position - 1] > due) begin
+      position--;
+    end
+    credit_times.insert(position, due);
+  endfunction
+
   function automatic int pick_waiting();
     int first = -1;
     foreach (waiting[i]) begin
@@ -158,6 +179,7 @@ module zle_media_model #(
   function automatic void serve();
     int index = pick_waiting();
     entry_t entry;
+    logic [27:0] page;
     logic [23:0] chunk;
     logic [5:0] line;
     if (index < 0) begin
@@ -165,6 +187,9 @@ module zle_media_model #(
     end
     entry = waiting[index];
     waiting.delete(index);
+    if (entry.credit_mode == CREDIT_AT_SERVICE) begin
+      schedule_credit(cycle);
+    end
     if (entry.write) begin
       media_memory[entry.addr] = entry.data;
     end else begin
@@ -184,6 +209,12 @@ module zle_media_model #(
     if (entry.write && media_reads_first) begin
       entry.due += media_delay_max;
     end
+    if (entry.write && media_vector_write_delay > 0 && in_vector_table(entry.addr, page)) begin
+      entry.due = cycle + media_vector_write_delay;
+    end
+    if (entry.write && media_line_write_delay > 0 && in_chunk_area(entry.addr, chunk, line)) begin
+      entry.due = cycle + media_line_write_delay;
+    end
     served.push_back(entry);
   endfunction
 
@@ -198,12 +229,16 @@ module zle_media_model #(
   endfunction
 
   function automatic void retire(entry_t entry);
+    logic [27:0] page;
     logic [23:0] chunk;
     logic [5:0] line;
     tags.delete(entry.tag);
     inflight[entry.addr]--;
     if (entry.write) begin
       media_write_acks[entry.addr].push_back(cycle);
+    end
+    if (entry.write && in_vector_table(entry.addr, page)) begin
+      media_vector_write_acks++;
     end
     if (in_chunk_area(entry.addr, chunk, line)) begin
       media_lines_in_flight--;
@@ -227,6 +262,8 @@ module zle_media_model #(
       tags.delete();
       media_lines_in_flight = 0;
       next_service = 0;
+      credits = SLOTS;
+      credit_times.delete();
       req_credit <= #(OUTPUT_DELAY_NS) 1'b0;
       rsp_valid <= #(OUTPUT_DELAY_NS) 1'b0;
       rsp_tag <= #(OUTPUT_DELAY_NS) '0;
@@ -237,6 +274,9 @@ module zle_media_model #(
       // response transfer
       if (rsp_valid && rsp_ready_s === 1'b1) begin
         retire(presented);
+        if (presented.credit_mode == CREDIT_AT_ANSWER) begin
+          schedule_credit(cycle);
+        end
       end
 
       // request
@@ -247,11 +287,18 @@ module zle_media_model #(
       end
 
       // service at the port's bandwidth
-      req_credit <= #(OUTPUT_DELAY_NS) 1'b0;
       if (cycle >= next_service && pick_waiting() >= 0) begin
         serve();
-        req_credit <= #(OUTPUT_DELAY_NS) 1'b1;
         next_service = cycle + media_interval;
+      end
+
+      // one credit pulse a cycle
+      if (credit_times.size() > 0 && credit_times[0] <= cycle) begin
+        void'(credit_times.pop_front());
+        credits++;
+        req_credit <= #(OUTPUT_DELAY_NS) 1'b1;
+      end else begin
+        req_credit <= #(OUTPUT_DELAY_NS) 1'b0;
       end
 
       // next response

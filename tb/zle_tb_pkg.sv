@@ -32,6 +32,21 @@ package zle_tb_pkg;
   int unsigned rsp_ready_percent = 100;
   int unsigned cmp_ready_percent = 100;
   int unsigned media_rsp_ready_percent = 100;
+
+  // fixed response delays of table line and chunk line writes, 0 for the random delay
+  int unsigned media_vector_write_delay = 0;
+  int unsigned media_line_write_delay = 0;
+
+  // when the media return a request credit
+  typedef enum int {
+    CREDIT_AT_SERVICE,
+    CREDIT_AT_ANSWER,
+    CREDIT_AFTER_ARRIVAL
+  } credit_mode_e;
+
+  credit_mode_e media_credit_mode = CREDIT_AT_SERVICE;
+  int unsigned media_credit_delay_min = 1;
+  int unsigned media_credit_delay_max = 4;
   int fault = 0;
 
   // host request queues, offered in order
@@ -51,6 +66,8 @@ package zle_tb_pkg;
   longint unsigned media_vector_writes = 0;
   longint unsigned media_line_reads = 0;
   longint unsigned media_line_writes = 0;
+  longint unsigned media_vector_write_acks = 0;
+  longint unsigned media_vector_writes_peak = 0;
 
   // chunk line accesses from arrival to the response's transfer, over both ports
   int unsigned media_lines_in_flight = 0;
