@@ -62,6 +62,7 @@
       "+test=hazards",
       "+test=alloc_fill",
       "+test=random +seed=1",
+      "+test=flush",
       "+test=models",
       "+test=first_access",
       "+test=line_sweep"

@@ -801,6 +801,7 @@ module zle_tb;
       "hazards": test_hazards();
       "alloc_fill": test_alloc_fill();
       "random": test_random();
+      "flush": test_flush();
       "models": test_models();
       "first_access": test_first_access();
       "line_sweep": test_line_sweep();
@@ -2276,6 +2277,330 @@ module zle_tb;
       media_delay_max = delay_max;
     end
     check_all("random");
+  endtask
+
+  // CMD.CLEAR and FLUSH against late media answers, with +case=NAME for one case alone
+  string flush_case = "";
+  logic [27:0] late_line_pages[$];
+  line_t late_line_vectors[$];
+  line_t late_line_data[$];
+  logic [27:0] late_vector_pages[$];
+  logic [27:0] busy_pages[$];
+
+  // one dictionary entry for every pattern line, to keep the set-up short
+  logic [7:0] flush_index = 8'h5C;
+
+  function automatic bit flush_case_on(string name);
+    return flush_case == "" || flush_case == name;
+  endfunction
+
+  // table line writes that the media have not acknowledged
+  function automatic longint unsigned vector_writes_open();
+    return media_vector_writes - media_vector_write_acks;
+  endfunction
+
+  task automatic test_flush();
+    void'($value$plusargs("case=%s", flush_case));
+    if (!flush_case_on("clear") && !flush_case_on("late_line") && !flush_case_on("late_vector")
+        && !flush_case_on("busy_media")) begin
+      fail($sformatf("unknown case '%s'", flush_case));
+      return;
+    end
+
+    // pages in sets of their own, half of the first group without a chunk
+    void'(dictionary_value(flush_index));
+    for (int k = 0; k < 32; k++) begin
+      logic [27:0] number = page_at(k % 8, 8 * k + k % 8, 20);
+      late_line_pages.push_back(number);
+      preload_page(number, 32, k % 2 == 0 ? 64 : 48, flush_index);
+      late_line_vectors.push_back(media_memory[vector_address(number)]);
+    end
+    for (int k = 0; k < 24; k++) begin
+      int slice = k % 8;
+      int set = k < 8 ? 247 - slice : k < 16 ? 231 - slice : 100 + slice;
+      logic [27:0] number = page_at(slice, set, 21);
+      late_vector_pages.push_back(number);
+      preload_page(number, 64, 64, 8'h00);
+    end
+    for (int k = 0; k < 48; k++) begin
+      int slice = k % 8;
+      int row = k / 8;
+      int set = row < 3 ? 255 - row : 40 + 70 * (row - 3) + slice;
+      logic [27:0] number = page_at(slice, set, 22);
+      busy_pages.push_back(number);
+      preload_page(number, 20, 40, flush_index);
+    end
+    core_reset();
+    start_up();
+    if (flush_case_on("clear")) begin
+      clear_late_acks();
+    end
+    configure(40);
+    if (flush_case_on("late_line")) begin
+      flush_late_line();
+    end
+    if (flush_case_on("late_vector")) begin
+      flush_late_vector();
+    end
+    if (flush_case_on("busy_media")) begin
+      flush_busy_media();
+    end
+    check_quiet("flush");
+  endtask
+
+  // Credits come back 1 to 4 cycles after each request and table line writes are
+  // acknowledged late, so that far more writes can be outstanding than the port has
+  // credits, past 64, 128 and 512 in the three rounds.
+  task automatic clear_late_acks();
+    int sizes[3] = '{64, 100, 600};
+    int delays[3] = '{300, 300, 700};
+    int last = sizes[2];
+    media_interval = 1;
+    media_credit_mode = CREDIT_AFTER_ARRIVAL;
+    set_bases();
+    foreach (sizes[round]) begin
+      longint unsigned sent_before = media_vector_writes;
+      longint unsigned open;
+      int left = 0;
+      media_vector_write_delay = delays[round];
+      media_vector_writes_peak = 0;
+      for (int number = 0; number < sizes[round]; number++) begin
+        media_memory[vector_address(28'(number))] = {350'd0, 1'b1, 8'(number), 1'b1, 24'hC00000 + 24'(number),
+                                                      64'hFFFF_0000_0000_FFFF, 64'hFFFF_FFFF_0000_FFFF};
+      end
+      reg_write(REG_VT_PAGES, 32'(sizes[round]));
+      reg_write(REG_CMD, 32'd2);
+      wait_state_clear(2, "clear");
+      open = vector_writes_open();
+      if (open > 0) begin
+        fail($sformatf("clear of %0d pages: STATE[2] read clear with %0d of %0d table line writes unacknowledged",
+                       sizes[round], open, media_vector_writes - sent_before));
+      end
+      if (media_vector_writes - sent_before != longint'(sizes[round])) begin
+        fail($sformatf("clear of %0d pages: %0d table line writes", sizes[round], media_vector_writes - sent_before));
+      end
+      for (int number = 0; number < sizes[round]; number++) begin
+        if (media_memory[vector_address(28'(number))] != '0) begin
+          left++;
+        end
+      end
+      if (left > 0) begin
+        fail($sformatf("clear of %0d pages: %0d table lines not zero", sizes[round], left));
+      end
+      $display("clear of %0d pages: %0d table line writes outstanding at most", sizes[round], media_vector_writes_peak);
+    end
+
+    // the first reads, of the pages cleared last, at once after the enable
+    host_enable();
+    for (int number = last - 16; number < last; number++) begin
+      read(line_address(28'(number), number % 64));
+    end
+    drain("clear: first reads");
+    media_interval = 2;
+    media_credit_mode = CREDIT_AT_SERVICE;
+    media_vector_write_delay = 0;
+  endtask
+
+  // Every write to line 3 has completed, and its chunk line write waits 1,500 cycles for
+  // its acknowledge while everything else is answered in 10, when FLUSH is written.
+  task automatic flush_late_line();
+    foreach (late_line_pages[k]) begin
+      read(line_address(late_line_pages[k], 0));
+    end
+    drain("late line: warm-up");
+    media_delay_min = 10;
+    media_delay_max = 10;
+    media_line_write_delay = 1500;
+    foreach (late_line_pages[k]) begin
+      addr_t target = line_address(late_line_pages[k], 3);
+      serial++;
+      late_line_data.push_back(real_data(target, serial));
+      write(target, late_line_data[k]);
+    end
+    drain("late line: completions");
+    flush();
+    check_late_lines();
+    while (media_lines_in_flight > 0) begin
+      @(posedge core_clk_out);
+    end
+    media_line_write_delay = 0;
+    media_delay_min = 8;
+    media_delay_max = 24;
+  endtask
+
+  // each table line as preloaded, with line 3 real in the page's chunk
+  function automatic void check_late_lines();
+    int missing = 0;
+    string example = "";
+    foreach (late_line_pages[k]) begin
+      logic [27:0] number = late_line_pages[k];
+      addr_t key = vector_address(number);
+      line_t vector = '0;
+      line_t expected = late_line_vectors[k];
+      line_t data = '0;
+      logic [23:0] chunk = page(number).chunk;
+      if (media_memory.exists(key)) begin
+        vector = media_memory[key];
+      end
+      if (media_memory.exists(chunk_line_address(chunk, 6'd3))) begin
+        data = media_memory[chunk_line_address(chunk, 6'd3)];
+      end
+      expected[3] = 1'b1;
+      expected[67] = 1'b0;
+      expected[152] = 1'b1;
+      expected[151:128] = chunk;
+      if (!page_has_chunk(number) || vector != expected || data != late_line_data[k]) begin
+        if (missing == 0) begin
+          example = $sformatf("page %h: line 3 nonzero %b pattern %b, chunk %b/%h, expected 1 0 1/%h",
+                              number, vector[3], vector[67], vector[152], vector[151:128], chunk);
+          if (data != late_line_data[k]) begin
+            example = {example, ", data not in the chunk"};
+          end
+        end
+        missing++;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("flush with line writes acknowledged late: STATE[1] read clear with %0d of %0d table lines lacking their completed write (%s)",
+                     missing, late_line_pages.size(), example));
+    end
+  endfunction
+
+  // the flush's writebacks acknowledged when STATE[1] reads clear
+  function automatic void check_flush_acks(string what, longint unsigned sent_before);
+    longint unsigned open = vector_writes_open();
+    if (open > 0) begin
+      fail($sformatf("%s: STATE[1] read clear with %0d of the flush's %0d writebacks unacknowledged",
+                     what, open, media_vector_writes - sent_before));
+    end
+  endfunction
+
+  // pages made dirty by pattern writes and left quiet, table line writes acknowledged 600 cycles late
+  task automatic flush_late_vector();
+    longint unsigned sent_before;
+    longint unsigned sent_at_clear;
+    longint unsigned start;
+    foreach (late_vector_pages[k]) begin
+      read(line_address(late_vector_pages[k], 0));
+    end
+    drain("late vector: warm-up");
+    foreach (late_vector_pages[k]) begin
+      write_pattern(line_address(late_vector_pages[k], 5), flush_index);
+    end
+    drain("late vector: pattern writes");
+    core_cycles(int'(SETTLE_CYCLES) + 10);
+    media_vector_write_delay = 600;
+    sent_before = media_vector_writes;
+    start = cycle;
+    flush();
+    check_flush_acks("flush with table line writes acknowledged late", sent_before);
+    foreach (late_vector_pages[k]) begin
+      addr_t key = vector_address(late_vector_pages[k]);
+      if (!media_arrivals.exists(key) || media_arrivals[key][$] < start) begin
+        fail($sformatf("late vector: page %h not written back by the flush", late_vector_pages[k]));
+      end
+    end
+    sent_at_clear = media_vector_writes;
+    core_cycles(200);
+    if (media_vector_writes != sent_at_clear) begin
+      fail("flush with table line writes acknowledged late: writeback sent after STATE[1] read clear");
+    end
+    media_vector_write_delay = 0;
+  endtask
+
+  // Reads and writes offered at 0.8 a cycle each to pages one a set, so that no miss or
+  // eviction occurs and every writeback is the flush's, with each media credit returned
+  // only after its answer 40 cycles late, so that the media ports hold back every request.
+  // Zero and pattern writes to lines 0 to 39 make the pages dirty, and they have all
+  // completed when the flush starts. The writes that go on meanwhile are real writes to
+  // the real lines 40 to 63, which leave the vectors as the flush finds them, so that a
+  // writeback sent late still carries the page as it is. Each slice has pages in its last
+  // three sets, so that their writebacks are the flush's last steps.
+  typedef enum int {
+    BUSY_IDLE,
+    BUSY_READS,
+    BUSY_DIRTYING,
+    BUSY_REAL_WRITES
+  } busy_traffic_e;
+
+  busy_traffic_e busy_traffic = BUSY_IDLE;
+
+  task automatic flush_busy_media();
+    longint unsigned sent_before;
+    longint unsigned sent_at_clear;
+    longint unsigned clear_cycle;
+    foreach (busy_pages[k]) begin
+      read(line_address(busy_pages[k], 0));
+    end
+    drain("busy media: warm-up");
+    media_delay_min = 40;
+    media_delay_max = 40;
+    media_credit_mode = CREDIT_AT_ANSWER;
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        if (busy_traffic != BUSY_IDLE && read_queue.size() < 2 && chance(80, STREAM_READS)) begin
+          logic [27:0] number = busy_pages[random_below(busy_pages.size(), STREAM_READS)];
+          if (chance(15, STREAM_READS)) begin
+            read(line_address(number, 40 + random_below(24, STREAM_READS)));
+          end else begin
+            read(line_address(number, random_below(64, STREAM_READS)));
+          end
+        end
+        if ((busy_traffic == BUSY_DIRTYING || busy_traffic == BUSY_REAL_WRITES)
+            && write_queue.size() < 2 && chance(80, STREAM_WRITES)) begin
+          logic [27:0] number = busy_pages[random_below(busy_pages.size(), STREAM_WRITES)];
+          if (busy_traffic == BUSY_REAL_WRITES) begin
+            write_real(line_address(number, 40 + random_below(24, STREAM_WRITES)), STREAM_WRITES);
+          end else if (chance(50, STREAM_WRITES)) begin
+            write_zero(line_address(number, random_below(40, STREAM_WRITES)));
+          end else begin
+            write_pattern(line_address(number, random_below(40, STREAM_WRITES)), flush_index);
+          end
+        end
+      end
+    join_none
+    busy_traffic = BUSY_DIRTYING;
+    core_cycles(300);
+    busy_traffic = BUSY_READS;
+    while (write_queue.size() > 0 || host_wr_valid || writes_outstanding > 0) begin
+      @(posedge core_clk_out);
+    end
+    busy_traffic = BUSY_REAL_WRITES;
+    core_cycles(100);
+    sent_before = media_vector_writes;
+    flush();
+    check_flush_acks("flush under media back-pressure", sent_before);
+
+    // the traffic goes on for a while and then stops, which lets a writeback that waits for credits go
+    sent_at_clear = media_vector_writes;
+    clear_cycle = cycle;
+    core_cycles(200);
+    busy_traffic = BUSY_IDLE;
+    drain("busy media");
+    core_cycles(100);
+    if (media_vector_writes != sent_at_clear) begin
+      longint unsigned first = cycle;
+      foreach (busy_pages[k]) begin
+        addr_t key = vector_address(busy_pages[k]);
+        longint unsigned times[$];
+        if (media_arrivals.exists(key)) begin
+          times = media_arrivals[key];
+        end
+        foreach (times[i]) begin
+          if (times[i] >= clear_cycle && times[i] < first) begin
+            first = times[i];
+          end
+        end
+      end
+      fail($sformatf("flush under media back-pressure: %0d of the flush's %0d writebacks sent after STATE[1] read clear, the first %0d cycles after",
+                     media_vector_writes - sent_at_clear, media_vector_writes - sent_before, first - clear_cycle));
+    end
+    traffic_on = 1'b0;
+    media_credit_mode = CREDIT_AT_SERVICE;
+    media_delay_min = 8;
+    media_delay_max = 24;
   endtask
 
   // pages on one slice and set: the first is page A or B, the rest crowd its ways
