@@ -70,6 +70,16 @@ module zle_media_model #(
   longint unsigned next_service = 0;
   int credits = SLOTS;
   longint unsigned credit_times[$];
+
+  // +fault=media_credit counts one credit fewer than the unit holds, for the bench's own test
+  int credit_fault = 0;
+
+  initial begin
+    string fault_name;
+    if ($value$plusargs("fault=%s", fault_name) && fault_name == "media_credit") begin
+      credit_fault = 1;
+    end
+  end
   bit corrupted = 1'b0;
 
   function automatic void arrive();
@@ -266,7 +276,7 @@ module zle_media_model #(
       tags.delete();
       media_lines_in_flight = 0;
       next_service = 0;
-      credits = SLOTS;
+      credits = SLOTS - credit_fault;
       credit_times.delete();
       req_credit <= #(OUTPUT_DELAY_NS) 1'b0;
       rsp_valid <= #(OUTPUT_DELAY_NS) 1'b0;

@@ -2568,7 +2568,7 @@ module zle_tb;
 
   // Credits come back 1 to 4 cycles after each request and table line writes are
   // acknowledged late, so that far more writes can be outstanding than the port has
-  // credits, past 64, 128 and 512 in the three rounds.
+  // credits, up to all 64, 100 or 600 writes of a round.
   task automatic clear_late_acks();
     int sizes[3] = '{64, 100, 600};
     int delays[3] = '{300, 300, 700};

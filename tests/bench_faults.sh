@@ -16,6 +16,7 @@ cases=(
   "+test=hazards +fault=media_corrupt|read of line"
   "+test=hazards +fault=inverted_rule|never reached media"
   "+test=latency +period_ns=5|names neither"
+  "+test=flush +case=busy_media +fault=media_credit|without a credit"
 )
 
 passed=0
