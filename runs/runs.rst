@@ -484,3 +484,39 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not run
      - 
      - `top-24 <top-24-tree-insertion.rst>`_
+   * - slice-12
+     - routed, after the ECO, with the repairs of top-25
+     - 9.3
+     - 0
+     - 27.1
+     - not given
+     - 0
+     - 17,568 (design area with the SRAMs)
+     - `top-25 <top-25-repairs.rst>`_
+   * - slice-12
+     - sign-off subset
+     - 14.2
+     - 
+     - 10.9
+     - 
+     - 
+     - 
+     - `top-25 <top-25-repairs.rst>`_
+   * - top-25
+     - routed, after the ECO
+     - -141.3
+     - -534.9
+     - 4.4
+     - not given
+     - 0
+     - 234,521 (design area with the macros)
+     - `top-25 <top-25-repairs.rst>`_
+   * - top-25
+     - sign-off timing subset
+     - -112.1
+     - -399.7
+     - -16.3
+     - 
+     - not run
+     - 
+     - `top-25 <top-25-repairs.rst>`_
