@@ -271,7 +271,7 @@ Decisions
 These points are not settled by the Interface document and were decided for the model.
 
 - A writeback of a page, from an eviction or from ``FLUSH``, waits until the page's earlier writeback is acknowledged. A dirty victim in that state is held like a pinned way, and the flush waits at that set. Without this the media controller can apply two writebacks of one page out of order and keep the older vector (counterexample below).
-- ``FLUSH`` may write back a vector that has live entries. Their acknowledges dirty it again.
+- ``FLUSH`` may write back a vector that has live entries. Their acknowledges dirty it again. The RTL is stricter, since its flush first waits for the acknowledges of the writes that it owes, as the Interface document states under ``FLUSH``, and the model does not represent that wait.
 - A repeat write counts its own line among the page's pattern lines, so a repeat of 2 over the page's only pattern line of index 1 is stored as real.
 - A zero or pattern write over a real line makes no media access, and the old data in the chunk line is never read again.
 - An update that leaves the vector as it was need not set the dirty bit. The RTL may set it, which costs only a writeback.
