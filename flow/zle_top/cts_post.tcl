@@ -39,10 +39,10 @@ if {$trunk_gap > 60} {
 
 # repair against the built tree
 # Port budgets count from the clock's mean arrival at the registers, which the
-# constraints read only once the tree is built.
+# constraints read only once the tree is built and its wires are estimated.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+read_sdc $::env(TOP_SDC)
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {

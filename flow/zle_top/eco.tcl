@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DATABASE)
 set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
@@ -10,13 +9,19 @@ set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/eco_routed.spef
 
 # extracted wires at both corners
-# Each corner reads the extracted file on its own, as in the slice.
+# Each corner reads the extracted file on its own, as in the slice. The
+# constraints are read once the wires are, as the sign-off reads them, since
+# the input and output delays take their reference register from the clock
+# arrivals at that moment. Read before the wires, they took one 15 ps later
+# at the fast corner than the sign-off's, and the hold misses of
+# host_rsp_ready went unseen (run top-26).
 proc read_extracted {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  read_sdc $::env(LEVEL_SDC)
 }
 
 # pins of every net, to find the nets that a repair touches
