@@ -25,8 +25,10 @@ Changes
      - reason
    * - the ECO reads the constraints after each extraction, and the tree step after its wire estimate
      - the reference register is then picked on the extracted arrivals, as in the sign-off; the tree step gave the same repair as before on this placement
-   * - no hold repair on the global routes (a hook before global routing, ``PRE_GLOBAL_ROUTE_TCL``, sets ``HOLD_SLACK_MARGIN`` a period below zero)
+   * - no hold repair on the global routes (a hook before global routing, ``PRE_GLOBAL_ROUTE_TCL``, sets ``HOLD_SLACK_MARGIN`` a period below zero), trial only
      - the global routes' estimates padded inputs that the extracted wires did not need padded
+
+The flow keeps the first change. The second is held out of it: it took the sign-off's setup TNS from 399.7 to 103.4 ns, but raised the hold misses at FF from 970 endpoints to 3,072, among them 1,919 media inputs that the flow's extraction does not show, and a hold miss is not mended by a slower clock.
 
 Layout
 ------
@@ -130,7 +132,7 @@ Not run or not passed
 
 - The host ports miss setup and hold at every corner. The tree's insertion would have to come down to about 640 ps at the slow corner for hold padding to fit the budget, and no setting of the tree builder reached that.
 - The flow's extraction still differs from the sign-off's by about 38 ps on the tree at the fast corner, so the ECO cannot see the media inputs' hold misses.
-- Hold at FF is worse than in top-25 (-38.9 against -29.4 ps, 3,072 endpoints against 970), since the global routes no longer pad the media and host inputs.
-- The output setup row of ``signoff/pending`` has nothing left under it, which fails the slack check until the row is removed.
+- With the second change, hold at FF is worse than in top-25 (-38.9 against -29.4 ps, 3,072 endpoints against 970), since the global routes no longer pad the media and host inputs. The first change alone has no sign-off run in this record.
+- With the second change the output setup row of ``signoff/pending`` has nothing left under it.
 - The top's layer adjustments for global routing (M2 to M4 at 0.25, M5 to M7 at 0.15) have not been named by its configuration since the detailed route was bounded at twelve iterations, so the top's global route keeps the flow's default layer adjustments.
 - Only slack and electrical were run. The clock check, which bounds the port registers' spread, and the other sign-off checks were not run on these layouts.
