@@ -67,9 +67,8 @@
     "plusargs": [
       "+test=workload",
       "+test=wbuf_miss",
-      "+test=latency",
-      "+test=spread_rates",
-      "+test=media_rates",
+      "+test=latency,first_access",
+      "+test=spread_rates,media_rates",
       "+test=resets",
       "+test=pll",
       "+test=hazards",
@@ -77,7 +76,6 @@
       "+test=random +seed=1",
       "+test=flush",
       "+test=models",
-      "+test=first_access",
       "+test=line_sweep"
     ]
   },

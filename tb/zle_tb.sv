@@ -757,20 +757,23 @@ module zle_tb;
     $finish;
   endtask
 
-  // watchdog
+  // watchdog, restarted by every test of a run
+  string test = "";
+  longint unsigned seed = 1;
+  realtime test_start_ns = 0;
+
   initial begin
     real limit_us;
     limit_us = 30.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
-    #(limit_us * 1000.0);
-    fail($sformatf("watchdog: run still going after %0.1f us", limit_us));
+    while ($realtime - test_start_ns < limit_us * 1000.0) begin
+      #(limit_us * 1000.0 - ($realtime - test_start_ns));
+    end
+    fail($sformatf("watchdog: test %s still going after %0.1f us", test, limit_us));
     finish_run();
   end
 
   // tests
-
-  string test = "";
-  longint unsigned seed = 1;
 
   initial begin
     string fault_name;
@@ -792,7 +795,30 @@ module zle_tb;
     #1;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    case (test)
+
+    // +test=A,B runs A, then B after a full reset of the unit and the testbench
+    begin
+      string names[$];
+      int from = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          names.push_back(test.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          restart_bench();
+        end
+        test = names[i];
+        run_test(test);
+      end
+    end
+    finish_run();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "wbuf_miss": test_wbuf_miss();
       "latency": test_latency();
@@ -807,10 +833,9 @@ module zle_tb;
       "models": test_models();
       "first_access": test_first_access();
       "line_sweep": test_line_sweep();
-      default: fail($sformatf("unknown test '%s'", test));
+      default: fail($sformatf("unknown test '%s'", name));
     endcase
-    finish_run();
-  end
+  endtask
 
   // sustained workload: one read and one write offered every cycle over
   // 128 cached pages; a quarter of reads and of writes touch real lines
@@ -3137,6 +3162,87 @@ module zle_tb;
     drain("writeback_waits_for_writeback");
     hold_armed = 1'b0;
     check_quiet("models");
+  endtask
+
+  // both resets, then every setting, count, queue and media line of the testbench
+  // as at time zero, and the random streams reseeded
+  task automatic restart_bench();
+    @(negedge hclk);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait (core_rst_n_out === 1'b0);
+    #(2 * ref_period_ns);
+    traffic_on = 1'b0;
+    rate_watch = 1'b0;
+
+    host_enabled = 1'b0;
+    media_reads_first = 1'b0;
+    media_interval = 2;
+    media_delay_min = 8;
+    media_delay_max = 24;
+    rsp_ready_percent = 100;
+    cmp_ready_percent = 100;
+    media_rsp_ready_percent = 100;
+    media_vector_write_delay = 0;
+    media_line_write_delay = 0;
+    media_credit_mode = CREDIT_AT_SERVICE;
+    media_credit_delay_min = 1;
+    media_credit_delay_max = 4;
+    hold_armed = 1'b0;
+    hold_cycles = 200;
+    media_hold = 1'b0;
+    media_hold_reads = 0;
+    media_release_cycle = 0;
+
+    read_queue.delete();
+    write_queue.delete();
+    reads_accepted = 0;
+    writes_accepted = 0;
+    reads_answered = 0;
+    writes_completed = 0;
+    reads_outstanding = 0;
+    writes_outstanding = 0;
+    worst_read_latency = 0;
+    media_requests = '{0, 0};
+    media_vector_reads = 0;
+    media_vector_writes = 0;
+    media_line_reads = 0;
+    media_line_writes = 0;
+    media_vector_write_acks = 0;
+    media_vector_writes_peak = 0;
+    media_lines_in_flight = 0;
+    media_lines_peak = 0;
+    media_arrivals.delete();
+    media_write_acks.delete();
+    media_memory.delete();
+    reset_all();
+    checked_writebacks = 0;
+
+    for (int i = 0; i < dictionary_size; i++) begin
+      dictionary_values[i] = '0;
+      dictionary_used[i] = 1'b0;
+    end
+    dict_index_shadow = 0;
+    next_chunk = 24'h5A5A00;
+    next_preload_chunk = 24'h800000;
+    serial = 0;
+    pages.delete();
+    cold_pages.delete();
+    chunked_pages.delete();
+    chunkless_pages.delete();
+    emptied_pages.delete();
+    squash_pages.delete();
+    squash_gap_pages.delete();
+    fill_pages.delete();
+    sweep_pages.delete();
+    late_line_pages.delete();
+    late_line_vectors.delete();
+    late_line_data.delete();
+    late_vector_pages.delete();
+    busy_pages.delete();
+    watch_clear();
+    seed_random(seed);
+    test_start_ns = $realtime;
   endtask
 
 endmodule
