@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=wbuf_miss",
       "+test=latency,first_access",
-      "+test=spread_rates,media_rates",
+      "+test=spread_rates,media_rates,line_turns",
       "+test=resets",
       "+test=pll",
       "+test=hazards",

@@ -833,6 +833,7 @@ module zle_tb;
       "models": test_models();
       "first_access": test_first_access();
       "line_sweep": test_line_sweep();
+      "line_turns": test_line_turns();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
@@ -1223,6 +1224,162 @@ module zle_tb;
       sustained_reads();
     end
     check_quiet("media_rates");
+  endtask
+
+  // requests to one line at the host ports, from acceptance to answer
+  bit turn_watch = 1'b0;
+  addr_t turn_line = '0;
+  longint unsigned turn_reads_open[logic [11:0]];
+  longint unsigned turn_writes_open[logic [11:0]];
+  longint unsigned turn_worst_read = 0;
+  longint unsigned turn_worst_write = 0;
+  int turn_reads = 0;
+  int turn_writes = 0;
+
+  always @(negedge core_clk_out) begin
+    if (turn_watch && core_rst_n_out === 1'b1) begin
+      if (host_rd_valid === 1'b1 && host_rd_ready === 1'b1 && host_rd_addr == turn_line) begin
+        turn_reads_open[host_rd_tag] = cycle;
+      end
+      if (host_wr_valid === 1'b1 && host_wr_ready === 1'b1 && host_wr_addr == turn_line) begin
+        turn_writes_open[host_wr_tag] = cycle;
+      end
+      if (host_rsp_valid === 1'b1 && host_rsp_ready === 1'b1 && turn_reads_open.exists(host_rsp_tag)) begin
+        if (cycle - turn_reads_open[host_rsp_tag] > turn_worst_read) begin
+          turn_worst_read = cycle - turn_reads_open[host_rsp_tag];
+        end
+        turn_reads_open.delete(host_rsp_tag);
+        turn_reads++;
+      end
+      if (host_cmp_valid === 1'b1 && host_cmp_ready === 1'b1 && turn_writes_open.exists(host_cmp_tag)) begin
+        if (cycle - turn_writes_open[host_cmp_tag] > turn_worst_write) begin
+          turn_worst_write = cycle - turn_writes_open[host_cmp_tag];
+        end
+        turn_writes_open.delete(host_cmp_tag);
+        turn_writes++;
+      end
+    end
+  end
+
+  // the longest wait of a request to the line still outstanding
+  function automatic longint unsigned turn_open_wait(ref longint unsigned open[logic [11:0]]);
+    longint unsigned worst = 0;
+    foreach (open[tag]) begin
+      if (cycle - open[tag] > worst) begin
+        worst = cycle - open[tag];
+      end
+    end
+    return worst;
+  endfunction
+
+  // Reads of one real line of slice 0 offered at 0.1 a cycle, several times what the line
+  // can serve, with writes to it at 0.08 a cycle, among traffic to 15 other pages and media
+  // answering 25 cycles after each request. Writes of the line hold slice 0's write credits
+  // until they take their turns, and the host write lane is in order, so a gap in write
+  // acceptance shows a write of the line left waiting while reads take the line.
+  localparam int LINE_TURN_LIMIT = 400;
+
+  task automatic test_line_turns();
+    logic [27:0] hot_page = page_at(0, 90, 4);
+    logic [27:0] others[$];
+    logic [7:0] hot_index = page_index(hot_page);
+    int stream_cycles = 1500;
+    longint unsigned writes_before;
+    longint unsigned window_start;
+    longint unsigned longest_gap = 0;
+    media_interval = 1;
+    media_delay_min = 25;
+    media_delay_max = 25;
+    media_credit_mode = CREDIT_AFTER_ARRIVAL;
+    media_credit_delay_min = 1;
+    media_credit_delay_max = 1;
+    preload_page(hot_page, 0, 0, 8'h00);
+    void'(dictionary_value(hot_index));
+    for (int i = 0; i < 15; i++) begin
+      logic [27:0] number = page_at((i + 1) % slices, 91 + i, 4);
+      others.push_back(number);
+      preload_page(number, 24, 40, page_index(number));
+    end
+    core_reset();
+    start_up();
+    configure(8);
+    read(line_address(hot_page, 0));
+    foreach (others[i]) begin
+      read(line_address(others[i], 0));
+    end
+    drain("line turns: warm-up");
+
+    turn_line = line_address(hot_page, 28);
+    turn_reads_open.delete();
+    turn_writes_open.delete();
+    turn_worst_read = 0;
+    turn_worst_write = 0;
+    turn_reads = 0;
+    turn_writes = 0;
+    turn_watch = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        if (read_queue.size() < 2) begin
+          int roll = random_below(100, STREAM_READS);
+          if (roll < 10) begin
+            read(turn_line);
+          end else if (roll < 55) begin
+            read(line_address(others[random_below(15, STREAM_READS)], random_below(64, STREAM_READS)));
+          end
+        end
+        if (write_queue.size() < 2 && chance(40, STREAM_WRITES)) begin
+          if (chance(20, STREAM_WRITES)) begin
+            case (random_below(3, STREAM_WRITES))
+              0: write_zero(turn_line);
+              1: write_pattern(turn_line, hot_index);
+              default: write_real(turn_line, STREAM_WRITES);
+            endcase
+          end else begin
+            logic [27:0] number = others[random_below(15, STREAM_WRITES)];
+            case (random_below(3, STREAM_WRITES))
+              0: write_zero(line_address(number, random_below(24, STREAM_WRITES)));
+              1: write_pattern(line_address(number, 24 + random_below(16, STREAM_WRITES)), page_index(number));
+              default: write_real(line_address(number, 40 + random_below(24, STREAM_WRITES)), STREAM_WRITES);
+            endcase
+          end
+        end
+      end
+    join_none
+
+    // the longest stretch without an accepted host write
+    writes_before = writes_accepted;
+    window_start = cycle;
+    repeat (stream_cycles) begin
+      @(posedge core_clk_out);
+      if (writes_accepted != writes_before) begin
+        writes_before = writes_accepted;
+        window_start = cycle;
+      end else if (cycle - window_start > longest_gap) begin
+        longest_gap = cycle - window_start;
+      end
+    end
+    traffic_on = 1'b0;
+    if (turn_open_wait(turn_reads_open) > turn_worst_read) begin
+      turn_worst_read = turn_open_wait(turn_reads_open);
+    end
+    if (turn_open_wait(turn_writes_open) > turn_worst_write) begin
+      turn_worst_write = turn_open_wait(turn_writes_open);
+    end
+    $display("FIGURE line_turn_write_gap_cycles %0d", longest_gap);
+    $display("line turns: %0d reads and %0d writes of the line answered, longest waits %0d and %0d cycles",
+             turn_reads, turn_writes, turn_worst_read, turn_worst_write);
+    if (longest_gap > LINE_TURN_LIMIT) begin
+      fail($sformatf("line turns: no host write accepted for %0d cycles (at most %0d) while writes of line %h waited behind its reads; every request to a line must be performed in turn while the line is served",
+                     longest_gap, LINE_TURN_LIMIT, turn_line));
+    end
+    if (turn_reads < 20 || turn_writes < 10) begin
+      fail($sformatf("line turns: only %0d reads and %0d writes of the line answered", turn_reads, turn_writes));
+    end
+    drain("line turns");
+    turn_watch = 1'b0;
+    check_quiet("line_turns");
   endtask
 
   // a page on each slice with a few lines of every kind
