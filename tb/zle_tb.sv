@@ -799,7 +799,8 @@ module zle_tb;
     // +test=A,B runs A, then B after a full reset of the unit and the testbench
     begin
       string names[$];
-      int from = 0;
+      int from;
+      from = 0;
       for (int i = 0; i <= test.len(); i++) begin
         if (i == test.len() || test[i] == ",") begin
           names.push_back(test.substr(from, i - 1));
