@@ -835,6 +835,7 @@ module zle_tb;
       "first_access": test_first_access();
       "line_sweep": test_line_sweep();
       "line_turns": test_line_turns();
+      "dict_load": test_dict_load();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
@@ -1381,6 +1382,127 @@ module zle_tb;
     drain("line turns");
     turn_watch = 1'b0;
     check_quiet("line_turns");
+  endtask
+
+  // pattern lines of one entry answered with its old value after a reload
+  bit dict_watch = 1'b0;
+  value_t dict_old_value = '0;
+
+  always @(negedge core_clk_out) begin
+    if (dict_watch && host_rsp_valid === 1'b1 && host_rsp_ready === 1'b1
+        && host_rsp_data === repeat_line(dict_old_value)) begin
+      fail($sformatf("DICT_HI: a read of a pattern line accepted 64 cycles after the load's write completed returned the old value %h; the write completes only once every slice has taken the load",
+                     dict_old_value));
+    end
+  end
+
+  // line write acknowledges that media returned within a span of cycles
+  function automatic int line_acks_between(longint unsigned from, longint unsigned to);
+    int count = 0;
+    logic [23:0] chunk;
+    logic [5:0] line;
+    foreach (media_write_acks[key]) begin
+      if (in_chunk_area(key, chunk, line)) begin
+        foreach (media_write_acks[key][i]) begin
+          if (media_write_acks[key][i] >= from && media_write_acks[key][i] <= to) begin
+            count++;
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Every slice has a page with pattern lines of an entry that no other traffic uses. Repeat
+  // writes to slice 3 of values that the dictionary does not hold, stored as real lines
+  // without a write buffer entry, with media acknowledging 700 cycles after service, take
+  // the slice's whole table and write queue, so it has no write credit and the write lane
+  // stops. A
+  // DICT_HI write that reloads the entry must not complete until slice 3 has taken the load,
+  // which it can do only after an acknowledge has freed a table entry, and a read of a pattern
+  // line of the entry accepted 64 cycles after the completion returns the new value in every
+  // slice.
+  task automatic test_dict_load();
+    logic [7:0] entry = 8'hA7;
+    int blocked = 3;
+    logic [27:0] pattern_pages[$];
+    logic [27:0] blocked_pages[$];
+    value_t new_value;
+    logic [31:0] unused;
+    ahb_status_e status;
+    longint unsigned stalled;
+    longint unsigned completed;
+    longint unsigned writes_before;
+    int still;
+    for (int slice = 0; slice < slices; slice++) begin
+      logic [27:0] number = page_at(slice, 70 + slice, 6);
+      pattern_pages.push_back(number);
+      preload_page(number, 8, 16, entry);
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [27:0] number = page_at(blocked, 80 + k, 6);
+      blocked_pages.push_back(number);
+      preload_page(number, 0, 0, 8'h00);
+    end
+    dict_old_value = dictionary_values[entry];
+    new_value = value_with_hash(entry, 64'h7E57_0001);
+    core_reset();
+    start_up();
+    configure(0);
+    foreach (pattern_pages[i]) begin
+      read(line_address(pattern_pages[i], 8));
+    end
+    foreach (blocked_pages[i]) begin
+      read(line_address(blocked_pages[i], 0));
+    end
+    drain("dict_load: warm-up");
+
+    // slice 3 without write credit
+    media_line_write_delay = 700;
+    for (int i = 0; i < 80; i++) begin
+      write(line_address(blocked_pages[i % 4], 1 + i / 4), repeat_line(value_with_hash(8'hB1, 64'h3300 + 64'(i))));
+    end
+    still = 0;
+    writes_before = writes_accepted;
+    for (int waited = 0; still < 40 && waited < 400; waited++) begin
+      @(posedge core_clk_out);
+      if (writes_accepted == writes_before) begin
+        still++;
+      end else begin
+        still = 0;
+        writes_before = writes_accepted;
+      end
+    end
+    stalled = cycle;
+    if (still < 40 || write_queue.size() == 0) begin
+      fail("dict_load: the write lane never stopped behind slice 3");
+    end
+
+    // reload the entry
+    reg_write(REG_DICT_INDEX, 32'(entry));
+    reg_write(REG_DICT_LO, new_value[31:0]);
+    ahb_transfer(1'b1, REG_DICT_HI, new_value[63:32], 3'd2, unused, status);
+    completed = cycle;
+    dictionary_load(entry, new_value);
+    dictionary_values[entry] = new_value;
+    dict_index_shadow = (entry + 1) % 256;
+    if (status != AHB_OKAY) begin
+      fail($sformatf("dict_load: DICT_HI write ended %s", status.name()));
+    end
+    if (line_acks_between(stalled - 40, completed) == 0) begin
+      fail($sformatf("DICT_HI: the write completed %0d cycles after the write lane stopped behind slice 3, before any media acknowledge could give that slice a write credit; the write completes only once every slice has taken the load",
+                     completed - stalled));
+    end
+
+    core_cycles(64);
+    dict_watch = 1'b1;
+    foreach (pattern_pages[i]) begin
+      read(line_address(pattern_pages[i], 9));
+    end
+    drain("dict_load");
+    dict_watch = 1'b0;
+    media_line_write_delay = 0;
+    check_quiet("dict_load");
   endtask
 
   // a page on each slice with a few lines of every kind
@@ -2195,9 +2317,9 @@ module zle_tb;
   // buffer entry. With the free-chunk FIFO empty, 40 of them to five cached chunkless pages of
   // one slice take its whole table in order, so that the first writes of the pages, which
   // request the chunks, sit at entries 0, 16, 25, 30 and 35. Twenty more to lines already held
-  // take its write queue. Dictionary loads then wait for that slice's write credit: the hub
-  // takes the first, the second stays offered until a fabric reset ends its transfer, and the
-  // third finds it still offered. Last, two writes to each of the 40 lines back to back, so
+  // take its write queue. Dictionary loads then wait for that slice's write credit, and a
+  // DICT_HI write that has not completed within 60 hclk cycles is ended by a fabric reset.
+  // Each load takes effect at most once. Last, two writes to each of the 40 lines back to back, so
   // that every line meets its own live entry.
   task automatic fill_one_slice();
     logic [27:0] full_pages[5];
@@ -2206,6 +2328,7 @@ module zle_tb;
     logic [31:0] index;
     longint unsigned writes_before = media_line_writes;
     ahb_status_e status;
+    int completed = 0;
     for (int k = 0; k < 5; k++) begin
       full_pages[k] = page_at(0, 131 + k, 9);
       read(line_address(full_pages[k], 63));
@@ -2227,13 +2350,17 @@ module zle_tb;
 
     reg_write(REG_DICT_INDEX, 32'd200);
     reg_write(REG_DICT_LO, 32'h0102_0304);
-    reg_write(REG_DICT_HI, 32'h0506_0708);
+    dict_hi_until_fabric_reset(32'h0506_0708, status);
+    note($sformatf("first DICT_HI with a slice full ended %s", status.name()));
+    completed += status == AHB_OKAY;
     reg_write(REG_DICT_LO, 32'h1112_1314);
     dict_hi_until_fabric_reset(32'h1516_1718, status);
     note($sformatf("second DICT_HI with a slice full ended %s", status.name()));
+    completed += status == AHB_OKAY;
     reg_write(REG_DICT_LO, 32'h2122_2324);
     dict_hi_until_fabric_reset(32'h2526_2728, status);
     note($sformatf("third DICT_HI with a slice full ended %s", status.name()));
+    completed += status == AHB_OKAY;
 
     push_chunks(5);
     drain("one slice filled");
@@ -2250,8 +2377,8 @@ module zle_tb;
       fail($sformatf("%0d line writes for 140 writes of unloaded values", media_line_writes - writes_before));
     end
     reg_read(REG_DICT_INDEX, index);
-    if (index[7:0] < 8'd201 || index[7:0] > 8'd203) begin
-      fail($sformatf("DICT_INDEX is %0d after one completed and two interrupted loads from 200", index[7:0]));
+    if (index[7:0] < 8'(200 + completed) || index[7:0] > 8'd203) begin
+      fail($sformatf("DICT_INDEX is %0d after %0d completed and %0d interrupted loads from 200", index[7:0], completed, 3 - completed));
     end
     dict_index_shadow = int'(index[7:0]);
   endtask
