@@ -1705,6 +1705,88 @@ module zle_tb;
     if (status != AHB_ERROR) begin
       fail($sformatf("core register read met by the core reset before it crossed ended %s, expected ERROR", status.name()));
     end
+
+    sweep_with_traffic();
+    core_reset_while_hclk_low(1'b0, REG_STATE);
+    core_reset_while_hclk_low(1'b1, REG_CTRL);
+    #(40.0);
+    rst_n = 1'b1;
+    wait_core_ready();
+    reg_expect(REG_CTRL, 32'h1, 32'h0);
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'h0);
+  endtask
+
+  // STATE[0] is set from the release of the core reset until the sweep ends, while firmware
+  // sets the bases and HOST_ENABLE during the sweep, the host offers a read of a zero line of
+  // slice 0 every cycle, so that the slice's read credits are never all back, and real
+  // writes wait for chunks with the free-chunk FIFO empty
+  localparam int SWEEP_STATE_LIMIT = 320;
+
+  task automatic sweep_with_traffic();
+    logic [31:0] data;
+    longint unsigned released;
+    longint unsigned last_busy = 0;
+    logic [27:0] chunkless[2];
+    chunkless[0] = page_at(6, 210, 9);
+    chunkless[1] = page_at(2, 211, 9);
+    #(40.0);
+    rst_n = 1'b1;
+    wait (core_rst_n_out === 1'b1);
+    released = cycle;
+    core_cycles(2);
+    for (int i = 0; i < 300; i++) begin
+      read(line_address(pages[i % 4], random_below(24)));
+    end
+    foreach (chunkless[k]) begin
+      write_real(line_address(chunkless[k], 3));
+      write_real(line_address(chunkless[k], 4));
+    end
+    core_cycles(33);
+    set_bases();
+    host_enable();
+    do begin
+      reg_read(REG_STATE, data);
+      if (data[0] === 1'b1) begin
+        last_busy = cycle;
+      end
+    end while (data[0] !== 1'b0 && cycle - released < 4000);
+    $display("FIGURE sweep_state_busy_cycles %0d", last_busy - released);
+    if (last_busy == 0) begin
+      fail("STATE[0] read 0 during the reset sweep, which takes 256 cycles after the release");
+    end else if (last_busy - released > SWEEP_STATE_LIMIT) begin
+      fail($sformatf("STATE[0] still read 1 %0d cycles after core_rst_n_out rose (at most %0d), while reads and writes waited; the reset sweep busy bit must clear when the sweep ends",
+                     last_busy - released, SWEEP_STATE_LIMIT));
+    end
+    push_chunks(2);
+    drain("sweep with traffic");
+    check_quiet("sweep with traffic");
+  endtask
+
+  // rst_n asserted while hclk is low and a core register access waits for the core half;
+  // the access ends with ERROR, and nothing of it is left once the core is back
+  task automatic core_reset_while_hclk_low(input bit write, input logic [11:0] addr);
+    logic [31:0] data;
+    ahb_status_e status;
+    fork
+      ahb_transfer(write, addr, 32'd1, 3'd2, data, status);
+      begin
+        wait (ahb_hsel === 1'b1);
+        repeat (2) @(posedge hclk);
+        @(negedge hclk);
+        #(hclk_period_ns / 4.0);
+        rst_n = 1'b0;
+      end
+    join
+    if (status != AHB_ERROR) begin
+      fail($sformatf("core register %s of %h waiting for the core when rst_n fell with hclk low ended %s; an access to a core register in core reset ends with ERROR",
+                     write ? "write" : "read", addr, status.name()));
+    end
+    #(40.0);
+    rst_n = 1'b1;
+    wait_core_ready();
+    reg_expect(REG_CTRL, 32'h1, 32'h0);
+    core_cycles(20);
+    @(negedge hclk);
   endtask
 
   // With scan_mode set each domain's reset comes straight from its pin and the core runs on
