@@ -259,6 +259,12 @@ module zle_regs (
     end
   end
 
+  // The bus state takes core_alive as data in more than one flip-flop, so core_alive may
+  // change only just after an hclk edge, or while the slave is held in reset.
+  always @(core_alive) begin
+    assert (hclk || !hresetn || fabric_rst_n !== 1'b1);
+  end
+
   // Ready is high while hresetn is low. Once the pin rises, ready stays low until the
   // synchronizer releases the slave, so that an access in the first cycle after a fabric reset
   // waits instead of being dropped.
