@@ -14,6 +14,7 @@ fi
 # plusargs, then a piece of the BENCH FAIL line that each case must end in
 cases=(
   "+test=hazards +fault=media_corrupt|read of line"
+  "+test=first_access,hazards +fault=media_corrupt|read of line"
   "+test=hazards +fault=inverted_rule|never reached media"
   "+test=latency +period_ns=5|names neither"
   "+test=flush +case=busy_media +fault=media_credit|without a credit"
