@@ -1401,10 +1401,12 @@ module zle_tb;
     int count = 0;
     logic [23:0] chunk;
     logic [5:0] line;
+    longint unsigned times[$];
     foreach (media_write_acks[key]) begin
       if (in_chunk_area(key, chunk, line)) begin
-        foreach (media_write_acks[key][i]) begin
-          if (media_write_acks[key][i] >= from && media_write_acks[key][i] <= to) begin
+        times = media_write_acks[key];
+        foreach (times[i]) begin
+          if (times[i] >= from && times[i] <= to) begin
             count++;
           end
         end
