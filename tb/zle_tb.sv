@@ -757,20 +757,23 @@ module zle_tb;
     $finish;
   endtask
 
-  // watchdog
+  // watchdog, restarted by every test of a run
+  string test = "";
+  longint unsigned seed = 1;
+  realtime test_start_ns = 0;
+
   initial begin
     real limit_us;
     limit_us = 30.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
-    #(limit_us * 1000.0);
-    fail($sformatf("watchdog: run still going after %0.1f us", limit_us));
+    while ($realtime - test_start_ns < limit_us * 1000.0) begin
+      #(limit_us * 1000.0 - ($realtime - test_start_ns));
+    end
+    fail($sformatf("watchdog: test %s still going after %0.1f us", test, limit_us));
     finish_run();
   end
 
   // tests
-
-  string test = "";
-  longint unsigned seed = 1;
 
   initial begin
     string fault_name;
@@ -792,7 +795,31 @@ module zle_tb;
     #1;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    case (test)
+
+    // +test=A,B runs A, then B after a full reset of the unit and the testbench
+    begin
+      string names[$];
+      int from;
+      from = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          names.push_back(test.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          restart_bench();
+        end
+        test = names[i];
+        run_test(test);
+      end
+    end
+    finish_run();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "wbuf_miss": test_wbuf_miss();
       "latency": test_latency();
@@ -807,10 +834,11 @@ module zle_tb;
       "models": test_models();
       "first_access": test_first_access();
       "line_sweep": test_line_sweep();
-      default: fail($sformatf("unknown test '%s'", test));
+      "line_turns": test_line_turns();
+      "dict_load": test_dict_load();
+      default: fail($sformatf("unknown test '%s'", name));
     endcase
-    finish_run();
-  end
+  endtask
 
   // sustained workload: one read and one write offered every cycle over
   // 128 cached pages; a quarter of reads and of writes touch real lines
@@ -1200,6 +1228,285 @@ module zle_tb;
     check_quiet("media_rates");
   endtask
 
+  // requests to one line at the host ports, from acceptance to answer
+  bit turn_watch = 1'b0;
+  addr_t turn_line = '0;
+  longint unsigned turn_reads_open[logic [11:0]];
+  longint unsigned turn_writes_open[logic [11:0]];
+  longint unsigned turn_worst_read = 0;
+  longint unsigned turn_worst_write = 0;
+  int turn_reads = 0;
+  int turn_writes = 0;
+
+  always @(negedge core_clk_out) begin
+    if (turn_watch && core_rst_n_out === 1'b1) begin
+      if (host_rd_valid === 1'b1 && host_rd_ready === 1'b1 && host_rd_addr == turn_line) begin
+        turn_reads_open[host_rd_tag] = cycle;
+      end
+      if (host_wr_valid === 1'b1 && host_wr_ready === 1'b1 && host_wr_addr == turn_line) begin
+        turn_writes_open[host_wr_tag] = cycle;
+      end
+      if (host_rsp_valid === 1'b1 && host_rsp_ready === 1'b1 && turn_reads_open.exists(host_rsp_tag)) begin
+        if (cycle - turn_reads_open[host_rsp_tag] > turn_worst_read) begin
+          turn_worst_read = cycle - turn_reads_open[host_rsp_tag];
+        end
+        turn_reads_open.delete(host_rsp_tag);
+        turn_reads++;
+      end
+      if (host_cmp_valid === 1'b1 && host_cmp_ready === 1'b1 && turn_writes_open.exists(host_cmp_tag)) begin
+        if (cycle - turn_writes_open[host_cmp_tag] > turn_worst_write) begin
+          turn_worst_write = cycle - turn_writes_open[host_cmp_tag];
+        end
+        turn_writes_open.delete(host_cmp_tag);
+        turn_writes++;
+      end
+    end
+  end
+
+  // the longest wait of a request to the line still outstanding
+  function automatic longint unsigned turn_open_wait(ref longint unsigned open[logic [11:0]]);
+    longint unsigned worst = 0;
+    foreach (open[tag]) begin
+      if (cycle - open[tag] > worst) begin
+        worst = cycle - open[tag];
+      end
+    end
+    return worst;
+  endfunction
+
+  // Reads of one real line of slice 0 offered at 0.1 a cycle, several times what the line
+  // can serve, with writes to it at 0.08 a cycle, among traffic to 15 other pages and media
+  // answering 25 cycles after each request. Writes of the line hold slice 0's write credits
+  // until they take their turns, and the host write lane is in order, so a gap in write
+  // acceptance shows a write of the line left waiting while reads take the line.
+  localparam int LINE_TURN_LIMIT = 400;
+
+  task automatic test_line_turns();
+    logic [27:0] hot_page = page_at(0, 90, 4);
+    logic [27:0] others[$];
+    logic [7:0] hot_index = page_index(hot_page);
+    int stream_cycles = 1500;
+    longint unsigned writes_before;
+    longint unsigned window_start;
+    longint unsigned longest_gap = 0;
+    media_interval = 1;
+    media_delay_min = 25;
+    media_delay_max = 25;
+    media_credit_mode = CREDIT_AFTER_ARRIVAL;
+    media_credit_delay_min = 1;
+    media_credit_delay_max = 1;
+    preload_page(hot_page, 0, 0, 8'h00);
+    void'(dictionary_value(hot_index));
+    for (int i = 0; i < 15; i++) begin
+      logic [27:0] number = page_at((i + 1) % slices, 91 + i, 4);
+      others.push_back(number);
+      preload_page(number, 24, 40, page_index(number));
+    end
+    core_reset();
+    start_up();
+    configure(8);
+    read(line_address(hot_page, 0));
+    foreach (others[i]) begin
+      read(line_address(others[i], 0));
+    end
+    drain("line turns: warm-up");
+
+    turn_line = line_address(hot_page, 28);
+    turn_reads_open.delete();
+    turn_writes_open.delete();
+    turn_worst_read = 0;
+    turn_worst_write = 0;
+    turn_reads = 0;
+    turn_writes = 0;
+    turn_watch = 1'b1;
+    traffic_on = 1'b1;
+    fork
+      while (traffic_on) begin
+        @(posedge core_clk_out);
+        if (read_queue.size() < 2) begin
+          int roll = random_below(100, STREAM_READS);
+          if (roll < 10) begin
+            read(turn_line);
+          end else if (roll < 55) begin
+            read(line_address(others[random_below(15, STREAM_READS)], random_below(64, STREAM_READS)));
+          end
+        end
+        if (write_queue.size() < 2 && chance(40, STREAM_WRITES)) begin
+          if (chance(20, STREAM_WRITES)) begin
+            case (random_below(3, STREAM_WRITES))
+              0: write_zero(turn_line);
+              1: write_pattern(turn_line, hot_index);
+              default: write_real(turn_line, STREAM_WRITES);
+            endcase
+          end else begin
+            logic [27:0] number = others[random_below(15, STREAM_WRITES)];
+            case (random_below(3, STREAM_WRITES))
+              0: write_zero(line_address(number, random_below(24, STREAM_WRITES)));
+              1: write_pattern(line_address(number, 24 + random_below(16, STREAM_WRITES)), page_index(number));
+              default: write_real(line_address(number, 40 + random_below(24, STREAM_WRITES)), STREAM_WRITES);
+            endcase
+          end
+        end
+      end
+    join_none
+
+    // the longest stretch without an accepted host write
+    writes_before = writes_accepted;
+    window_start = cycle;
+    repeat (stream_cycles) begin
+      @(posedge core_clk_out);
+      if (writes_accepted != writes_before) begin
+        writes_before = writes_accepted;
+        window_start = cycle;
+      end else if (cycle - window_start > longest_gap) begin
+        longest_gap = cycle - window_start;
+      end
+    end
+    traffic_on = 1'b0;
+    if (turn_open_wait(turn_reads_open) > turn_worst_read) begin
+      turn_worst_read = turn_open_wait(turn_reads_open);
+    end
+    if (turn_open_wait(turn_writes_open) > turn_worst_write) begin
+      turn_worst_write = turn_open_wait(turn_writes_open);
+    end
+    $display("FIGURE line_turn_write_gap_cycles %0d", longest_gap);
+    $display("line turns: %0d reads and %0d writes of the line answered, longest waits %0d and %0d cycles",
+             turn_reads, turn_writes, turn_worst_read, turn_worst_write);
+    if (longest_gap > LINE_TURN_LIMIT) begin
+      fail($sformatf("line turns: no host write accepted for %0d cycles (at most %0d) while writes of line %h waited behind its reads; every request to a line must be performed in turn while the line is served",
+                     longest_gap, LINE_TURN_LIMIT, turn_line));
+    end
+    if (turn_reads < 20 || turn_writes < 10) begin
+      fail($sformatf("line turns: only %0d reads and %0d writes of the line answered", turn_reads, turn_writes));
+    end
+    drain("line turns");
+    turn_watch = 1'b0;
+    check_quiet("line_turns");
+  endtask
+
+  // pattern lines of one entry answered with its old value after a reload
+  bit dict_watch = 1'b0;
+  value_t dict_old_value = '0;
+
+  always @(negedge core_clk_out) begin
+    if (dict_watch && host_rsp_valid === 1'b1 && host_rsp_ready === 1'b1
+        && host_rsp_data === repeat_line(dict_old_value)) begin
+      fail($sformatf("DICT_HI: a read of a pattern line accepted 64 cycles after the load's write completed returned the old value %h; the write completes only once every slice has taken the load",
+                     dict_old_value));
+    end
+  end
+
+  // line write acknowledges that media returned within a span of cycles
+  function automatic int line_acks_between(longint unsigned from, longint unsigned to);
+    int count = 0;
+    logic [23:0] chunk;
+    logic [5:0] line;
+    longint unsigned times[$];
+    foreach (media_write_acks[key]) begin
+      if (in_chunk_area(key, chunk, line)) begin
+        times = media_write_acks[key];
+        foreach (times[i]) begin
+          if (times[i] >= from && times[i] <= to) begin
+            count++;
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Every slice has a page with pattern lines of an entry that no other traffic uses. Repeat
+  // writes to slice 3 of values that the dictionary does not hold, stored as real lines
+  // without a write buffer entry, with media acknowledging 700 cycles after service, take
+  // the slice's whole table and write queue, so it has no write credit and the write lane
+  // stops. A
+  // DICT_HI write that reloads the entry must not complete until slice 3 has taken the load,
+  // which it can do only after an acknowledge has freed a table entry, and a read of a pattern
+  // line of the entry accepted 64 cycles after the completion returns the new value in every
+  // slice.
+  task automatic test_dict_load();
+    logic [7:0] entry = 8'hA7;
+    int blocked = 3;
+    logic [27:0] pattern_pages[$];
+    logic [27:0] blocked_pages[$];
+    value_t new_value;
+    logic [31:0] unused;
+    ahb_status_e status;
+    longint unsigned stalled;
+    longint unsigned completed;
+    longint unsigned writes_before;
+    int still;
+    for (int slice = 0; slice < slices; slice++) begin
+      logic [27:0] number = page_at(slice, 70 + slice, 6);
+      pattern_pages.push_back(number);
+      preload_page(number, 8, 16, entry);
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [27:0] number = page_at(blocked, 80 + k, 6);
+      blocked_pages.push_back(number);
+      preload_page(number, 0, 0, 8'h00);
+    end
+    dict_old_value = dictionary_values[entry];
+    new_value = value_with_hash(entry, 64'h7E57_0001);
+    core_reset();
+    start_up();
+    configure(0);
+    foreach (pattern_pages[i]) begin
+      read(line_address(pattern_pages[i], 8));
+    end
+    foreach (blocked_pages[i]) begin
+      read(line_address(blocked_pages[i], 0));
+    end
+    drain("dict_load: warm-up");
+
+    // slice 3 without write credit
+    media_line_write_delay = 700;
+    for (int i = 0; i < 80; i++) begin
+      write(line_address(blocked_pages[i % 4], 1 + i / 4), repeat_line(value_with_hash(8'hB1, 64'h3300 + 64'(i))));
+    end
+    still = 0;
+    writes_before = writes_accepted;
+    for (int waited = 0; still < 40 && waited < 400; waited++) begin
+      @(posedge core_clk_out);
+      if (writes_accepted == writes_before) begin
+        still++;
+      end else begin
+        still = 0;
+        writes_before = writes_accepted;
+      end
+    end
+    stalled = cycle;
+    if (still < 40 || write_queue.size() == 0) begin
+      fail("dict_load: the write lane never stopped behind slice 3");
+    end
+
+    // reload the entry
+    reg_write(REG_DICT_INDEX, 32'(entry));
+    reg_write(REG_DICT_LO, new_value[31:0]);
+    ahb_transfer(1'b1, REG_DICT_HI, new_value[63:32], 3'd2, unused, status);
+    completed = cycle;
+    dictionary_load(entry, new_value);
+    dictionary_values[entry] = new_value;
+    dict_index_shadow = (entry + 1) % 256;
+    if (status != AHB_OKAY) begin
+      fail($sformatf("dict_load: DICT_HI write ended %s", status.name()));
+    end
+    if (line_acks_between(stalled - 40, completed) == 0) begin
+      fail($sformatf("DICT_HI: the write completed %0d cycles after the write lane stopped behind slice 3, before any media acknowledge could give that slice a write credit; the write completes only once every slice has taken the load",
+                     completed - stalled));
+    end
+
+    core_cycles(64);
+    dict_watch = 1'b1;
+    foreach (pattern_pages[i]) begin
+      read(line_address(pattern_pages[i], 9));
+    end
+    drain("dict_load");
+    dict_watch = 1'b0;
+    media_line_write_delay = 0;
+    check_quiet("dict_load");
+  endtask
+
   // a page on each slice with a few lines of every kind
   task automatic preload_spread(input int per_slice, input int first_set);
     for (int slice = 0; slice < slices; slice++) begin
@@ -1400,6 +1707,88 @@ module zle_tb;
     if (status != AHB_ERROR) begin
       fail($sformatf("core register read met by the core reset before it crossed ended %s, expected ERROR", status.name()));
     end
+
+    sweep_with_traffic();
+    core_reset_while_hclk_low(1'b0, REG_STATE);
+    core_reset_while_hclk_low(1'b1, REG_CTRL);
+    #(40.0);
+    rst_n = 1'b1;
+    wait_core_ready();
+    reg_expect(REG_CTRL, 32'h1, 32'h0);
+    reg_expect(REG_FREE_COUNT, 32'h7F, 32'h0);
+  endtask
+
+  // STATE[0] is set from the release of the core reset until the sweep ends, while firmware
+  // sets the bases and HOST_ENABLE during the sweep, the host offers a read of a zero line of
+  // slice 0 every cycle, so that the slice's read credits are never all back, and real
+  // writes wait for chunks with the free-chunk FIFO empty
+  localparam int SWEEP_STATE_LIMIT = 320;
+
+  task automatic sweep_with_traffic();
+    logic [31:0] data;
+    longint unsigned released;
+    longint unsigned last_busy = 0;
+    logic [27:0] chunkless[2];
+    chunkless[0] = page_at(6, 210, 9);
+    chunkless[1] = page_at(2, 211, 9);
+    #(40.0);
+    rst_n = 1'b1;
+    wait (core_rst_n_out === 1'b1);
+    released = cycle;
+    core_cycles(2);
+    for (int i = 0; i < 300; i++) begin
+      read(line_address(pages[i % 4], random_below(24)));
+    end
+    foreach (chunkless[k]) begin
+      write_real(line_address(chunkless[k], 3));
+      write_real(line_address(chunkless[k], 4));
+    end
+    core_cycles(33);
+    set_bases();
+    host_enable();
+    do begin
+      reg_read(REG_STATE, data);
+      if (data[0] === 1'b1) begin
+        last_busy = cycle;
+      end
+    end while (data[0] !== 1'b0 && cycle - released < 4000);
+    $display("FIGURE sweep_state_busy_cycles %0d", last_busy - released);
+    if (last_busy == 0) begin
+      fail("STATE[0] read 0 during the reset sweep, which takes 256 cycles after the release");
+    end else if (last_busy - released > SWEEP_STATE_LIMIT) begin
+      fail($sformatf("STATE[0] still read 1 %0d cycles after core_rst_n_out rose (at most %0d), while reads and writes waited; the reset sweep busy bit must clear when the sweep ends",
+                     last_busy - released, SWEEP_STATE_LIMIT));
+    end
+    push_chunks(2);
+    drain("sweep with traffic");
+    check_quiet("sweep with traffic");
+  endtask
+
+  // rst_n asserted while hclk is low and a core register access waits for the core half;
+  // the access ends with ERROR, and nothing of it is left once the core is back
+  task automatic core_reset_while_hclk_low(input bit write, input logic [11:0] addr);
+    logic [31:0] data;
+    ahb_status_e status;
+    fork
+      ahb_transfer(write, addr, 32'd1, 3'd2, data, status);
+      begin
+        wait (ahb_hsel === 1'b1);
+        repeat (2) @(posedge hclk);
+        @(negedge hclk);
+        #(hclk_period_ns / 4.0);
+        rst_n = 1'b0;
+      end
+    join
+    if (status != AHB_ERROR) begin
+      fail($sformatf("core register %s of %h waiting for the core when rst_n fell with hclk low ended %s; an access to a core register in core reset ends with ERROR",
+                     write ? "write" : "read", addr, status.name()));
+    end
+    #(40.0);
+    rst_n = 1'b1;
+    wait_core_ready();
+    reg_expect(REG_CTRL, 32'h1, 32'h0);
+    core_cycles(20);
+    @(negedge hclk);
   endtask
 
   // With scan_mode set each domain's reset comes straight from its pin and the core runs on
@@ -2012,9 +2401,9 @@ module zle_tb;
   // buffer entry. With the free-chunk FIFO empty, 40 of them to five cached chunkless pages of
   // one slice take its whole table in order, so that the first writes of the pages, which
   // request the chunks, sit at entries 0, 16, 25, 30 and 35. Twenty more to lines already held
-  // take its write queue. Dictionary loads then wait for that slice's write credit: the hub
-  // takes the first, the second stays offered until a fabric reset ends its transfer, and the
-  // third finds it still offered. Last, two writes to each of the 40 lines back to back, so
+  // take its write queue. Dictionary loads then wait for that slice's write credit, and a
+  // DICT_HI write that has not completed within 60 hclk cycles is ended by a fabric reset.
+  // Each load takes effect at most once. Last, two writes to each of the 40 lines back to back, so
   // that every line meets its own live entry.
   task automatic fill_one_slice();
     logic [27:0] full_pages[5];
@@ -2023,6 +2412,7 @@ module zle_tb;
     logic [31:0] index;
     longint unsigned writes_before = media_line_writes;
     ahb_status_e status;
+    int completed = 0;
     for (int k = 0; k < 5; k++) begin
       full_pages[k] = page_at(0, 131 + k, 9);
       read(line_address(full_pages[k], 63));
@@ -2044,13 +2434,17 @@ module zle_tb;
 
     reg_write(REG_DICT_INDEX, 32'd200);
     reg_write(REG_DICT_LO, 32'h0102_0304);
-    reg_write(REG_DICT_HI, 32'h0506_0708);
+    dict_hi_until_fabric_reset(32'h0506_0708, status);
+    note($sformatf("first DICT_HI with a slice full ended %s", status.name()));
+    completed += status == AHB_OKAY;
     reg_write(REG_DICT_LO, 32'h1112_1314);
     dict_hi_until_fabric_reset(32'h1516_1718, status);
     note($sformatf("second DICT_HI with a slice full ended %s", status.name()));
+    completed += status == AHB_OKAY;
     reg_write(REG_DICT_LO, 32'h2122_2324);
     dict_hi_until_fabric_reset(32'h2526_2728, status);
     note($sformatf("third DICT_HI with a slice full ended %s", status.name()));
+    completed += status == AHB_OKAY;
 
     push_chunks(5);
     drain("one slice filled");
@@ -2067,8 +2461,8 @@ module zle_tb;
       fail($sformatf("%0d line writes for 140 writes of unloaded values", media_line_writes - writes_before));
     end
     reg_read(REG_DICT_INDEX, index);
-    if (index[7:0] < 8'd201 || index[7:0] > 8'd203) begin
-      fail($sformatf("DICT_INDEX is %0d after one completed and two interrupted loads from 200", index[7:0]));
+    if (index[7:0] < 8'(200 + completed) || index[7:0] > 8'd203) begin
+      fail($sformatf("DICT_INDEX is %0d after %0d completed and %0d interrupted loads from 200", index[7:0], completed, 3 - completed));
     end
     dict_index_shadow = int'(index[7:0]);
   endtask
@@ -3137,6 +3531,87 @@ module zle_tb;
     drain("writeback_waits_for_writeback");
     hold_armed = 1'b0;
     check_quiet("models");
+  endtask
+
+  // both resets, then every setting, count, queue and media line of the testbench
+  // as at time zero, and the random streams reseeded
+  task automatic restart_bench();
+    @(negedge hclk);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait (core_rst_n_out === 1'b0);
+    #(2 * ref_period_ns);
+    traffic_on = 1'b0;
+    rate_watch = 1'b0;
+
+    host_enabled = 1'b0;
+    media_reads_first = 1'b0;
+    media_interval = 2;
+    media_delay_min = 8;
+    media_delay_max = 24;
+    rsp_ready_percent = 100;
+    cmp_ready_percent = 100;
+    media_rsp_ready_percent = 100;
+    media_vector_write_delay = 0;
+    media_line_write_delay = 0;
+    media_credit_mode = CREDIT_AT_SERVICE;
+    media_credit_delay_min = 1;
+    media_credit_delay_max = 4;
+    hold_armed = 1'b0;
+    hold_cycles = 200;
+    media_hold = 1'b0;
+    media_hold_reads = 0;
+    media_release_cycle = 0;
+
+    read_queue.delete();
+    write_queue.delete();
+    reads_accepted = 0;
+    writes_accepted = 0;
+    reads_answered = 0;
+    writes_completed = 0;
+    reads_outstanding = 0;
+    writes_outstanding = 0;
+    worst_read_latency = 0;
+    media_requests = '{0, 0};
+    media_vector_reads = 0;
+    media_vector_writes = 0;
+    media_line_reads = 0;
+    media_line_writes = 0;
+    media_vector_write_acks = 0;
+    media_vector_writes_peak = 0;
+    media_lines_in_flight = 0;
+    media_lines_peak = 0;
+    media_arrivals.delete();
+    media_write_acks.delete();
+    media_memory.delete();
+    reset_all();
+    checked_writebacks = 0;
+
+    for (int i = 0; i < dictionary_size; i++) begin
+      dictionary_values[i] = '0;
+      dictionary_used[i] = 1'b0;
+    end
+    dict_index_shadow = 0;
+    next_chunk = 24'h5A5A00;
+    next_preload_chunk = 24'h800000;
+    serial = 0;
+    pages.delete();
+    cold_pages.delete();
+    chunked_pages.delete();
+    chunkless_pages.delete();
+    emptied_pages.delete();
+    squash_pages.delete();
+    squash_gap_pages.delete();
+    fill_pages.delete();
+    sweep_pages.delete();
+    late_line_pages.delete();
+    late_line_vectors.delete();
+    late_line_data.delete();
+    late_vector_pages.delete();
+    busy_pages.delete();
+    watch_clear();
+    seed_random(seed);
+    test_start_ns = $realtime;
   endtask
 
 endmodule
