@@ -116,7 +116,6 @@ module zle_dist
   logic [3:0]                            rd_owed_total;
   logic [SLICES-1:0][SLICE_CREDIT_W-1:0] rd_credits;
   logic [SLICES-1:0]                     rd_has_credit;
-  logic [SLICES-1:0]                     rd_full_seen;
   logic [CORNERS-1:0][SLICE_ADDR_W-1:0]  corner_rd_addr;
   logic [CORNERS-1:0][HOST_TAG_W-1:0]    corner_rd_tag;
 
@@ -134,7 +133,7 @@ module zle_dist
   logic [SLICES-1:0]                     wr_open;
   logic [SLICES-1:0][SLICE_CREDIT_W-1:0] wr_credits;
   logic [SLICES-1:0]                     wr_has_credit;
-  logic [SLICES-1:0]                     wr_full_seen;
+  logic [SLICES-1:0]                     sweep_done;
   logic [SLICES-1:0]                     second_q;
   logic [SLICES-1:0][1:0]                second_source_q;
   logic [1:0][VALUE_W-1:0]               repeat_value_q;
@@ -356,6 +355,8 @@ module zle_dist
   end
 
   // slice credits, and the end of each slice's reset sweep
+  // A slice returns no credit until its sweep has ended, so its first credit on either lane
+  // marks the end, however many credits the host holds.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
     assign rd_has_credit[slice] = rd_credits[slice] != '0;
     assign wr_has_credit[slice] = wr_credits[slice] != '0;
@@ -364,13 +365,11 @@ module zle_dist
       if (!rst_n) begin
         rd_credits[slice] <= '0;
         wr_credits[slice] <= '0;
-        rd_full_seen[slice] <= 1'b0;
-        wr_full_seen[slice] <= 1'b0;
+        sweep_done[slice] <= 1'b0;
       end else begin
         rd_credits[slice] <= rd_credits[slice] + SLICE_CREDIT_W'(slice_rd_credit[slice]) - SLICE_CREDIT_W'(rd_send & (rd_slice == SLICE_W'(slice)));
         wr_credits[slice] <= wr_credits[slice] + SLICE_CREDIT_W'(slice_wr_credit[slice]) - SLICE_CREDIT_W'(first_beat[slice]);
-        rd_full_seen[slice] <= rd_full_seen[slice] | (rd_credits[slice] == SLICE_CREDIT_W'(RD_CREDITS));
-        wr_full_seen[slice] <= wr_full_seen[slice] | (wr_credits[slice] == SLICE_CREDIT_W'(WR_CREDITS));
+        sweep_done[slice] <= sweep_done[slice] | slice_rd_credit[slice] | slice_wr_credit[slice];
       end
     end
   end
@@ -379,7 +378,7 @@ module zle_dist
     if (!rst_n) begin
       sweep_busy <= 1'b1;
     end else begin
-      sweep_busy <= ~&(rd_full_seen & wr_full_seen);
+      sweep_busy <= ~&sweep_done;
     end
   end
 
