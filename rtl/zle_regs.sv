@@ -98,6 +98,7 @@ module zle_regs (
   logic        fabric_write_pending;
   logic        lock_status;
   logic [7:0]  pll_cfg_read;
+  logic        core_released;
   logic        core_alive;
   logic        fabric_cross_rst_n;
   logic        launch;
@@ -139,11 +140,20 @@ module zle_regs (
   // core reset, loss of lock included, without a core clock edge.
   zle_reset_sync #(
     .SCAN_BYPASS(1'b0)
-  ) u_core_alive_sync (
+  ) u_core_release_sync (
     .clk(hclk),
     .rst_n(regs_rst_n),
     .bypass(1'b0),
-    .rst_n_sync(core_alive)
+    .rst_n_sync(core_released)
+  );
+
+  // The copy can fall at any point of the hclk cycle. It is synchronized once more, so that
+  // every bus state bit sees one value of core_alive.
+  zle_sync u_core_alive_sync (
+    .clk(hclk),
+    .rst_n(hresetn),
+    .d(core_released),
+    .q(core_alive)
   );
 
   zle_reset_sync #(

@@ -97,8 +97,15 @@ reason = "with scan_mode set each domain's reset comes straight from its pin, wh
 
 [[crossing]]
 scheme = "reset"
-from = ["regs_rst_n", "u_clkgen.u_fabric_reset_sync.second_stage*"]
-reason = "each domain's reset clears the other half of the register crossing through a reset synchronizer, the core's from its register reset stage"
+from = ["regs_rst_n"]
+to = ["u_regs.u_core_release_sync*"]
+reason = "the core's register reset stage clears the fabric's copy of it through a reset synchronizer, whose output reaches the bus state only through a further two-stage synchronizer on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkgen.u_fabric_reset_sync.second_stage*"]
+to = ["u_regs.u_fabric_alive_sync*"]
+reason = "the fabric reset clears the core half's copy of it through a reset synchronizer on the core clock"
 
 [[crossing]]
 scheme = "reset"
