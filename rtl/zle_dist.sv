@@ -84,6 +84,7 @@ module zle_dist
 
   typedef struct packed {
     logic                  flush;
+    logic                  dict;
     logic [HOST_TAG_W-1:0] tag;
   } rsp_write_t;
 
@@ -141,8 +142,11 @@ module zle_dist
   logic [SLICES-1:0]                     first_beat;
 
   // dictionary loads and flush
-  logic                                  dict_accept;
+  logic                                  dict_start;
+  logic                                  dict_busy;
   logic [SLICES-1:0]                     dict_pending;
+  logic [SLICES-1:0]                     dict_waiting;
+  logic [SLICES-1:0]                     dict_done;
   logic [SLICES-1:0]                     dict_go;
   logic [DICT_IDX_W-1:0]                 dict_index_q;
   logic [VALUE_W-1:0]                    dict_value_q;
@@ -332,7 +336,7 @@ module zle_dist
         endcase
       end else if (dict_pending[slice]) begin
         slice_wr_op[slice] <= WR_DICT;
-        slice_wr_payload[slice] <= VALUE_W'(dict_index_q);
+        slice_wr_payload[slice] <= VALUE_W'({DICT_DONE_TAG, SLICE_ADDR_W'(dict_index_q)});
         second_source_q[slice] <= 2'd0;
       end else if (flush_pending[slice]) begin
         slice_wr_op[slice] <= WR_FLUSH;
@@ -383,20 +387,26 @@ module zle_dist
   end
 
   // dictionary load, broadcast to every slice
-  assign dict_accept = dict_load_valid & dict_load_ready;
+  // The load starts from the held valid. Ready is a one-cycle pulse once every slice has
+  // answered that it has written the entry, and the register write completes after it.
+  assign dict_start = dict_load_valid & ~dict_busy & ~dict_load_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dict_busy <= 1'b0;
       dict_pending <= '0;
+      dict_waiting <= '0;
       dict_load_ready <= 1'b0;
     end else begin
-      dict_pending <= dict_accept ? '1 : dict_pending & ~dict_go;
-      dict_load_ready <= ~dict_accept & ((dict_pending & ~dict_go) == '0);
+      dict_busy <= dict_start | (dict_busy & ((dict_waiting & ~dict_done) != '0));
+      dict_pending <= dict_start ? '1 : dict_pending & ~dict_go;
+      dict_waiting <= dict_start ? '1 : dict_waiting & ~dict_done;
+      dict_load_ready <= dict_busy & ((dict_waiting & ~dict_done) == '0);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dict_accept) begin
+    if (dict_start) begin
       dict_index_q <= dict_load_index;
       dict_value_q <= dict_load_value;
     end
@@ -404,8 +414,8 @@ module zle_dist
 
   // The value is copied for each hub corner, beside the write registers of its two slices,
   // in every cycle. A slice takes the value with its second beat, at least two edges after
-  // the load is accepted, and the next load is accepted only after every slice has taken
-  // its first beat, so a copy never changes under a second beat that still needs it.
+  // the load starts, and the next load starts only after every slice has answered this
+  // one, so a copy never changes under a second beat that still needs it.
   always_ff @(posedge clk) begin
     for (int corner = 0; corner < CORNERS; corner++) begin
       corner_dict_value[corner] <= dict_value_q;
@@ -433,9 +443,10 @@ module zle_dist
   // a credit goes back for every response taken, at most one a cycle, as the slice sends.
   // Every response is written at its queue's tail. One that finds its queue empty can also
   // win its merge in the cycle it arrives, which the elided read latency needs, and then
-  // leaves the queue in the same cycle. Whether a queue holds a response, and whether the
-  // completion queue's head is a flush's, are registered, so that the merges start from
-  // flops and the slice's pins.
+  // leaves the queue in the same cycle. The answer to a flush or a dictionary load never
+  // reaches the host and is taken as soon as it heads its queue. Whether a queue holds a
+  // response, and whether the completion queue's head is such an answer, are registered,
+  // so that the merges start from flops and the slice's pins.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_rsp
     rsp_read_t          rsp_read_in;
     rsp_write_t         rsp_write_in;
@@ -443,6 +454,7 @@ module zle_dist
     logic               read_push;
     logic               write_push;
     logic               write_take;
+    logic               command_done;
     logic [3:0]         rsp_owed_total;
     logic [RSP_PTR_W:0] read_count_in;
     logic [RSP_PTR_W:0] write_count_in;
@@ -454,7 +466,7 @@ module zle_dist
 
     assign in_read = (slice_rsp_kind[slice] == RSP_READ_ZERO) | (slice_rsp_kind[slice] == RSP_READ_PATTERN);
     assign rsp_read_in = '{pattern: slice_rsp_kind[slice] == RSP_READ_PATTERN, tag: slice_rsp_tag[slice], value: slice_rsp_value[slice]};
-    assign rsp_write_in = '{flush: slice_rsp_kind[slice] == RSP_FLUSH_DONE, tag: slice_rsp_tag[slice]};
+    assign rsp_write_in = '{flush: slice_rsp_kind[slice] == RSP_FLUSH_DONE, dict: (slice_rsp_kind[slice] == RSP_FLUSH_DONE) & (slice_rsp_tag[slice] == DICT_DONE_TAG), tag: slice_rsp_tag[slice]};
     assign read_push = slice_rsp_valid[slice] & in_read;
     assign write_push = slice_rsp_valid[slice] & ~in_read;
 
@@ -463,8 +475,10 @@ module zle_dist
     assign flush_head = write_held_q ? flush_head_q : rsp_write_in.flush;
     assign read_request[slice] = (read_held_q | read_push) & el_open_q;
     assign write_request[slice] = (write_held_q | write_push) & ~flush_head & cmp_open_q;
-    assign flush_done[slice] = (write_held_q | write_push) & flush_head;
-    assign write_take = write_grant[slice] | flush_done[slice];
+    assign command_done = (write_held_q | write_push) & flush_head;
+    assign flush_done[slice] = command_done & ~rsp_write_next[slice].dict;
+    assign dict_done[slice] = command_done & rsp_write_next[slice].dict;
+    assign write_take = write_grant[slice] | command_done;
     assign rsp_owed_total = {1'b0, rsp_owed[slice]} + 4'(read_grant[slice]) + 4'(write_take);
     assign read_count_in = rsp_read_count[slice] + (RSP_PTR_W+1)'(read_push);
     assign write_count_in = rsp_write_count[slice] + (RSP_PTR_W+1)'(write_push);

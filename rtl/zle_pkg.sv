@@ -83,6 +83,10 @@ package zle_pkg;
     RSP_FLUSH_DONE   = 2'd3
   } rsp_kind_e;
 
+  // A slice answers a dictionary load with RSP_FLUSH_DONE and this tag, which the hub
+  // gives the load's first beat. The flush's own answer carries tag 0.
+  localparam logic [HOST_TAG_W-1:0] DICT_DONE_TAG = HOST_TAG_W'(1);
+
   // slice media requests
   typedef enum logic [2:0] {
     MREQ_LINE_READ    = 3'd0,

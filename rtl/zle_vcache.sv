@@ -778,7 +778,9 @@ module zle_vcache
   assign w_answer = w_zero_ok | w_pattern_ok | w_real_ok;
   assign w_direct = w_answer & answer_ok;
   assign w_held = w_answer & !answer_ok;
-  assign dict_ok = p3_valid & (p3_kind == K_DICT);
+
+  // a dictionary load answers after its P2 write, and replays until it can
+  assign dict_ok = p3_valid & (p3_kind == K_DICT) & answer_ok;
   assign flushcmd_ok = p3_valid & (p3_kind == K_FLUSHCMD) & !flush_active;
 
   // flush: a sweep step writes back a dirty way and clears its dirty bit; the done op,
@@ -793,10 +795,10 @@ module zle_vcache
   assign rd_complete = rd_elided_ok | rd_held | rd_real_ok;
   assign wr_complete = w_zero_ok | w_pattern_ok | w_real_ok | dict_ok | flushcmd_ok;
   assign rd_replay = p3_valid & (p3_kind == K_READ) & !rd_complete;
-  assign wr_replay = p3_valid & ((p3_kind == K_ZERO) | (p3_kind == K_REAL) | (p3_kind == K_REPEAT) | (p3_kind == K_FLUSHCMD)) & !wr_complete;
+  assign wr_replay = p3_valid & ((p3_kind == K_ZERO) | (p3_kind == K_REAL) | (p3_kind == K_REPEAT) | (p3_kind == K_FLUSHCMD) | (p3_kind == K_DICT)) & !wr_complete;
 
   // a replayed write takes the younger writes of its set back to the queue, to keep page order
-  assign squash = wr_replay & (p3_kind != K_FLUSHCMD);
+  assign squash = wr_replay & is_host_write(p3_kind);
   assign kill2 = squash & p2_valid & is_host_write(p2_kind) & (p2_addr[LINE_W +: SET_W] == p3_addr[LINE_W +: SET_W]);
   assign kill1 = squash & p1_valid & is_host_write(p1_kind) & (p1_addr[LINE_W +: SET_W] == p3_addr[LINE_W +: SET_W]);
   assign kill0 = squash & q_go & is_host_write(q_kind) & (q_addr[LINE_W +: SET_W] == p3_addr[LINE_W +: SET_W]);
@@ -1152,7 +1154,7 @@ module zle_vcache
 
   assign held_empty = held_count_q == '0;
   assign held_full = held_count_q == (HELD_W+1)'(HELD_READS);
-  assign p3_answers = p3_valid & ((p3_kind == K_ZERO) | (p3_kind == K_REAL) | (p3_kind == K_REPEAT) | (p3_kind == K_FLUSH));
+  assign p3_answers = p3_valid & ((p3_kind == K_ZERO) | (p3_kind == K_REAL) | (p3_kind == K_REPEAT) | (p3_kind == K_FLUSH) | (p3_kind == K_DICT));
   assign held_send = !held_empty & credit_ok & read_room & !p3_answers & (dones_empty | !last_read_q);
 
   always_ff @(posedge clk) begin
@@ -1246,7 +1248,7 @@ module zle_vcache
   end
 
   // response register at the pins
-  assign send_rsp = rd_elided_ok | held_send | done_send | w_direct | (flush_step & flush_final);
+  assign send_rsp = rd_elided_ok | held_send | done_send | w_direct | (flush_step & flush_final) | dict_ok;
   assign credit_d = credit_q + CREDIT_W'(rsp_credit) - CREDIT_W'(send_rsp);
 
   always_ff @(posedge clk) begin
@@ -1306,7 +1308,7 @@ module zle_vcache
     end else if (p3_valid) begin
       rsp_tag <= p3_tag;
       rsp_value <= dict_value;
-      if (flush_op) begin
+      if (flush_op | (p3_kind == K_DICT)) begin
         rsp_kind <= RSP_FLUSH_DONE;
       end else if (rd_zero) begin
         rsp_kind <= RSP_READ_ZERO;
