@@ -39,7 +39,8 @@ foreach port [$block getBTerms] {
 # drives, gets a buffer of its own at the pin. The net from the buffer to the
 # port is kept from repair, so hold buffers go ahead of the port buffer and
 # the port stays on its output, the form by which the equivalence check of
-# the stitched netlist takes the scan outputs off.
+# the stitched netlist takes the scan outputs off. The net that the buffer
+# reads loses the port's name, which would short it to the port in Verilog.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
@@ -62,6 +63,9 @@ foreach port [$block getBTerms] {
   set inst [odb::dbInst_create $block $port_buffer $name]
   set port_net [odb::dbNet_create $block "${name}_out"]
   $port disconnect
+  if {[$net getName] eq [$port getName]} {
+    $net rename "${name}_in"
+  }
   $port connect $port_net
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $port_net
