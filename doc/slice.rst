@@ -134,7 +134,7 @@ An op completes, replays, or (a miss) installs its page and replays. A host op w
    * - miss
      - installs the page in the victim way and allocates a fill slot; a dirty victim also needs a free writeback slot, the free beat buffer and no writeback of its page outstanding
    * - dictionary load
-     - complete (the entry was written in P2)
+     - ``RSP_FLUSH_DONE`` with the tag of its first beat (the entry was written in P2); needs a response credit and no held completion, and otherwise replays
    * - flush command
      - starts a flush, or replays while one runs
 
@@ -162,7 +162,7 @@ Elided read responses and write completions share the slice's response port and 
 
 The slice counts with a register of the kinds of the responses sent and not yet credited back, oldest first. Every credit after the first ``RSP_CREDITS`` after reset is taken to retire the oldest, and the first ones arrive while the reset sweep runs, before any response is sent. Since the top takes the two kinds from separate queues, a credit may belong to a younger response of the other kind, so the count is an estimate, exact again whenever every response sent has been credited.
 
-A write in P3 answers at once when it has a credit and no completion waits. Otherwise it completes into one of ``HELD_DONES`` (4) held completions, which keep the tag, and its queue entry and write credit are freed at once. Only when all four are taken does it replay. An elided read in P3 answers at once when it has a credit, is under the read limit and no other response waits. Otherwise it completes into one of ``HELD_READS`` (4) held read responses, which keep the kind, the tag and the dictionary entry, and its queue entry is freed. Only when all four are taken does it replay. The flush's done op answers only when no completion waits, and otherwise retries.
+A write in P3 answers at once when it has a credit and no completion waits. Otherwise it completes into one of ``HELD_DONES`` (4) held completions, which keep the tag, and its queue entry and write credit are freed at once. Only when all four are taken does it replay. An elided read in P3 answers at once when it has a credit, is under the read limit and no other response waits. Otherwise it completes into one of ``HELD_READS`` (4) held read responses, which keep the kind, the tag and the dictionary entry, and its queue entry is freed. Only when all four are taken does it replay. The flush's done op and a dictionary load answer only when no completion waits, and otherwise retry.
 
 The oldest held read is sent when a credit and room under the read limit are there and the op in P3 is not a host write or a flush step, which may answer in that cycle. The oldest held completion is sent when a credit is there and no held read is sent. When both wait, they are sent in turn. While a completion is held, P3 sends nothing, since every answer from P3 needs the held completions empty. Every choice is made from registers, not from the decision.
 
@@ -227,7 +227,7 @@ The media request register sends at most one beat a cycle, each against one beat
 Dictionary
 ----------
 
-The dictionary SRAM holds the firmware's 256 entries. A dictionary load (``WR_DICT``) passes the pipeline as an op and writes the entry in its P2 cycle, when it owns the dictionary port. A read of a pattern line reads the entry of the page's index in P2, and a repeat write reads the entry at the hash of its value. The hash is the XOR of the eight bytes. In P3 the entry is compared with the value of a repeat write, and an entry of zero never matches.
+The dictionary SRAM holds the firmware's 256 entries. A dictionary load (``WR_DICT``) passes the pipeline as an op and writes the entry in its P2 cycle, when it owns the dictionary port. In P3 it answers with ``RSP_FLUSH_DONE`` and the tag of its first beat, so that the top completes the load only once every slice has written the entry. A read of a pattern line reads the entry of the page's index in P2, and a repeat write reads the entry at the hash of its value. The hash is the XOR of the eight bytes. In P3 the entry is compared with the value of a repeat write, and an entry of zero never matches.
 
 Reset sweep
 -----------
@@ -484,7 +484,7 @@ These points are not settled by the Interface document. The model and the RTL fo
 - A miss whose dirty victim's page has a writeback outstanding replays instead of choosing another way.
 - A replayed request retries at once. There is no wake-up event, which keeps the design free of lost wake-ups at the cost of SRAM reads while requests wait.
 - The first real write of a chunkless page owns the chunk request, and the others of the page wait on that entry. The owner's number is kept in the vector while the request is outstanding.
-- A real read needs no response credit, since the top answers it from media, and a dictionary load sends no response.
+- A real read needs no response credit, since the top answers it from media.
 - Queue results arrive one cycle after the decision, to keep the decision's logic out of the queue's selection path.
 
 The three points below are in the RTL alone (see What the model leaves out).
