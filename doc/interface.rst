@@ -182,7 +182,7 @@ Ordering and collisions
    * - free-chunk FIFO
      - Grants are round-robin over the slices that ask. While the FIFO is empty, requests wait.
    * - dictionary entry, load and use
-     - Free order. A read of a pattern line that meets a load of its entry returns the old or the new value.
+     - Free order. A read of a pattern line that meets a load of its entry returns the old or the new value. A read accepted after the ``DICT_HI`` write has completed returns the new value.
    * - media tag
      - Unique among the requests outstanding on one port by construction.
    * - host response port
@@ -396,7 +396,7 @@ The register slave is AHB-Lite on ``hclk``. Only 32-bit accesses (``ahb_hsize`` 
      - core
      - RW
      - 0
-     - [31:0] high half. Writing it loads ``{DICT_HI, DICT_LO}`` into entry ``DICT_INDEX`` of every slice and then increments ``DICT_INDEX``, from 0xFF to 0. The write completes once every slice has taken the load, so it holds the bus while a slice has no write credit. A slice whose table waits for chunks holds its credits until firmware pushes more, and firmware cannot push while the bus is held, so a fabric reset ends such a write, and so does a core reset, with ERROR. Firmware keeps the free-chunk FIFO filled before it loads the dictionary in traffic.
+     - [31:0] high half. Writing it loads ``{DICT_HI, DICT_LO}`` into entry ``DICT_INDEX`` of every slice and then increments ``DICT_INDEX``, from 0xFF to 0. The write completes once every slice has taken the load and written the entry, so a read accepted after the completion returns the new value, and the write holds the bus while a slice has no write credit. A slice whose table waits for chunks holds its credits until firmware pushes more, and firmware cannot push while the bus is held, so a fabric reset ends such a write, and so does a core reset, with ERROR. Firmware keeps the free-chunk FIFO filled before it loads the dictionary in traffic.
    * - 0x130
      - ``FREE_PUSH``
      - core
@@ -417,7 +417,7 @@ Bits outside the fields read as 0, and writes to them are ignored. Fabric regist
 Resets
 ------
 
-A core reset, from ``rst_n``, ``CORE_HOLD`` or loss of PLL lock, clears every queue, the pending-update tables, the write buffer, the free-chunk FIFO, the core registers and the media credits. Cached vectors are lost, dirty ones too, so firmware flushes before a planned reset. ``core_rst_n_out`` is low for the whole reset, and the partners drop their transfers in flight with it. It falls with the reset synchronizer's output, without waiting for a core clock edge, as do the port handshakes, so it is low from power-on and at once after a loss of lock. It rises three core clock edges after the synchronizer releases. The synchronizer has six stages, on the core clock ahead of the lock gate. After the release each slice sweeps its 256 sets for 256 cycles, writing invalid meta words and a zero dictionary, and ``STATE`` shows the sweep busy. Firmware then loads the dictionary, the bases and the free-chunk FIFO, and sets ``HOST_ENABLE``, after which the host ports accept requests.
+A core reset, from ``rst_n``, ``CORE_HOLD`` or loss of PLL lock, clears every queue, the pending-update tables, the write buffer, the free-chunk FIFO, the core registers and the media credits. Cached vectors are lost, dirty ones too, so firmware flushes before a planned reset. ``core_rst_n_out`` is low for the whole reset, and the partners drop their transfers in flight with it. It falls with the reset synchronizer's output, without waiting for a core clock edge, as do the port handshakes, so it is low from power-on and at once after a loss of lock. It rises three core clock edges after the synchronizer releases. The synchronizer has six stages, on the core clock ahead of the lock gate. After the release each slice sweeps its 256 sets for 256 cycles, writing invalid meta words and a zero dictionary. ``STATE[0]`` is set from the release until the sweep ends, 261 core cycles after ``core_rst_n_out`` rises. Firmware then loads the dictionary, the bases and the free-chunk FIFO, and sets ``HOST_ENABLE``, after which the host ports accept requests.
 
 A fabric reset alone resets the AHB slave, ``CORE_CTRL`` and the fabric half of the register crossing, and through a synchronizer the core half as well. It does not touch ``PLL_CFG``, the core registers or host and media traffic. An access caught in the crossing by either reset takes effect at most once and is never repeated. While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. It holds ``ahb_hreadyout`` low for two ``hclk`` edges after ``hresetn`` rises, until its synchronizer releases it, so the first access after the reset waits and is not lost.
 
@@ -469,13 +469,13 @@ Each ``zle_slice`` has 384 signal pins. Requests reach a slice by page (line add
      - ``WR_ZERO``, ``WR_REAL``, ``WR_REPEAT``, ``WR_DICT``, ``WR_FLUSH`` on the first beat
    * - ``wr_payload[63:0]``
      - in
-     - first beat: address in [30:0], host tag in [42:31], write buffer entry in [46:43], or dictionary index in [7:0]. Second beat of ``WR_REPEAT`` and ``WR_DICT``, in the next cycle: the value.
+     - first beat: address in [30:0], host tag in [42:31], write buffer entry in [46:43], or dictionary index in [7:0] with tag 1 in [42:31], or 0 for a flush. Second beat of ``WR_REPEAT`` and ``WR_DICT``, in the next cycle: the value.
    * - ``wr_credit``
      - out
      - pulse returns one write credit, ``SLICE_ENTRIES / 2`` (20) in all, one per transfer
    * - ``rsp_valid``, ``rsp_kind[1:0]``, ``rsp_tag[11:0]``, ``rsp_value[63:0]``
      - out
-     - ``RSP_WRITE_DONE``, ``RSP_READ_ZERO``, ``RSP_READ_PATTERN`` with its value, ``RSP_FLUSH_DONE``
+     - ``RSP_WRITE_DONE``, ``RSP_READ_ZERO``, ``RSP_READ_PATTERN`` with its value, ``RSP_FLUSH_DONE`` with the tag of the flush (0) or of a dictionary load (1)
    * - ``rsp_credit``
      - in
      - pulse returns one response credit, 4 in all
