@@ -520,3 +520,57 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not run
      - 
      - `top-25 <top-25-repairs.rst>`_
+   * - top-26
+     - routed, after the ECO, constraints read after the extracted wires
+     - -138.1
+     - -457.6
+     - not read
+     - not given
+     - 0
+     - 
+     - `top-26 <top-26-port-timing.rst>`_
+   * - top-26
+     - trial without hold repair on the global routes, sign-off timing subset
+     - -108.4
+     - -103.4
+     - -17.5
+     - 
+     - not run
+     - 
+     - `top-26 <top-26-port-timing.rst>`_
+   * - slice-13
+     - routed, after the ECO, with the repairs of top-27
+     - 22.3
+     - 0
+     - 19.3
+     - not given
+     - 0
+     - 17,426 (design area with the SRAMs)
+     - `top-27 <top-27-register-repairs.rst>`_
+   * - slice-13
+     - sign-off
+     - 35.1
+     - 
+     - 18.9
+     - 
+     - 
+     - 
+     - `top-27 <top-27-register-repairs.rst>`_
+   * - top-27
+     - routed, after the ECO
+     - -137.4
+     - -314.2
+     - 10.8
+     - not given
+     - 0
+     - 234,619 (design area with the macros)
+     - `top-27 <top-27-register-repairs.rst>`_
+   * - top-27
+     - sign-off timing
+     - -139.8
+     - -300.3
+     - passes
+     - 
+     - not run
+     - 
+     - `top-27 <top-27-register-repairs.rst>`_
