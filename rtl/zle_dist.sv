@@ -84,7 +84,6 @@ module zle_dist
 
   typedef struct packed {
     logic                  flush;
-    logic                  dict;
     logic [HOST_TAG_W-1:0] tag;
   } rsp_write_t;
 
@@ -443,10 +442,12 @@ module zle_dist
   // a credit goes back for every response taken, at most one a cycle, as the slice sends.
   // Every response is written at its queue's tail. One that finds its queue empty can also
   // win its merge in the cycle it arrives, which the elided read latency needs, and then
-  // leaves the queue in the same cycle. The answer to a flush or a dictionary load never
-  // reaches the host and is taken as soon as it heads its queue. Whether a queue holds a
-  // response, and whether the completion queue's head is such an answer, are registered,
-  // so that the merges start from flops and the slice's pins.
+  // leaves the queue in the same cycle. The answer to a flush never reaches the host and is
+  // taken as soon as it heads the completion queue. The answer to a dictionary load is
+  // taken as it arrives, joins no queue and takes no credit, so that the load never waits
+  // on the host's completion port. Whether a queue holds a response, and whether the
+  // completion queue's head is a flush's answer, are registered, so that the merges start
+  // from flops and the slice's pins.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_rsp
     rsp_read_t          rsp_read_in;
     rsp_write_t         rsp_write_in;
@@ -455,6 +456,7 @@ module zle_dist
     logic               write_push;
     logic               write_take;
     logic               command_done;
+    logic               dict_in;
     logic [3:0]         rsp_owed_total;
     logic [RSP_PTR_W:0] read_count_in;
     logic [RSP_PTR_W:0] write_count_in;
@@ -466,9 +468,10 @@ module zle_dist
 
     assign in_read = (slice_rsp_kind[slice] == RSP_READ_ZERO) | (slice_rsp_kind[slice] == RSP_READ_PATTERN);
     assign rsp_read_in = '{pattern: slice_rsp_kind[slice] == RSP_READ_PATTERN, tag: slice_rsp_tag[slice], value: slice_rsp_value[slice]};
-    assign rsp_write_in = '{flush: slice_rsp_kind[slice] == RSP_FLUSH_DONE, dict: (slice_rsp_kind[slice] == RSP_FLUSH_DONE) & (slice_rsp_tag[slice] == DICT_DONE_TAG), tag: slice_rsp_tag[slice]};
+    assign dict_in = (slice_rsp_kind[slice] == RSP_FLUSH_DONE) & (slice_rsp_tag[slice] == DICT_DONE_TAG);
+    assign rsp_write_in = '{flush: slice_rsp_kind[slice] == RSP_FLUSH_DONE, tag: slice_rsp_tag[slice]};
     assign read_push = slice_rsp_valid[slice] & in_read;
-    assign write_push = slice_rsp_valid[slice] & ~in_read;
+    assign write_push = slice_rsp_valid[slice] & ~in_read & ~dict_in;
 
     assign rsp_read_next[slice] = read_held_q ? rsp_reads[slice][rsp_read_head[slice]] : rsp_read_in;
     assign rsp_write_next[slice] = write_held_q ? rsp_writes[slice][rsp_write_head[slice]] : rsp_write_in;
@@ -476,8 +479,8 @@ module zle_dist
     assign read_request[slice] = (read_held_q | read_push) & el_open_q;
     assign write_request[slice] = (write_held_q | write_push) & ~flush_head & cmp_open_q;
     assign command_done = (write_held_q | write_push) & flush_head;
-    assign flush_done[slice] = command_done & ~rsp_write_next[slice].dict;
-    assign dict_done[slice] = command_done & rsp_write_next[slice].dict;
+    assign flush_done[slice] = command_done;
+    assign dict_done[slice] = slice_rsp_valid[slice] & dict_in;
     assign write_take = write_grant[slice] | command_done;
     assign rsp_owed_total = {1'b0, rsp_owed[slice]} + 4'(read_grant[slice]) + 4'(write_take);
     assign read_count_in = rsp_read_count[slice] + (RSP_PTR_W+1)'(read_push);

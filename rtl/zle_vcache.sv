@@ -728,6 +728,7 @@ module zle_vcache
   logic rd_replay;
   logic wr_replay;
   logic chunk_needed;
+  logic send_credited;
   logic send_rsp;
 
   assign v3_hit = p3_adjacent | p3_hit;
@@ -779,8 +780,9 @@ module zle_vcache
   assign w_direct = w_answer & answer_ok;
   assign w_held = w_answer & !answer_ok;
 
-  // a dictionary load answers after its P2 write, and replays until it can
-  assign dict_ok = p3_valid & (p3_kind == K_DICT) & answer_ok;
+  // A dictionary load answers from P3, after its P2 write, and needs no response credit,
+  // since the top takes its answer as it arrives. A held completion waits a cycle for it.
+  assign dict_ok = p3_valid & (p3_kind == K_DICT);
   assign flushcmd_ok = p3_valid & (p3_kind == K_FLUSHCMD) & !flush_active;
 
   // flush: a sweep step writes back a dirty way and clears its dirty bit; the done op,
@@ -1198,7 +1200,7 @@ module zle_vcache
   // A write that completes while completions wait, or without a credit, leaves its tag
   // here, and its queue entry and write credit are freed at once. Held completions and
   // held reads are sent in turn when both wait. While a completion waits, no response
-  // is sent from P3, so the order of the sources needs no decision.
+  // but a dictionary load's answer is sent from P3, and that one goes first.
   logic                  done_send;
   logic [DONES_W-1:0]    dones_head_q;
   logic [DONES_W-1:0]    dones_tail_q;
@@ -1208,7 +1210,7 @@ module zle_vcache
 
   assign dones_empty = dones_count_q == '0;
   assign dones_full = dones_count_q == (DONES_W+1)'(HELD_DONES);
-  assign done_send = !dones_empty & credit_ok & !held_send;
+  assign done_send = !dones_empty & credit_ok & !held_send & !dict_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1248,8 +1250,9 @@ module zle_vcache
   end
 
   // response register at the pins
-  assign send_rsp = rd_elided_ok | held_send | done_send | w_direct | (flush_step & flush_final) | dict_ok;
-  assign credit_d = credit_q + CREDIT_W'(rsp_credit) - CREDIT_W'(send_rsp);
+  assign send_credited = rd_elided_ok | held_send | done_send | w_direct | (flush_step & flush_final);
+  assign send_rsp = send_credited | dict_ok;
+  assign credit_d = credit_q + CREDIT_W'(rsp_credit) - CREDIT_W'(send_credited);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1287,10 +1290,10 @@ module zle_vcache
       sent_read_q <= '0;
       reads_out_q <= '0;
     end else begin
-      sent_q <= kept + CREDIT_W'(send_rsp);
+      sent_q <= kept + CREDIT_W'(send_credited);
       reads_out_q <= reads_out_d;
       for (int i = 0; i < RSP_CREDITS; i++) begin
-        sent_read_q[i] <= (send_rsp & (kept == CREDIT_W'(i))) ? rd_elided_ok | held_send : sent_read_kept[i];
+        sent_read_q[i] <= (send_credited & (kept == CREDIT_W'(i))) ? rd_elided_ok | held_send : sent_read_kept[i];
       end
     end
   end
