@@ -186,7 +186,7 @@ Ordering and collisions
    * - media tag
      - Unique among the requests outstanding on one port by construction.
    * - host response port
-     - Responses of elided reads and of media reads are merged round-robin. The order between reads is free. While ``host_rsp_ready`` is held low, a read's wait has no bound.
+     - Responses of elided reads and of media reads are merged round-robin. The order between reads is free. While ``host_rsp_ready`` is held low, a read's wait has no bound. Write completions may then stop as well.
 
 Media ports
 -----------

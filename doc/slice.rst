@@ -158,7 +158,7 @@ The read and write credits are pulses from registers. After reset the slice owes
 Responses
 ---------
 
-Elided read responses and write completions share the slice's response port and its ``RSP_CREDITS`` credits. The top keeps a slice's read responses and completions in two queues and returns a credit for every response it takes. Read responses wait there for the host's read response port, which reads from media share. To keep write completions, and with them the write credits, moving while read responses wait, at most ``READ_LIMIT`` (1) of the responses that hold a credit may be a read response, as the slice counts them.
+Elided read responses and write completions share the slice's response port and its ``RSP_CREDITS`` credits. The top keeps a slice's read responses and completions in two queues and returns a credit for every response it takes. Read responses wait there for the host's read response port, which reads from media share. At most ``READ_LIMIT`` (1) of the responses that hold a credit may be a read response, as the slice counts them, which keeps write completions moving while read responses wait briefly. Since the count is an estimate (below), read responses can still come to hold every credit under a long stall of the host's read port, and completions then wait too.
 
 The slice counts with a register of the kinds of the responses sent and not yet credited back, oldest first. Every credit after the first ``RSP_CREDITS`` after reset is taken to retire the oldest, and the first ones arrive while the reset sweep runs, before any response is sent. Since the top takes the two kinds from separate queues, a credit may belong to a younger response of the other kind, so the count is an estimate, exact again whenever every response sent has been credited.
 
