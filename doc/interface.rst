@@ -475,7 +475,7 @@ Each ``zle_slice`` has 384 signal pins. Requests reach a slice by page (line add
      - pulse returns one write credit, ``SLICE_ENTRIES / 2`` (20) in all, one per transfer
    * - ``rsp_valid``, ``rsp_kind[1:0]``, ``rsp_tag[11:0]``, ``rsp_value[63:0]``
      - out
-     - ``RSP_WRITE_DONE``, ``RSP_READ_ZERO``, ``RSP_READ_PATTERN`` with its value, ``RSP_FLUSH_DONE`` with the tag of the flush (0) or of a dictionary load (1)
+     - ``RSP_WRITE_DONE``, ``RSP_READ_ZERO``, ``RSP_READ_PATTERN`` with its value, ``RSP_FLUSH_DONE`` with the tag of the flush (0) or of a dictionary load (1). A dictionary load's answer is sent without a credit, and the top takes it as it arrives.
    * - ``rsp_credit``
      - in
      - pulse returns one response credit, 4 in all

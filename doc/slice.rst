@@ -134,7 +134,7 @@ An op completes, replays, or (a miss) installs its page and replays. A host op w
    * - miss
      - installs the page in the victim way and allocates a fill slot; a dirty victim also needs a free writeback slot, the free beat buffer and no writeback of its page outstanding
    * - dictionary load
-     - ``RSP_FLUSH_DONE`` with the tag of its first beat (the entry was written in P2); needs a response credit and no held completion, and otherwise replays
+     - ``RSP_FLUSH_DONE`` with the tag of its first beat, at once (the entry was written in P2); needs no response credit
    * - flush command
      - starts a flush, or replays while one runs
 
@@ -158,13 +158,13 @@ The read and write credits are pulses from registers. After reset the slice owes
 Responses
 ---------
 
-Elided read responses and write completions share the slice's response port and its ``RSP_CREDITS`` credits. The top keeps a slice's read responses and completions in two queues and returns a credit for every response it takes. Read responses wait there for the host's read response port, which reads from media share. At most ``READ_LIMIT`` (1) of the responses that hold a credit may be a read response, as the slice counts them, which keeps write completions moving while read responses wait briefly. Since the count is an estimate (below), read responses can still come to hold every credit under a long stall of the host's read port, and completions then wait too.
+Elided read responses and write completions share the slice's response port and its ``RSP_CREDITS`` credits. A dictionary load's answer uses the port without a credit, since the top takes it as it arrives. The top keeps a slice's read responses and completions in two queues and returns a credit for every response it takes. Read responses wait there for the host's read response port, which reads from media share. At most ``READ_LIMIT`` (1) of the responses that hold a credit may be a read response, as the slice counts them, which keeps write completions moving while read responses wait briefly. Since the count is an estimate (below), read responses can still come to hold every credit under a long stall of the host's read port, and completions then wait too.
 
 The slice counts with a register of the kinds of the responses sent and not yet credited back, oldest first. Every credit after the first ``RSP_CREDITS`` after reset is taken to retire the oldest, and the first ones arrive while the reset sweep runs, before any response is sent. Since the top takes the two kinds from separate queues, a credit may belong to a younger response of the other kind, so the count is an estimate, exact again whenever every response sent has been credited.
 
-A write in P3 answers at once when it has a credit and no completion waits. Otherwise it completes into one of ``HELD_DONES`` (4) held completions, which keep the tag, and its queue entry and write credit are freed at once. Only when all four are taken does it replay. An elided read in P3 answers at once when it has a credit, is under the read limit and no other response waits. Otherwise it completes into one of ``HELD_READS`` (4) held read responses, which keep the kind, the tag and the dictionary entry, and its queue entry is freed. Only when all four are taken does it replay. The flush's done op and a dictionary load answer only when no completion waits, and otherwise retry.
+A write in P3 answers at once when it has a credit and no completion waits. Otherwise it completes into one of ``HELD_DONES`` (4) held completions, which keep the tag, and its queue entry and write credit are freed at once. Only when all four are taken does it replay. An elided read in P3 answers at once when it has a credit, is under the read limit and no other response waits. Otherwise it completes into one of ``HELD_READS`` (4) held read responses, which keep the kind, the tag and the dictionary entry, and its queue entry is freed. Only when all four are taken does it replay. The flush's done op answers only when no completion waits, and otherwise retries. A dictionary load answers at once.
 
-The oldest held read is sent when a credit and room under the read limit are there and the op in P3 is not a host write or a flush step, which may answer in that cycle. The oldest held completion is sent when a credit is there and no held read is sent. When both wait, they are sent in turn. While a completion is held, P3 sends nothing, since every answer from P3 needs the held completions empty. Every choice is made from registers, not from the decision.
+The oldest held read is sent when a credit and room under the read limit are there and the op in P3 is not a host write, a flush step or a dictionary load, which may answer in that cycle. The oldest held completion is sent when a credit is there, no held read is sent and P3 holds no dictionary load. When both wait, they are sent in turn. While a completion is held, P3 sends only a dictionary load's answer, since every other answer from P3 needs the held completions empty. Every choice is made from registers, not from the decision.
 
 .. list-table::
    :header-rows: 1
@@ -173,11 +173,11 @@ The oldest held read is sent when a credit and room under the read limit are the
    * - response register loads
      - when
    * - the oldest held read
-     - a read is held, a credit is free, the slice counts no read response among those holding a credit, P3 holds no host write or flush step, and either no completion is held or the last held response sent was a completion
+     - a read is held, a credit is free, the slice counts no read response among those holding a credit, P3 holds no host write, flush step or dictionary load, and either no completion is held or the last held response sent was a completion
    * - the oldest held completion
-     - a completion is held, a credit is free, and no held read is sent
+     - a completion is held, a credit is free, no held read is sent, and P3 holds no dictionary load
    * - the op in P3's answer
-     - nothing is held ahead of it, a credit is free, and a write completes, the flush's done op passes, or an elided read under the limit completes
+     - a dictionary load, or nothing is held ahead of it, a credit is free, and a write completes, the flush's done op passes, or an elided read under the limit completes
 
 Pending-update table
 --------------------

@@ -137,7 +137,7 @@ Every buffer is written only while its sender holds a credit for it, so none can
    * - response queues, per slice
      - ``zle_dist``
      - 4 read responses and 4 completions
-     - ``RSP_CREDITS`` (4) to the slice for both, one back for each response taken
+     - ``RSP_CREDITS`` (4) to the slice for both, one back for each response taken; a dictionary load's answer is taken on arrival and holds no credit
    * - completion queue at the west pins
      - ``zle_dist``
      - 4
@@ -242,7 +242,7 @@ The core half of the register crossing is reset by its own stage. The fabric sid
 Register block
 --------------
 
-The register block sits in the south strip, beside the AHB-Lite pins. Its core registers feed the read mux there, and each far consumer takes a registered copy of its own: the issue registers at the east pins copy ``VT_BASE`` and ``CHUNK_BASE``, the clear engine in the hub copies ``VT_PAGES``, and ``zle_ingress`` takes ``CTRL.HOST_ENABLE`` through two registers, since it sits across the die from the register block. A copy follows a write one or two cycles later, long before the next access can arrive through the crossing. ``STATE`` and ``FREE_COUNT`` are registered beside the read mux. ``PLL_CFG`` is held twice, one copy beside the PLL and one beside the read mux, both written and reset alike. A write of ``DICT_HI`` completes once every slice has taken the load and written the entry into its dictionary. Each slice answers the load on its response lane after its P2 write, and the hub raises the load's ready only when all eight answers are in. The register block completes the write when the load's valid then falls, at least four core cycles after the last slice's write, so that a read accepted after the completion returns the new value.
+The register block sits in the south strip, beside the AHB-Lite pins. Its core registers feed the read mux there, and each far consumer takes a registered copy of its own: the issue registers at the east pins copy ``VT_BASE`` and ``CHUNK_BASE``, the clear engine in the hub copies ``VT_PAGES``, and ``zle_ingress`` takes ``CTRL.HOST_ENABLE`` through two registers, since it sits across the die from the register block. A copy follows a write one or two cycles later, long before the next access can arrive through the crossing. ``STATE`` and ``FREE_COUNT`` are registered beside the read mux. ``PLL_CFG`` is held twice, one copy beside the PLL and one beside the read mux, both written and reset alike. A write of ``DICT_HI`` completes once every slice has taken the load and written the entry into its dictionary. Each slice answers the load on its response lane after its P2 write, without a response credit. The hub takes each answer as it arrives, outside the completion queue, so the load never waits for the host's completion port, and it raises the load's ready only when all eight answers are in. The register block completes the write when the load's valid then falls, at least four core cycles after the last slice's write, so that a read accepted after the completion returns the new value.
 
 Details beyond the Interface document
 -------------------------------------
