@@ -39,6 +39,52 @@ proc net_pins {block} {
   return $pins
 }
 
+# register clock pins with slow edges
+# The sign-off limits the clock slew at register pins to 60 ps at the typical
+# corner, which the flow does not time. On these wires that corner gives
+# nearly the slow corner's slew, so a register whose clock pin is over 55 ps
+# at the slow corner gets a buffer of its own beside it, driven from its leaf.
+# It is a register that placement left far from the rest of its leaf.
+proc slow_clock_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    if {[get_property $pin slew_max] > 55} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc buffer_clock_pins {block pins} {
+  foreach iterm $pins {
+    set index $::clock_pin_buffers
+    set inst [$iterm getInst]
+    set leaf [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clock_pin_buffer_$index]
+    set net [odb::dbNet_create $block clock_pin_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: [$inst getName]/CLK on [$buffer getName] from [$leaf getName]"
+    incr ::clock_pin_buffers
+  }
+}
+
+set ::clock_pin_buffers 0
 remove_fillers
 
 # rounds of repair and routing
@@ -55,7 +101,8 @@ for {set round 1} {$round <= 2} {incr round} {
   report_worst_slack -min
   set setup_slack [worst_slack -max]
   set hold_slack [worst_slack -min]
-  if {$setup_slack >= $::env(SETUP_SLACK_MARGIN) && $hold_slack >= $hold_margin} {
+  set clock_pins [slow_clock_pins $block]
+  if {$setup_slack >= $::env(SETUP_SLACK_MARGIN) && $hold_slack >= $hold_margin && $clock_pins eq ""} {
     puts "eco round $round: nothing misses"
     break
   }
@@ -64,12 +111,19 @@ for {set round 1} {$round <= 2} {incr round} {
   # route, and their parasitics are estimated from those.
   set before [net_pins $block]
   global_route -start_incremental
+  buffer_clock_pins $block $clock_pins
   estimate_parasitics -global_routing
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  # The hold repair pads ends that meet hold narrowly even where none misses,
+  # so it runs only when one does.
+  if {$setup_slack < $::env(SETUP_SLACK_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  }
+  if {$hold_slack < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
   detailed_placement
   check_placement -verbose
 
