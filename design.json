@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=wbuf_miss",
-      "+test=latency,first_access,dict_load",
+      "+test=latency,first_access,dict_load,dict_held_completions",
       "+test=spread_rates,media_rates,line_turns",
       "+test=resets",
       "+test=pll",

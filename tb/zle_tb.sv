@@ -836,6 +836,7 @@ module zle_tb;
       "line_sweep": test_line_sweep();
       "line_turns": test_line_turns();
       "dict_load": test_dict_load();
+      "dict_held_completions": test_dict_held_completions();
       default: fail($sformatf("unknown test '%s'", name));
     endcase
   endtask
@@ -1505,6 +1506,103 @@ module zle_tb;
     dict_watch = 1'b0;
     media_line_write_delay = 0;
     check_quiet("dict_load");
+  endtask
+
+  // With host_cmp_ready low, six zero writes on every slice wait as completions, and their write
+  // credits come back. A DICT_HI write must then complete within DICT_HELD_LIMIT core cycles,
+  // about ten times what the load takes through the slices, and a read of a pattern line of the
+  // entry accepted 64 cycles after the completion returns the new value in every slice.
+  localparam int DICT_HELD_LIMIT = 300;
+
+  task automatic test_dict_held_completions();
+    logic [7:0] entry = 8'h5C;
+    logic [27:0] held_pages[$];
+    value_t new_value;
+    logic [31:0] unused;
+    ahb_status_e status;
+    longint unsigned writes_before;
+    longint unsigned completed_before;
+    longint unsigned offered;
+    longint unsigned completed;
+    bit done;
+    for (int k = 0; k < 2; k++) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        logic [27:0] number = page_at(slice, 60 + 8 * k + slice, 7);
+        held_pages.push_back(number);
+        preload_page(number, 8, 64, entry);
+      end
+    end
+    dict_old_value = dictionary_values[entry];
+    new_value = value_with_hash(entry, 64'h7E57_0002);
+    core_reset();
+    start_up();
+    configure(64);
+    foreach (held_pages[i]) begin
+      read(line_address(held_pages[i], 8));
+    end
+    drain("dict_held_completions: warm-up");
+
+    // completions held
+    cmp_ready_percent = 0;
+    core_cycles(2);
+    writes_before = writes_accepted;
+    completed_before = writes_completed;
+    for (int l = 0; l < 3; l++) begin
+      foreach (held_pages[i]) begin
+        write_zero(line_address(held_pages[i], l));
+      end
+    end
+    for (int waited = 0; writes_accepted - writes_before < 48 && waited < 400; waited++) begin
+      @(posedge core_clk_out);
+    end
+    core_cycles(50);
+    if (writes_accepted - writes_before != 48 || writes_completed != completed_before) begin
+      fail($sformatf("dict_held_completions: %0d of 48 zero writes accepted and %0d completed with host_cmp_ready low",
+                     writes_accepted - writes_before, writes_completed - completed_before));
+      finish_run();
+    end
+
+    // reload the entry
+    reg_write(REG_DICT_INDEX, 32'(entry));
+    reg_write(REG_DICT_LO, new_value[31:0]);
+    offered = cycle;
+    done = 1'b0;
+    fork
+      begin
+        ahb_transfer(1'b1, REG_DICT_HI, new_value[63:32], 3'd2, unused, status);
+        done = 1'b1;
+      end
+      begin
+        while (!done && cycle - offered < DICT_HELD_LIMIT) begin
+          @(posedge core_clk_out);
+        end
+        if (!done) begin
+          fail($sformatf("DICT_HI: the write had not completed %0d cycles after it was offered, with 48 completions held by host_cmp_ready low and no slice out of write credit; the write completes once every slice has taken the load and written the entry",
+                         DICT_HELD_LIMIT));
+          cmp_ready_percent = 100;
+        end
+      end
+    join
+    completed = cycle;
+    dictionary_load(entry, new_value);
+    dictionary_values[entry] = new_value;
+    dict_index_shadow = (entry + 1) % 256;
+    $display("FIGURE dict_held_cycles %0d", completed - offered);
+    if (status != AHB_OKAY) begin
+      fail($sformatf("dict_held_completions: DICT_HI write ended %s", status.name()));
+    end
+
+    // completions released
+    cmp_ready_percent = 100;
+    drain("dict_held_completions: completions");
+    core_cycles(64);
+    dict_watch = 1'b1;
+    foreach (held_pages[i]) begin
+      read(line_address(held_pages[i], 9 + i));
+    end
+    drain("dict_held_completions");
+    dict_watch = 1'b0;
+    check_quiet("dict_held_completions");
   endtask
 
   // a page on each slice with a few lines of every kind
