@@ -1,5 +1,8 @@
 include = "signoff/zle_slice.limits.toml"
 design = "designs/zle_slice.json"
+# The testbench, which the slice shares with the top, takes about an hour to
+# build on the build machine, the time-out of a patience of 1.
+patience = 3
 
 [files]
 synth = "build/zle_slice/synth.v"
