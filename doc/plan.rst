@@ -564,4 +564,4 @@ The static IR drop limit of 2% per rail is shared between the levels, since thei
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8c08b0c. A later change to ``rtl/`` needs a reason from a sign-off or layout report, a review finding or a failing test, and its commit message names it. Changes made since, each with its report, are the host output register's hold by a data mux and the media response buffers' entry enable without the valid pin, whose clock gates sat early on the tree and missed their gating checks from ``host_rsp_ready`` and ``media*_rsp_valid`` (runs top-19 and top-22), and the core reset's source term in two kept cells, so that ``scan_mode`` blocks the lock term for the timer as it does in the logic (flat timing of run top-22, shift removal -768.5 ps), all in run top-23, and the completion count in ``zle_dist``, where ``host_cmp_ready`` now only selects between two counts made ahead of it, after the worst setup path of top-23's sign-off ran through the count's adder (-199.1 ps, run top-24). In run top-25, failing testbench runs gave the reasons for four more: the flush, which now waits for the acknowledges of the writes and writebacks that it owes, and the clear, whose count of unacknowledged table writes was too narrow (``flush``), the turn order of requests that wait on one line, whose failing case is ``line_turns``, the hub's read responses and write completions, now in separate queues for each slice (``spread_rates``), and the media queue's credit loop, now four cycles (``media_rates``). In run top-27, failing testbench cases gave the reasons for three more: the completion of a dictionary load, which now waits until every slice has written the entry (``dict_load``), the end of the reset sweep in ``STATE[0]``, and the core-alive status that the AHB bus state reads, now through a synchronizer of its own (``resets``). What the write acceptance with misses (DR-9) needs is still to be decided.
+The RTL is frozen at commit 8c08b0c. A later change to ``rtl/`` needs a reason from a sign-off or layout report, a review finding or a failing test, and its commit message names it. Changes made since, each with its report, are the host output register's hold by a data mux and the media response buffers' entry enable without the valid pin, whose clock gates sat early on the tree and missed their gating checks from ``host_rsp_ready`` and ``media*_rsp_valid`` (runs top-19 and top-22), and the core reset's source term in two kept cells, so that ``scan_mode`` blocks the lock term for the timer as it does in the logic (flat timing of run top-22, shift removal -768.5 ps), all in run top-23, and the completion count in ``zle_dist``, where ``host_cmp_ready`` now only selects between two counts made ahead of it, after the worst setup path of top-23's sign-off ran through the count's adder (-199.1 ps, run top-24). In run top-25, failing testbench runs gave the reasons for four more: the flush, which now waits for the acknowledges of the writes and writebacks that it owes, and the clear, whose count of unacknowledged table writes was too narrow (``flush``), the turn order of requests that wait on one line, whose failing case is ``line_turns``, the hub's read responses and write completions, now in separate queues for each slice (``spread_rates``), and the media queue's credit loop, now four cycles (``media_rates``). In run top-27, failing testbench cases gave the reasons for three more: the completion of a dictionary load, which now waits until every slice has written the entry (``dict_load``), the end of the reset sweep in ``STATE[0]``, and the core-alive status that the AHB bus state reads, now through a synchronizer of its own (``resets``). In run top-28, ``dict_held_completions`` gave the reason for one more: a dictionary load's answer, which no longer waits for response credits or for the slice's completions to the host. What the write acceptance with misses (DR-9) needs is still to be decided.

@@ -574,3 +574,39 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - not run
      - 
      - `top-27 <top-27-register-repairs.rst>`_
+   * - slice-14
+     - routed, after the ECO, with the dictionary answer of top-28
+     - 11.4
+     - 0
+     - 22.1
+     - not given
+     - 0
+     - 17,476 (design area with the SRAMs)
+     - `top-28 <top-28-dictionary-answer.rst>`_
+   * - slice-14
+     - sign-off
+     - 18.3
+     - 
+     - 19.7
+     - 
+     - 
+     - 
+     - `top-28 <top-28-dictionary-answer.rst>`_
+   * - top-28
+     - routed, after the ECO
+     - -152.8
+     - -183.1
+     - 11.9
+     - not given
+     - 0
+     - 234,346 (design area with the macros)
+     - `top-28 <top-28-dictionary-answer.rst>`_
+   * - top-28
+     - sign-off timing
+     - -179.0
+     - -169.7
+     - passes
+     - 
+     - 0 (sign-off drc passes)
+     - 
+     - `top-28 <top-28-dictionary-answer.rst>`_
