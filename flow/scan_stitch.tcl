@@ -327,23 +327,28 @@ proc split_groups {items fanout} {
 
 # scan enable buffers removed
 # Timed global placement buffers scan_en as it would a data net, into
-# chains up to about 30 buffers deep in the top. Those buffers are taken out
-# first, and the tree is built on the pins that they served.
-proc unbuffer {net root} {
+# chains up to about 30 buffers deep in the top, and in the slice into pairs
+# of inverters as well. Those buffers and inverters are taken out first, and
+# the tree is built on the pins that they served. A pin behind an odd number
+# of inverters would need the inverted enable, and stops the stitch.
+proc unbuffer {net root inverted} {
   set removed 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master] && ![$inst isDoNotTouch]} {
       set output_net [[$inst findITerm Y] getNet]
-      incr removed [unbuffer $output_net $root]
+      incr removed [unbuffer $output_net $root [expr {$inverted ^ [string match INV* $master]}]]
       odb::dbInst_destroy $inst
       if {[llength [$output_net getBTerms]] == 0} {
         odb::dbNet_destroy $output_net
       }
       incr removed
+    } elseif {$inverted} {
+      error "scan stitch: [$inst getName] takes scan_en through an odd number of inverters"
     } elseif {$net ne $root} {
       $iterm disconnect
       $iterm connect $root
@@ -353,7 +358,7 @@ proc unbuffer {net root} {
 }
 
 set enable_net [[$enable_buffer findITerm Y] getNet]
-puts "scan stitch: [unbuffer $enable_net $enable_net] buffers taken off scan_en"
+puts "scan stitch: [unbuffer $enable_net $enable_net 0] buffers and inverters taken off scan_en"
 
 # scan enable tree
 # The loads behind the port buffer are split into groups of at most

@@ -41,6 +41,11 @@ export SCAN_CHAINS = 4
 export SCAN_EXCLUDE =
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# scan_en reaches 13,165 scan-enable pins across the whole slice. Timed
+# placement had buffered it with inverters into a net of 71 loads, over the
+# scan target of 64 (run slice-14). The stitch builds its tree anew, 32 loads
+# a buffer, and buffers the scan ports.
+export SCAN_ENABLE_FANOUT = 32
 
 # pins
 # M4 carries the west edge's pins and M5 the south edge's.
