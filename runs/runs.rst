@@ -610,3 +610,48 @@ Each row is a stage that a run of the partition ``zle_slice`` (slice-NN) or of t
      - 0 (sign-off drc passes)
      - 
      - `top-28 <top-28-dictionary-answer.rst>`_
+   * - slice-15
+     - placed, with the scan enable tree of top-29
+     - 35.7
+     - 0
+     - 21.5
+     - not routed
+     - not run
+     - 16,910 (design area with the SRAMs)
+     - `top-29 <top-29-slice-scan-enable.rst>`_
+   * - slice-15
+     - routed, after the ECO
+     - 12.6
+     - 0
+     - 21.5
+     - not given
+     - 0
+     - 17,690 (design area with the SRAMs)
+     - `top-29 <top-29-slice-scan-enable.rst>`_
+   * - slice-15
+     - sign-off
+     - 21.2
+     - 
+     - 20.1
+     - 
+     - 
+     - 
+     - `top-29 <top-29-slice-scan-enable.rst>`_
+   * - top-29
+     - routed, after the ECO
+     - -117.9
+     - -208.2
+     - -75.2
+     - not given
+     - 0
+     - 234,461 (design area with the macros)
+     - `top-29 <top-29-slice-scan-enable.rst>`_
+   * - top-29
+     - sign-off timing
+     - -115.7
+     - -196.1
+     - -76.0
+     - 
+     - 0 (sign-off drc passes)
+     - 
+     - `top-29 <top-29-slice-scan-enable.rst>`_
