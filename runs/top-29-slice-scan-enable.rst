@@ -81,7 +81,7 @@ Sign-off
 
 Slice (slice-15): ``signoff run signoff/zle_slice.toml`` with the layout checks (``--only placement,size,structure,grid,lvs,electrical,parasitics,slack,corners,equiv,rtl,crossings,exceptions,constrained,clocks,sdc,routing,macros,antenna,drc,frozen,rebuilt -j 5``, 14 minutes) passed all 19 that have something to judge. Slack is 36 of 36: +21.2 ps of setup at SS (``u_dict.u_ram.u_macro/rd_out[0]`` into ``u_vcache.credit_q[1]``), +9.5 ps of hold at FF (``u_reqq.wr_in_payload_q[7]`` into the scan input of ``u_reqq.rd_in_valid_q``) and +20.1 ps at SS. The clock check gives 31.2 ps of clock slew at TT and 19.4 ps of port skew at SS.
 
-``signoff run signoff/zle_slice.toml -j 4`` (the whole run, patience 3) on slice-15 had passed structure, grid, design, lvs, equiv, parasitics, electrical, slack and corners when the results were recorded, and its bench had not reported.
+``signoff run signoff/zle_slice.toml -j 4`` (the whole run, patience 3) on slice-15 had passed placement, size, structure, grid, design, lvs, equiv, parasitics, electrical, slack, corners, crossings and rtl when the results were recorded, after 3 hours 15 minutes, and its bench had not reported.
 
 Top (top-29): ``signoff run signoff/zle_top.toml --only slack,electrical -j 5`` (23 minutes) and ``--only structure,size,equiv,rtl,placement,grid,parasitics,corners,macros,crossings,lvs -j 4`` (29 minutes), then ``--only routing -j 2`` (36 minutes) and ``--only drc -j 4`` (769 windows, 7,733 s), each in a folder of its own. structure, placement, equiv, rtl, grid, macros, crossings (13 of 13), parasitics, corners, lvs (7 of 7), routing (6 of 6) and drc (3 of 3) pass. size fails, and slack and electrical are open with each miss listed::
 
@@ -94,6 +94,8 @@ Top (top-29): ``signoff run signoff/zle_top.toml --only slack,electrical -j 5`` 
     PASS  drc          3 of 3 items passed, 7733 s
 
 The row ``zle_top:slack:setup/func/FF`` is removed, since that item now passes.
+
+``--only sdc,constrained,exceptions,power,ir -j 3`` passed power (4 of 4) and ir (4 of 4): static drop from the bump feed points of 0.65% on VDD, 0.75% on VSS and 0.88% on VDDPLL and VSSPLL, against 1.2%. Its sdc, constrained and exceptions, and a clocks run of its own, had not reported when the results were recorded.
 
 .. list-table::
    :header-rows: 1
